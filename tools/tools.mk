@@ -1,0 +1,120 @@
+# included from the project's Makefile; paths count from the project's root
+
+THREADS ?= 8
+
+# place and route, which takes OpenROAD scripts
+PNR ?= laypnr
+SYNTH_DIR ?= build/synth
+EQUIV_DIR ?= build/equiv
+
+# libraries by corner
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_VTS := RVT LVT SLVT
+asap7_libs = $(foreach vt,$(ASAP7_VTS),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SS_LIB_FILES := $(call asap7_libs,SS)
+TT_LIB_FILES := $(call asap7_libs,TT)
+FF_LIB_FILES := $(call asap7_libs,FF)
+SRAM_LIB_FILE := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+SRAM_LEF_FILE := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+# the tile's slow view, once its layout has written one; until then the top times it as a black box
+TILE_SLOW_LIB ?=
+TOP_MACRO_LIBS = $(SRAM_LIB_FILE) $(TILE_SLOW_LIB)
+
+# sources
+RTL_FILES ?= rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_SDC ?= constraints/mtb_tile.sdc
+TOP_SDC ?= constraints/mtb.sdc
+
+# netlists
+TILE_NETLIST := $(SYNTH_DIR)/mtb_tile/synth.v
+TOP_NETLIST := $(SYNTH_DIR)/mtb/synth.v
+TILE_STAGES := $(SYNTH_DIR)/mtb_tile/stages
+TOP_STAGES := $(SYNTH_DIR)/mtb/stages
+
+.PHONY: synth-tile synth-top equiv-tile equiv-top FORCE
+
+FORCE:
+
+synth-tile: $(TILE_NETLIST)
+synth-top: $(TOP_NETLIST)
+equiv-tile: $(EQUIV_DIR)/mtb_tile/passed
+equiv-top: $(EQUIV_DIR)/mtb/passed
+
+# content stamps
+# The checkout is laid anew each session, so file dates say nothing. Each stamp holds a hash of what its step reads
+# and is rewritten only when that hash changes, and make reruns the step only then. The thread count is left out,
+# since it does not change the netlist.
+stamp_update = { $(1); } | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/mtb_tile/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum $(RTL_FILES) $(TILE_SDC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl $(SS_LIB_FILES); gatesyn --version)
+
+$(SYNTH_DIR)/mtb/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum $(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl $(SS_LIB_FILES) $(TOP_MACRO_LIBS); gatesyn --version)
+
+# synthesis
+# SYNTH_LIBS must hold the cell libraries alone, since the first file read sets the units (ps and fF) and the
+# SRAM's view is in ns and pF.
+$(TILE_NETLIST): $(SYNTH_DIR)/mtb_tile/inputs.sha
+	SYNTH_TOP=mtb_tile SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(TILE_SDC) \
+	SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_MACRO_LIBS= SYNTH_BLACKBOX= THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "\[FLOW-040\]" $(@D)/synth.log >> $(@D)/summary.txt
+	cat $(@D)/summary.txt
+
+$(TOP_NETLIST): $(SYNTH_DIR)/mtb/inputs.sha
+	SYNTH_TOP=mtb SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOX=mtb_tile THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "\[FLOW-040\]" $(@D)/synth.log >> $(@D)/summary.txt
+	cat $(@D)/summary.txt
+
+# equivalence
+# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real folder with the
+# reference, the netlist and the stages one folder below. Both clocks are listed and control_rule is off, which
+# leaves glitches and crossings to the crossing check. scan_en is held at 0, the functional claim.
+empty :=
+comma := ,
+space := $(empty) $(empty)
+
+define equiv_recipe
+	rm -rf $(@D) && mkdir -p $(@D)/ref $(@D)/net
+	gatesyn ref --top $(1) $(3) $(addprefix --lib ,$(2)) --threads $(THREADS) \
+	  --findings $(@D)/ref/findings.txt -o $(@D)/ref/ref.v $(RTL_FILES) > $(@D)/ref/ref.log 2>&1
+	cp $(SYNTH_DIR)/$(1)/synth.v $(@D)/net/synth.v
+	cp -r $(SYNTH_DIR)/$(1)/stages $(@D)/stages
+	printf '%s\n' \
+	  'input_paths:' \
+	  '  - [ref/ref.v, ref/ref.v.boxes]' \
+	  '  - [net/synth.v, ref/ref.v.boxes]' \
+	  'verilog_design1_top: $(1)' \
+	  'verilog_design2_top: $(1)' \
+	  'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(2)))]' \
+	  'mode: replace' \
+	  'golden_x: free' \
+	  'coarse_cells: true' \
+	  'clock: [gclk, rclk]' \
+	  'control_rule: off' \
+	  'constants: {scan_en: 0}' \
+	  'hints: [stages]' \
+	  'threads: $(THREADS)' \
+	  'budget_wall_s: 3600' \
+	  'report_json: report.json' \
+	  'log_file: eqcheck.log' > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; rc=$$?; tail -5 run.log; exit $$rc
+	touch $@
+endef
+
+$(EQUIV_DIR)/mtb_tile/passed: $(TILE_NETLIST)
+	$(call equiv_recipe,mtb_tile,$(SS_LIB_FILES))
+
+$(EQUIV_DIR)/mtb/passed: $(TOP_NETLIST)
+	$(call equiv_recipe,mtb,$(SS_LIB_FILES) $(SRAM_LIB_FILE),--blackbox mtb_tile)
