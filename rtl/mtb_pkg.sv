@@ -6,7 +6,7 @@ package mtb_pkg;
   localparam int OVS_BEATS = 3;
 
   // credit depths
-  localparam int TILE_DEPTH = 7;
+  localparam int TILE_DEPTH = 8;
   localparam int OUT_DEPTH = 4;
   localparam int STAMP_PORT_CREDITS = 8;
   localparam int OVS_PORT_CREDITS = 4;

@@ -1,0 +1,55 @@
+module mtb_lane_segment
+  import mtb_pkg::*;
+#(
+  parameter int FIRST = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             lane_valid,
+  input  logic [2:0]       lane_tile,
+  input  logic [TRI_W-1:0] lane_data,
+  output logic [2:0]       tin_valid,
+  output logic [TRI_W-1:0] tin_data,
+  input  logic [2:0]       tin_credit,
+  input  logic [2:0]       cfg_idle,
+  output logic [2:0]       credit_return,
+  output logic [2:0]       tile_idle,
+  output logic             drained
+);
+
+  logic [2:0] select;
+  logic       segment_clk;
+
+  for (genvar i = 0; i < 3; i++) begin : g_select
+    assign select[i] = lane_valid && (lane_tile == 3'(FIRST + i));
+  end
+
+  // second lane stage, shared by three tiles
+  mtb_clock_gate u_segment_gate (
+    .clk       (clk),
+    .enable    (select != 3'b000),
+    .test_en   (scan_en),
+    .gated_clk (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    tin_data <= lane_data;
+  end
+
+  // first return stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tin_valid <= '0;
+      credit_return <= '0;
+      tile_idle <= '0;
+      drained <= 1'b0;
+    end else begin
+      tin_valid <= select;
+      credit_return <= tin_credit;
+      tile_idle <= cfg_idle;
+      drained <= tin_valid == 3'b000;
+    end
+  end
+
+endmodule
