@@ -1,0 +1,81 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/tracks.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/tile/settings.tcl
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+
+# The tile places no macros, so any that the netlist holds is illegal from the start.
+check_macros
+read_constraints $::env(SDC)
+check_constraints
+
+# core size
+# The core holds the synthesized cells plus the area that the scan swap adds (each DFFHQN flop becomes its SDFH
+# twin, 0.073 um2 more at x1) at the starting utilization:
+#   core area = (cell area + scan growth) / utilization
+# The die is twice as tall as wide, with the core inside a margin on every side. A die of k x 0.27 by k x 0.54 um
+# puts the core on whole rows and sites, so k is the smallest whole number whose core holds that area.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set scan_growth 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "NULL"} {
+        set growth [expr {double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set scan_growth [expr {$scan_growth + $growth}]
+        incr flops
+    }
+}
+set core_target [expr {($cell_area + $scan_growth) / $utilization}]
+set k 1
+while {($k * 0.27 - 2 * $core_margin) * ($k * 0.54 - 2 * $core_margin) < $core_target} {
+    incr k
+}
+set die_width [expr {$k * 0.27}]
+set die_height [expr {$k * 0.54}]
+set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), core %.1f um2 at %.1f%%" \
+    $cell_area $scan_growth $flops $core_area [expr {100 * ($cell_area + $scan_growth) / $core_area}]]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site
+make_kit_tracks M5
+
+# pins
+# All signal pins sit on the north edge, which faces the spine, in the order of the data flow from west to east,
+# spread evenly over the core's width. They alternate between M3 and M5, and a pin that would land on an M5
+# strap goes to M3.
+set pin_order {
+    tin_valid tin_data tin_credit
+    tout_valid tout_kind tout_last tout_data tout_credit
+    cfg_apply cfg_idle gclk grst_n
+    rclk rrst_n ring_in_valid ring_in_data ring_out_valid ring_out_data
+    scan_en test_mode {scan_in scan_out}
+}
+set ports [ports_in_order $pin_order]
+set signals [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]
+if {[llength $ports] != [llength $signals]} {
+    fail "ports outside the pin order: [lmap name $signals { if {$name in $ports} continue; set name }]"
+}
+
+set strap_columns {}
+set pair [expr {2 * $strap_width + $strap_spacing}]
+for {set x [expr {$core_margin + $strap_offset}]} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    lappend strap_columns [list M5 [expr {$x - 0.1}] [expr {$x + $pair + 0.1}]]
+}
+spread_pins $ports north [expr {$core_margin + 0.5}] [expr {$die_width - $core_margin - 0.5}] $pin_layers \
+    $strap_columns
+
+save_stage 1_floorplan

@@ -1,0 +1,67 @@
+# clock arrival across both levels
+# A tile's registers are clocked its own tree's latency after its gclk pin, which its timing view gives as the
+# clock tree path of that pin, from the least (min) to the most (max). The report puts them beside the top's own
+# registers at each corner, as flat timing would see them.
+proc tile_tree_latency {lib_file} {
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    set start [string first {pin("gclk")} $text]
+    if {$start < 0} {
+        fail "$lib_file has no gclk pin"
+    }
+    set latency {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+        if {$at < 0 || ![regexp -start $at {values\("([^"]*)"\)} $text -> values]} {
+            fail "$lib_file gives no ${kind}_clock_tree_path on gclk"
+        }
+        # the third entry stands for an edge of 10 ps at the pin, as the trunk's taps give
+        dict set latency $kind [lindex [split $values ,] 2]
+    }
+    return $latency
+}
+
+proc pin_arrival {pin corner clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        fail "no arrival of $clock at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
+proc report_tile_clocks {name corners} {
+    global results_dir
+    set libs [dict create ss $::env(TILE_LIB) ff $::env(TILE_FAST_LIB) tt $::env(TILE_TYPICAL_LIB)]
+    set text ""
+    set sinks [::clock_arrival::sinks gclk]
+    foreach corner $corners {
+        set tree [tile_tree_latency [dict get $libs $corner]]
+        set top [dict values [dict get $sinks $corner]]
+        set low [tcl::mathfunc::min {*}$top]
+        set high [tcl::mathfunc::max {*}$top]
+        set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+        append text [format "%s top registers: %d, latency %.1f to %.1f ps, mean %.1f\n" $corner [llength $top] \
+            $low $high $mean]
+        set tile_low ""
+        set tile_high ""
+        foreach pin [lsort [get_full_name [get_pins -hierarchical g_tile*/gclk]]] {
+            lassign [pin_arrival [get_pins $pin] $corner gclk] early late
+            set first [expr {$early + [dict get $tree min]}]
+            set last [expr {$late + [dict get $tree max]}]
+            append text [format "%s %s: pin %.1f to %.1f ps, registers %.1f to %.1f ps\n" $corner $pin $early $late \
+                $first $last]
+            set tile_low [expr {$tile_low eq "" ? $first : min($tile_low, $first)}]
+            set tile_high [expr {$tile_high eq "" ? $last : max($tile_high, $last)}]
+        }
+        append text [format "%s both levels: insertion %.1f ps, skew %.1f ps (tiles %.1f to %.1f, top %.1f to %.1f)\n" \
+            $corner [expr {max($high, $tile_high)}] [expr {max($high, $tile_high) - min($low, $tile_low)}] \
+            $tile_low $tile_high $low $high]
+    }
+    set file [open $results_dir/${name}_levels.rpt w]
+    puts -nonewline $file $text
+    close $file
+    puts $text
+}

@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+read_libraries $::env(TILE_LEF) $::env(TILE_LIB)
+open_stage 3_scan
+read_constraints $::env(SDC)
+
+# wire estimates
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# scan chains by location
+# The tiles' chains take the low scan ports, wired in the netlist, and the top's own chains the ports above them.
+# The top's scan ports stand on the west edge next to the spine, and the functional port budgets time them too,
+# so each chain runs in a band of the spine from the west edge east and back, and both its ends lie near its ports.
+set tile_ports [llength [lsearch -all -glob [lmap mterm [[[ord::get_db] findMaster $tile_master] getMTerms] {
+    $mterm getName }] {scan_in\[*}]]
+set tile_count [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {
+    [$inst getMaster] getName }] $tile_master]]
+stitch_scan_chains $chain_max $results_dir/scan_chains.txt $chain_clocks [expr {$tile_count * $tile_ports}] \
+    split_bands
+check_constraints
+check_scan_port_clocks
+
+# repair and legalization
+# scan_en is held by case analysis in the functional constraints, and repair leaves such a port's net
+# unbuffered unless told, so -case_ports gives it its own buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+
+# scan enable tree
+# The port itself must drive only a few buffers, which fan out to the flops.
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+set fanout [llength [$scan_enable getITerms]]
+if {$fanout > $scan_enable_fanout} {
+    fail "scan_en drives $fanout pins directly, more than $scan_enable_fanout"
+}
+puts "scan: scan_en drives $fanout pins directly"
+
+# checks
+check_legal_placement
+check_macros
+global_connect
+check_supplies
+
+# utilization over the spine
+# The spine's free area is its rows less the SRAMs with their halos, and its cells are all but the macros.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area 0.0
+array set stage_x {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^u_tex_stage(\d)\.} [string map {\\ ""} [$inst getName]] -> stage]} {
+        lappend stage_x($stage) [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+    }
+}
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set summary [format "spine: cells %.0f um2 in %.0f um2 of rows, %.1f%%" $cell_area $row_area \
+    [expr {100 * $cell_area / $row_area}]]
+foreach stage {1 2} {
+    set xs [lsort -real $stage_x($stage)]
+    append summary [format "\ntexture bus stage %d: cells from %.1f to %.1f um, %.2f of the width" $stage \
+        [lindex $xs 0] [lindex $xs end] [expr {([lindex $xs 0] + [lindex $xs end]) / 2 / $die_width}]]
+}
+puts $summary
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_stage 4_place 10
+set file [open $results_dir/4_place.rpt a]
+puts $file $summary
+close $file
+
+save_stage 4_place

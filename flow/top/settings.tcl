@@ -1,0 +1,60 @@
+set design mtb
+set site asap7sc7p5t
+set tile_master mtb_tile
+set sram_master fakeregfile_128x64
+
+# die
+# Tiles stand 2.16 um inside the die, which keeps their x on a multiple of 0.144 um, where the M3 and M5
+# tracks of tile and top coincide.
+set die_margin 2.16
+set channel_max 10.0
+set track_step 0.144
+set row_step 2.16
+set spine_gap 1.0
+set utilization 0.52
+
+# spine track budget
+set bus_tracks 530
+set lane_tracks 320
+set track_use 0.8
+
+# macros in the spine
+set sram_halo 1.08
+set sram_gap 4.0
+set distributor_width 20.0
+set stamp_queue_offset 12.0
+set bus_region_width 12.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set strap_m5 {0.12 0.072 4.32 1.08}
+set strap_m6 {0.288 0.096 10.8 2.0}
+set strap_m7 {0.544 0.256 21.6 5.0}
+set strap_m8 {1.6 1.0 10.8 4.0}
+set strap_m9 {1.6 1.0 10.8 4.0}
+set sram_strap_m5 {0.12 0.072 2.16 0.5}
+set bump_pitch 30.0
+set bump_pad 16.0
+
+# placement and scan
+# The top's 16,400 gclk flops take chains 384 to 446 and its 142 rclk flops chain 447, as the constraints time them.
+set place_density 0.65
+set chain_max 300
+set chain_clocks {gclk 63 rclk 1}
+set scan_enable_fanout 16
+
+# clock tree
+# The trunk and taps use the strongest low-threshold buffers, and each column's register root starts the tree
+# that the tree builder grows below it.
+set trunk_master BUFx16f_ASAP7_75t_L
+set tap_master BUFx12f_ASAP7_75t_L
+set column_master BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_skew 30
+
+# timing repair
+set setup_margin 5
+set hold_margin 10
