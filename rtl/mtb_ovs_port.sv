@@ -15,6 +15,7 @@ module mtb_ovs_port
   localparam int CREDIT_W = $clog2(OVS_PORT_CREDITS + 1);
 
   logic [CREDIT_W-1:0] credits;
+  logic                credit_in;
   logic [1:0]          last_group;
   logic [1:0]          pick;
   logic                found;
@@ -35,6 +36,7 @@ module mtb_ovs_port
     end
   end
 
+  // the credit input is registered first, since its port budget leaves no time for the count's adder
   assign send = found && (credits != '0);
 
   always_comb begin
@@ -45,10 +47,12 @@ module mtb_ovs_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_W'(OVS_PORT_CREDITS);
+      credit_in <= 1'b0;
       last_group <= 2'd3;
       ovs_valid <= 1'b0;
     end else begin
-      credits <= credits - CREDIT_W'(send) + CREDIT_W'(ovs_credit);
+      credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_in);
+      credit_in <= ovs_credit;
       if (send) begin
         last_group <= pick;
       end
@@ -72,7 +76,7 @@ module mtb_ovs_port
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (credits <= CREDIT_W'(OVS_PORT_CREDITS));
-      assert (!(ovs_credit && !send && (credits == CREDIT_W'(OVS_PORT_CREDITS))));
+      assert (!(credit_in && !send && (credits == CREDIT_W'(OVS_PORT_CREDITS))));
     end
   end
 

@@ -19,6 +19,7 @@ module mtb_stamp_queue
   logic [STAMP_W-1:0]  head_data;
   logic                send;
   logic [CREDIT_W-1:0] credits;
+  logic                credit_in;
   logic                stamp_clk;
 
   mtb_queue_core #(
@@ -38,6 +39,7 @@ module mtb_stamp_queue
 
   assign send = head_valid && (credits != '0);
 
+  // the credit input is registered first, since its port budget leaves no time for the count's adder
   // space is kept for four more words, since the collector may hold two words in its registers and
   // grant two more before this flag falls.
   always_ff @(posedge clk) begin
@@ -45,10 +47,12 @@ module mtb_stamp_queue
       space <= 1'b0;
       stamp_valid <= 1'b0;
       credits <= CREDIT_W'(STAMP_PORT_CREDITS);
+      credit_in <= 1'b0;
     end else begin
       space <= stored <= 8'd124;
       stamp_valid <= send;
-      credits <= credits - CREDIT_W'(send) + CREDIT_W'(stamp_credit);
+      credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_in);
+      credit_in <= stamp_credit;
     end
   end
 
@@ -68,7 +72,7 @@ module mtb_stamp_queue
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (credits <= CREDIT_W'(STAMP_PORT_CREDITS));
-      assert (!(stamp_credit && !send && (credits == CREDIT_W'(STAMP_PORT_CREDITS))));
+      assert (!(credit_in && !send && (credits == CREDIT_W'(STAMP_PORT_CREDITS))));
     end
   end
 
