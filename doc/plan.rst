@@ -198,19 +198,35 @@ item a cycle.
 Entries are processed and sent in the order in which they were written. The depth ``TILE_DEPTH`` is the round trip
 from a send by the distributor to the return of its credit at the distributor, in cycles, divided by six and rounded up.
 
-.. list-table:: Latency from the distributor's send, gclk cycles
+.. list-table:: Latency of one triangle, gclk cycles, cycle 0 being the cycle ``tin_valid`` is high at the tile
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - distributor register to tile input buffer
-     - to be measured from the RTL
-   * - sequencer, reciprocal, multiplier, FMA, snap, bounds
-     - to be measured from the RTL
-   * - walker to the last item of a four-item triangle
-     - 4
-   * - credit back to the distributor
-     - to be measured from the RTL
+     - Cycle
+   * - send decided by the distributor (two register stages on the lane)
+     - -2
+   * - entry written
+     - 0
+   * - w0, w1 and w2 into the reciprocal (latency 9, one operand every second cycle)
+     - 2, 4, 6
+   * - x0 to y2 into the multiplier (latency 3)
+     - 12 to 17
+   * - FMA results (latency 5)
+     - 20 to 25
+   * - snap results (latency 2)
+     - 22 to 27
+   * - bounds: clamped extremes, tightening, ranges and layout
+     - 28 to 31
+   * - first item at the tile port
+     - 33
+   * - last item of a four-item triangle, and its ``tin_credit``
+     - 36
+   * - credit usable again by the distributor
+     - 38 to 43
+
+The round trip is 37 cycles at least and 43 on average under the workload, when the walker waits for the items of
+earlier triangles, so ``TILE_DEPTH`` is 8, which covers 48 cycles. Seven entries gave 1948 triangles per 1000 cycles
+on the workload and eight give more than 1980.
 
 Top
 ---

@@ -1,0 +1,31 @@
+include = "signoff/mtb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/mtb/synth.v"
+def = "build/pnr/mtb/6_final.def"
+gds = "build/pnr/mtb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mtb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtb.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mtb_tile"
+lef = "build/pnr/mtb_tile/mtb_tile.lef"
+gds = "build/pnr/mtb_tile/6_final.gds"
+lib = { slow = "build/pnr/mtb_tile/mtb_tile_ss.lib", typical = "build/pnr/mtb_tile/mtb_tile_tt.lib", fast = "build/pnr/mtb_tile/mtb_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in layout"
