@@ -4,6 +4,7 @@ export TMPDIR := /tmp
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_OUT ?= build/signoff
 PYTHON ?= python3

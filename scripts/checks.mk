@@ -1,0 +1,89 @@
+# included from the project's Makefile after tools/tools.mk and flow/flow.mk; paths count from the project's root
+
+CHECKS_DIR ?= build/checks
+PYTHON ?= python3
+
+# The simulator command for the four-state run, with {files} for an option file and {top}, and the timer that
+# runs flat_timing.tcl, both set in tools/tools.mk.
+FOUR_STATE_SIM ?=
+TIMING_TOOL ?= sta -no_init -exit
+
+# inputs
+# Each check takes the final database of a level once it exists and the latest stage before it until then, so
+# that it runs on what the layout has reached. floorplan-check always reads the placed stage.
+latest_stage = $(or $(lastword $(wildcard $(addprefix $(1)/,$(2)))),$(1)/$(lastword $(2)))
+TILE_CHECK_DEF ?= $(call latest_stage,$(TILE_PNR),4_place.def 5_cts.def 6_1_grt.def 6_2_route.def 6_final.def)
+TOP_CHECK_DEF ?= $(call latest_stage,$(TOP_PNR),4_place.def 5_cts.def 6_1_grt.def 6_2_route.def 6_final.def)
+TILE_FINAL_NETLIST ?= $(TILE_PNR)/mtb_tile.v
+TOP_FINAL_NETLIST ?= $(TOP_PNR)/mtb.v
+TILE_SPEF_PREFIX ?= $(TILE_PNR)/mtb_tile
+TOP_SPEF_PREFIX ?= $(TOP_PNR)/mtb
+FLAT_CORNERS := ss ff
+
+# The scan simulation runs the layout's own final netlist once it exists, and otherwise one written from the DEF.
+final_netlist = $(if $(filter %/6_final.def,$(1)),$(wildcard $(2)))
+SCAN_TILE_NETLIST = $(call final_netlist,$(TILE_CHECK_DEF),$(TILE_FINAL_NETLIST))
+SCAN_TOP_NETLIST = $(call final_netlist,$(TOP_CHECK_DEF),$(TOP_FINAL_NETLIST))
+FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat_timing/flat_timing_$(corner).txt)
+
+.PHONY: floorplan-check floorplan-check-tile floorplan-check-top scan-sim-tile scan-sim-top four-state \
+	flat-timing targets-check checks-faults
+
+floorplan-check: floorplan-check-tile floorplan-check-top
+
+# The placed stages are not prerequisites, so that a check never starts the layout. Run them after tile-place
+# and top-place; a missing stage fails the check.
+floorplan-check-tile:
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PNR)/4_place.def \
+	  --scan-report $(TILE_PNR)/scan_chains.txt
+
+# The top is checked once it has been placed; before that the check says so and passes nothing.
+floorplan-check-top:
+	@if [ -f $(TOP_PNR)/4_place.def ]; then \
+	  echo $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PNR)/4_place.def; \
+	  $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PNR)/4_place.def --tile-def $(TILE_CHECK_DEF) \
+	    --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --scan-report $(TOP_PNR)/scan_chains.txt; \
+	else echo "floorplan mtb: not run, $(TOP_PNR)/4_place.def does not exist yet"; fi
+
+scan-sim-tile:
+	$(PYTHON) scripts/scan_shift_sim.py --level tile --def $(TILE_CHECK_DEF) --out $(CHECKS_DIR)/scan_tile \
+	  $(if $(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST)) --threads $(THREADS)
+
+scan-sim-top:
+	$(PYTHON) scripts/scan_shift_sim.py --level top --def $(TOP_CHECK_DEF) --tile-def $(TILE_CHECK_DEF) \
+	  --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --out $(CHECKS_DIR)/scan_top \
+	  $(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST)) $(if $(SCAN_TILE_NETLIST),--tile-netlist \
+	  $(SCAN_TILE_NETLIST)) --threads $(THREADS)
+
+four-state:
+	@rc=0; for top in mtb_tile mtb; do \
+	  $(PYTHON) scripts/four_state_reset.py --top $$top --out $(CHECKS_DIR)/four_state_$$top \
+	    --simulator '$(FOUR_STATE_SIM)' || rc=1; \
+	done; exit $$rc
+
+# flat timing, one session a corner; both corners run before the target fails
+flat_env = LIB_FILES="$(1)" SRAM_LIB=$(SRAM_LIB_FILE) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	TILE_NETLIST=$(TILE_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF_PREFIX)_$(2).spef TILE_SPEF=$(TILE_SPEF_PREFIX)_$(2).spef \
+	SDC=$(TOP_SDC) CORNER=$(2) REPORT=$(CHECKS_DIR)/flat_timing/flat_timing_$(2).txt
+
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@rc=0; \
+	$(call flat_env,$(SS_LIB_FILES),ss) $(TIMING_TOOL) scripts/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_timing/ss.log 2>&1 || rc=1; tail -1 $(CHECKS_DIR)/flat_timing/ss.log; \
+	$(call flat_env,$(FF_LIB_FILES),ff) $(TIMING_TOOL) scripts/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_timing/ff.log 2>&1 || rc=1; tail -1 $(CHECKS_DIR)/flat_timing/ff.log; \
+	cat $(FLAT_REPORTS) > $(CHECKS_DIR)/flat_timing/flat_timing.rpt 2>/dev/null; exit $$rc
+
+targets-check:
+	$(PYTHON) scripts/check_targets.py --tile-def $(TILE_CHECK_DEF) --top-def $(TOP_CHECK_DEF) \
+	  --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --flat-timing $(FLAT_REPORTS)
+
+# Each case writes a bad input into its own folder under build/checks/faults from the inputs above and passes
+# only when its check fails with the expected message.
+checks-faults:
+	@echo $(PYTHON) scripts/check_faults.py --out $(CHECKS_DIR)/faults
+	@$(call flat_env,$(SS_LIB_FILES),ss) $(PYTHON) scripts/check_faults.py --out $(CHECKS_DIR)/faults \
+	  --tile-def $(TILE_CHECK_DEF) --top-def $(TOP_CHECK_DEF) --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) \
+	  --top-sdc $(TOP_SDC) --flat-timing $(FLAT_REPORTS) --four-state-sim '$(FOUR_STATE_SIM)' \
+	  --timing-tool '$(TIMING_TOOL)' --threads $(THREADS)
