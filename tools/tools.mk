@@ -118,3 +118,8 @@ $(EQUIV_DIR)/mtb_tile/passed: $(TILE_NETLIST)
 
 $(EQUIV_DIR)/mtb/passed: $(TOP_NETLIST)
 	$(call equiv_recipe,mtb,$(SS_LIB_FILES) $(SRAM_LIB_FILE),--blackbox mtb_tile)
+
+# simulator of the four-state reset check, and the timer of the flat timing check, which reads both levels in
+# about a minute and a half a corner where sta took fifteen
+FOUR_STATE_SIM = poppy sim -f {files} --top {top} --seed 1
+TIMING_TOOL = $(PNR) -no_init -exit
