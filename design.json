@@ -49,7 +49,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/mtb_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_128x64", "mtb_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mtb.sdc"]},
   "goal": {"figure": "bench_tri_per_kcycle", "claimed": null},

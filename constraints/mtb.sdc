@@ -150,6 +150,16 @@ set_input_delay {*}$rclk_edge -min 0 $ring_inputs
 set_output_delay {*}$rclk_edge -max $ring_budget $ring_outputs
 set_output_delay {*}$rclk_edge -min 0 $ring_outputs
 
+# scan ports in functional operation
+# With scan_en held at 0 every scan flop takes D, so nothing that enters on scan_in reaches a register, and
+# scan_out carries no data that anything outside uses. These ports serve only while the chains shift, and the
+# shift mode times them there, so the functional mode drops their setup check and keeps hold, as for any clocked
+# port. The wires of the tiles' chains run up to 420 um from the west edge to the far tiles.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # asynchronous resets
 # grst_n and rrst_n are asserted asynchronously and reach only the reset synchronizers, or every register while
 # test_mode bypasses them. Bound them to one gclk period of the mode so that the release lands within a cycle

@@ -236,6 +236,11 @@ $(TOP_PNR)/6_2_route.odb: $(TOP_PNR)/6_2_route.sha
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/6_final.sha
 	$(call pnr_stage,top/final,$(top_inputs))
 
+# map of the global routes' use, from the segments that the stage writes
+$(TOP_PNR)/6_1_grt_congestion.png: $(TOP_PNR)/6_1_grt.odb flow/top/congestion.py
+	$(PYTHON) flow/top/congestion.py $(TOP_PNR)/6_1_grt.segments $(TOP_PNR)/6_1_grt.def $(TILE_LEF) $@ \
+	  $(TOP_PNR)/6_1_grt_congestion.txt
+
 # GDS of the top with the tiles' own layout merged in
 $(TOP_PNR)/6_final_gds.sha: $(TOP_PNR)/6_final.odb $(TILE_GDS) FORCE
 	@$(call stamp_update,sha256sum $(TOP_PNR)/6_final.sha flow/top/gds.py $(TILE_GDS) $(ASAP7_CELL_GDS) \
@@ -263,5 +268,12 @@ $(TILE_PNR)/%.png: PICTURE_LEFS =
 $(TOP_PNR)/%.png: PICTURE_RESOLUTION = 0.25
 $(TOP_PNR)/%.png: PICTURE_LEFS = $(TILE_LEF) $(SRAM_LEF_FILE)
 
-tile-picture: $(TILE_PNR)/4_place.png $(TILE_PNR)/5_cts.png $(TILE_PNR)/6_final.png
-top-picture: $(TOP_PNR)/4_place.png $(TOP_PNR)/5_cts.png $(TOP_PNR)/6_final.png
+# map of the tile's global routes, for judging congestion before detailed routing
+$(TILE_PNR)/6_1_grt_congestion.png: $(TILE_PNR)/6_1_grt.odb flow/tile/segments.tcl flow/tile/congestion.py
+	$(pnr_env) RESULTS_DIR=$(TILE_PNR) $(PNR) -no_init -exit flow/tile/segments.tcl > $(TILE_PNR)/6_1_grt_segments.log 2>&1 \
+	  || { tail -20 $(TILE_PNR)/6_1_grt_segments.log; exit 1; }
+	$(PYTHON) flow/tile/congestion.py $(TILE_PNR)/6_1_grt.segments $(TILE_PNR)/6_1_grt.def $@ \
+	  $(TILE_PNR)/6_1_grt_congestion.txt
+
+tile-picture: $(TILE_PNR)/4_place.png $(TILE_PNR)/5_cts.png $(TILE_PNR)/6_1_grt_congestion.png $(TILE_PNR)/6_final.png
+top-picture: $(TOP_PNR)/4_place.png $(TOP_PNR)/5_cts.png $(TOP_PNR)/6_1_grt_congestion.png $(TOP_PNR)/6_final.png

@@ -55,5 +55,8 @@ for fault in faults[:20]:
 if faults:
     sys.exit(1)
 
-result.write(os.environ["GDS"])
+# no dates in the stream, so that the same database gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(os.environ["GDS"], save)
 print(f"gds: {top_name} with {result.cells() - 1} cells written to {os.environ['GDS']}")

@@ -349,13 +349,14 @@ proc stitch_scan_chains {max_length listing_file {chain_clocks {}} {first_port 0
 }
 
 # Every path through a scan port must start and end on one clock, so a chain whose ports the constraints time on
-# another clock than its flops' stops the stage.
+# another clock than its flops' stops the stage. Hold paths are read, since a functional mode may drop the scan
+# ports' setup check.
 proc check_scan_port_clocks {} {
     set faults {}
     foreach port [get_ports -quiet {scan_in[*] scan_out[*]}] {
         set name [get_full_name $port]
         set direction [expr {[string match scan_in* $name] ? "-from" : "-to"}]
-        set paths [find_timing_paths $direction $port -path_delay max -group_path_count 1]
+        set paths [find_timing_paths $direction $port -path_delay min -group_path_count 1]
         if {![llength $paths]} {
             lappend faults "$name is not timed"
             continue

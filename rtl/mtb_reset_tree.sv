@@ -64,21 +64,50 @@ module mtb_reset_tree #(
   );
 
   // two register stages follow every synchronizer, a shared one and one for each tile and for the
-  // top, so every register of a domain leaves reset in the same cycle.
-  always_ff @(posedge gclk) begin
-    grst_stage_n <= grst_sync_n;
-    por_g_stage_n <= por_g_sync_n;
-    tile_grst_n <= {NUM_TILES{grst_stage_n}};
-    top_grst_n <= grst_stage_n;
-    top_por_g_n <= por_g_stage_n;
+  // top, so every register of a domain leaves reset in the same cycle. The stages are cleared by the
+  // port reset as well, so that the whole block is in reset from the moment a reset port falls.
+  always_ff @(posedge gclk or negedge grst_n) begin
+    if (!grst_n) begin
+      grst_stage_n <= 1'b0;
+      tile_grst_n <= '0;
+      top_grst_n <= 1'b0;
+    end else begin
+      grst_stage_n <= grst_sync_n;
+      tile_grst_n <= {NUM_TILES{grst_stage_n}};
+      top_grst_n <= grst_stage_n;
+    end
   end
 
-  always_ff @(posedge rclk) begin
-    rrst_stage_n <= rrst_sync_n;
-    por_r_stage_n <= por_r_sync_n;
-    tile_rrst_n <= {NUM_TILES{rrst_stage_n}};
-    top_rrst_n <= rrst_stage_n;
-    top_por_r_n <= por_r_stage_n;
+  always_ff @(posedge gclk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      por_g_stage_n <= 1'b0;
+      top_por_g_n <= 1'b0;
+    end else begin
+      por_g_stage_n <= por_g_sync_n;
+      top_por_g_n <= por_g_stage_n;
+    end
+  end
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      rrst_stage_n <= 1'b0;
+      tile_rrst_n <= '0;
+      top_rrst_n <= 1'b0;
+    end else begin
+      rrst_stage_n <= rrst_sync_n;
+      tile_rrst_n <= {NUM_TILES{rrst_stage_n}};
+      top_rrst_n <= rrst_stage_n;
+    end
+  end
+
+  always_ff @(posedge rclk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      por_r_stage_n <= 1'b0;
+      top_por_r_n <= 1'b0;
+    end else begin
+      por_r_stage_n <= por_r_sync_n;
+      top_por_r_n <= por_r_stage_n;
+    end
   end
 
 endmodule

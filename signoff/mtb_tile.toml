@@ -43,3 +43,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in layout"
+
+# test_mode reaches the tile for the common test interface, but the tile has no synchronizer to bypass
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's resets arrive already synchronized, so no logic in the tile reads test_mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.drop_gray"]
+reason = "the drop count crosses into rclk as a Gray code through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.committed"]
+to = ["u_ring_node.shadow"]
+reason = "the shadows load the committed copies only on cfg_apply, and no commit can change them before the apply has finished"

@@ -22,6 +22,16 @@ stitch_scan_chains $chain_max $results_dir/scan_chains.txt $chain_clocks
 check_constraints
 check_scan_port_clocks
 
+# port buffers
+# Each port gets a buffer of its own, so that the top sees one known load and driver at every pin. The stitched
+# scan outputs are among them. Regular threshold serves, since the port budgets leave room, and a faster buffer
+# would only take hold margin from inputs with no minimum delay. buffer_ports passes over scan_en, which case
+# analysis holds, and repair_design buffers its net below instead. The setting, which the database keeps for
+# the later stages, stops repairs from moving logic onto a port's net, which the setup repair after the tree did
+# to ring_in_data[0].
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # repair and legalization
 # scan_en is held by case analysis in the functional constraints, and repair leaves such a port's net
 # unbuffered unless told.

@@ -13,6 +13,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
 detailed_route -output_drc $results_dir/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+
+# repair on extracted wires
+# Extraction takes some 6 ps from the hold margin at FF that the global routes showed, so setup and hold are
+# repaired once more on the extracted routes with the same margins.
+repair_routed_timing -setup_margin 5 -hold_margin 10 \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M5]
+
 detailed_route -check_only -output_drc $results_dir/6_2_route_drc.rpt
 set file [open $results_dir/6_2_route_drc.rpt]
 set violations [regexp -all {violation type} [read $file]]

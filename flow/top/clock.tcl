@@ -1,7 +1,8 @@
 # clock arrival across both levels
 # A tile's registers are clocked its own tree's latency after its gclk pin, which its timing view gives as the
 # clock tree path of that pin, from the least (min) to the most (max). The report puts them beside the top's own
-# registers at each corner, as flat timing would see them.
+# registers at each corner, as flat timing would see them. The SRAMs' clock pins are reported apart, since
+# sign-off counts registers alone in skew and latency.
 proc tile_tree_latency {lib_file} {
     set file [open $lib_file]
     set text [read $file]
@@ -39,7 +40,19 @@ proc report_tile_clocks {name corners} {
     set sinks [::clock_arrival::sinks gclk]
     foreach corner $corners {
         set tree [tile_tree_latency [dict get $libs $corner]]
-        set top [dict values [dict get $sinks $corner]]
+        set top {}
+        set srams {}
+        dict for {pin latency} [dict get $sinks $corner] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram_master} {
+                lappend srams $latency
+            } else {
+                lappend top $latency
+            }
+        }
+        if {[llength $srams]} {
+            append text [format "%s SRAM clock pins: %d, latency %.1f to %.1f ps\n" $corner [llength $srams] \
+                [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+        }
         set low [tcl::mathfunc::min {*}$top]
         set high [tcl::mathfunc::max {*}$top]
         set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
@@ -47,7 +60,7 @@ proc report_tile_clocks {name corners} {
             $low $high $mean]
         set tile_low ""
         set tile_high ""
-        foreach pin [lsort [get_full_name [get_pins -hierarchical g_tile*/gclk]]] {
+        foreach pin [lsort [lmap pin [get_pins -hierarchical g_tile*/gclk] { get_full_name $pin }]] {
             lassign [pin_arrival [get_pins $pin] $corner gclk] early late
             set first [expr {$early + [dict get $tree min]}]
             set last [expr {$late + [dict get $tree max]}]

@@ -22,6 +22,9 @@ proc microns {value} {
 proc plain {name} {
     string map {\\ ""} $name
 }
+proc sta_pins {iterms} {
+    lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers that they
@@ -45,9 +48,10 @@ puts "clock: [llength $sram_pins] SRAM clock pins taken off gclk"
 # gclk trunk
 # gclk enters at the west end of the spine. A trunk of buffers along the spine's middle carries it to the
 # middle of the block, where it splits to the second and fifth tile columns, and from each of these to the three
-# columns of its half. Each column's tap drives the clock pins of its two tiles directly, with little wire, and a
-# register root that the tree builder grows into the top's own tree for that column. A tile's registers are
-# clocked about 200 ps (its own tree at SS) after its pin, which the top's tree below the register root matches.
+# columns of its half. Each column's tap drives the clock pins of its two tiles directly, with little wire, and
+# two roots of the top's own tree for that column: one for the clock gates and one for the free-running
+# registers. A tile's registers are clocked its own tree's latency (about 200 ps at SS) after its pin, and the
+# top's registers below the two roots come out near that, since a gated register sits behind a gate and a tree.
 proc trunk_buffer {name master x y input} {
     global block dbu
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -77,6 +81,15 @@ set column_x [lsort -integer [dict keys $columns]]
 if {[llength $column_x] != 6} {
     fail "the tiles stand in [llength $column_x] columns, not 6"
 }
+proc nearest_column {x} {
+    set best 0
+    for {set k 1} {$k < 6} {incr k} {
+        if {abs($x - [lindex $::column_x $k]) < abs($x - [lindex $::column_x $best])} {
+            set best $k
+        }
+    }
+    return $best
+}
 
 set rows_y [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]
 set trunk_y [microns [expr {([tcl::mathfunc::min {*}$rows_y] + [tcl::mathfunc::max {*}$rows_y]) / 2}]]
@@ -96,32 +109,72 @@ foreach side {0 1} {
     set x [microns [lindex $column_x [expr {1 + 3 * $side}]]]
     lappend halves [trunk_buffer clock_trunk_half$side $trunk_master $x $trunk_y $trunk]
 }
-set column_nets {}
+set gate_roots {}
+set register_roots {}
 for {set k 0} {$k < 6} {incr k} {
     set x [microns [lindex $column_x $k]]
     set tap [trunk_buffer clock_tap$k $tap_master $x $trunk_y [lindex $halves [expr {$k / 3}]]]
     foreach inst [dict get $columns [lindex $column_x $k]] {
         [$inst findITerm gclk] connect $tap
     }
-    lappend column_nets [trunk_buffer clock_column$k $column_master [expr {$x + 2.0}] $trunk_y $tap]
+    lappend gate_roots [trunk_buffer clock_gates$k $column_master [expr {$x - 2.0}] $trunk_y $tap]
+    lappend register_roots [trunk_buffer clock_registers$k $column_master [expr {$x + 2.0}] $trunk_y $tap]
+}
+
+# clock gates
+# A gate whose registers spread over several tile columns, as the 320-bit words of the lanes, queues and
+# oversize assemblers do, gets a copy in each further column, placed among that column's registers, with the
+# same enable. Each gate then drives a local tree, and every gate hangs on its column's gate root.
+set copies 0
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set groups {}
+    foreach load [$gated getITerms] {
+        if {[$load isOutputSignal]} continue
+        dict lappend groups [nearest_column [lindex [[$load getInst] getLocation] 0]] $load
+    }
+    set own [nearest_column [lindex [$inst getLocation] 0]]
+    if {![dict exists $groups $own]} {
+        set own [lindex [dict keys $groups] 0]
+    }
+    dict for {k loads} $groups {
+        if {$k == $own} continue
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column$k"]
+        set net [odb::dbNet_create $block "[$gated getName]_column$k"]
+        $net setSigType CLOCK
+        foreach pin {ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        set xs 0
+        set ys 0
+        foreach load $loads {
+            $load disconnect
+            $load connect $net
+            lassign [[$load getInst] getLocation] x y
+            incr xs $x
+            incr ys $y
+        }
+        $copy setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm CLK] connect [lindex $gate_roots $k]
+        incr copies
+    }
+    $iterm connect [lindex $gate_roots $own]
 }
 
 # Every other sink joins the register root of the nearest column.
 set moved 0
 foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $tile_master} continue
-    lassign [$inst getLocation] x y
-    set best 0
-    for {set k 1} {$k < 6} {incr k} {
-        if {abs($x - [lindex $column_x $k]) < abs($x - [lindex $column_x $best])} {
-            set best $k
-        }
-    }
-    $iterm connect [lindex $column_nets $best]
+    $iterm connect [lindex $register_roots [nearest_column [lindex [$inst getLocation] 0]]]
     incr moved
 }
-puts "clock: trunk of [expr {4 + 6}] buffers, 12 tile pins on 6 taps, $moved sinks on 6 register roots"
+puts "clock: trunk of 16 buffers, 12 tile pins on 6 taps, $copies gate copies, $moved registers on 6 register roots"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[string match clock_trunk* [$inst getName]] || [string match clock_tap* [$inst getName]]} {
@@ -130,17 +183,36 @@ foreach inst [$block getInsts] {
 }
 
 # register trees
-# The tree builder grows a tree on each column's register root, on each clock gate's output and on rclk, a small
-# tree of its own. Low-threshold buffers keep the top's tree short, and the skew bound keeps the tree from
-# spending skew on timing, since the port registers must stay near the mean arrival that the port budgets count
-# from.
-set tree_nets [concat [lmap net $column_nets { $net getName }] rclk]
+# The tree builder grows a tree on each root, on each clock gate's output and on rclk, a small tree of its own.
+# Low-threshold buffers keep the top's tree short, and the skew bound keeps the tree from spending skew on
+# timing, since the port registers must stay near the mean arrival that the port budgets count from.
+set tree_nets [concat [lmap net [concat $gate_roots $register_roots] { $net getName }] rclk]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $column_master -max_skew $tree_skew
+
+# the register clock pins below a root, through the tree's buffers and the clock gates
+proc tree_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set pins [concat $pins [tree_registers [$output getNet]]]
+                }
+            }
+        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
 
 # SRAMs onto the register tree
 # Each SRAM takes the leaf net of the column tree whose driver stands nearest its clock pins. Leaves behind clock
@@ -163,7 +235,7 @@ proc leaf_nets {net} {
     return $leaves
 }
 set leaves {}
-foreach net $column_nets {
+foreach net $register_roots {
     foreach leaf [leaf_nets $net] {
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -187,7 +259,17 @@ foreach iterm $sram_pins {
     }
     $iterm connect [lindex $best 0]
 }
-puts "clock: [llength $sram_pins] SRAM clock pins hung on [llength $leaves] register leaves"
+
+# Each SRAM's two clock pins then get a buffer of their own beside them, so that the leaf sees one small load
+# and the SRAM a sharp edge.
+foreach {read write} $sram_pins {
+    set inst [$read getInst]
+    set box [$read getBBox]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [sta_pins [list $read $write]] \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name [plain [$inst getName]]_clock -net_name [plain [$inst getName]]_clock
+}
+puts "clock: [expr {[llength $sram_pins] / 2}] SRAMs hung on [llength $leaves] register leaves"
 
 # The port budgets count from the mean clock arrival at the registers, which the constraints read once the tree
 # stands.
@@ -198,6 +280,71 @@ check_constraints
 estimate_parasitics -placement
 report_corners 5_cts_tree {ss ff}
 report_tile_clocks 5_cts_tree {ss ff}
+
+# balance
+# In each column the tiles' registers, the gated and the free-running registers of the top come out at somewhat
+# different times. The earlier groups get delay buffers ahead of their root, or of the tiles' pins, until their
+# mean arrival at SS lies within most of a buffer's delay of the latest group's.
+set tree_latency [tile_tree_latency $::env(TILE_LIB)]
+set tile_tree [expr {([dict get $tree_latency min] + [dict get $tree_latency max]) / 2}]
+proc group_mean {pins offset} {
+    set sum 0.0
+    set count 0
+    for {set i 0} {$i < [llength $pins]} {incr i $::balance_sample} {
+        lassign [pin_arrival [lindex $pins $i] ss gclk] early late
+        set sum [expr {$sum + ($early + $late) / 2}]
+        incr count
+    }
+    expr {$sum / $count + $offset}
+}
+set added 0
+set balance [open $results_dir/5_cts_balance.rpt w]
+for {set k 0} {$k < 6} {incr k} {
+    set tap [[[$block findInst clock_tap$k] findITerm Y] getNet]
+    set tile_pins [lmap iterm [$tap getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne $tile_master} continue
+        set iterm
+    }]
+    set groups [dict create \
+        tiles [list [sta_pins $tile_pins] $tile_tree $tile_pins] \
+        gated [list [sta_pins [tree_registers [lindex $gate_roots $k]]] 0.0 \
+            [list [[$block findInst clock_gates$k] findITerm A]]] \
+        free [list [sta_pins [tree_registers [lindex $register_roots $k]]] 0.0 \
+            [list [[$block findInst clock_registers$k] findITerm A]]]]
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set means {}
+        dict for {name group} $groups {
+            lassign $group pins offset
+            if {[llength $pins]} {
+                dict set means $name [group_mean $pins $offset]
+            }
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        puts $balance [format "column %d round %d: %s" $k $round \
+            [join [lmap {name mean} $means { format "%s %.1f" $name $mean }] ", "]]
+        set late 0
+        dict for {name mean} $means {
+            if {$latest - $mean < $balance_step} continue
+            set late 1
+            set loads [lindex [dict get $groups $name] 2]
+            set box [[lindex $loads 0] getBBox]
+            set location [list [microns [$box xMin]] [microns [$box yMin]]]
+            if {$name eq "tiles"} {
+                set location [lmap value [lindex [[$block findInst clock_tap$k] getLocation]] { microns $value }]
+            }
+            insert_buffer -buffer_cell $delay_master -load_pins [sta_pins $loads] -load_pins_on_diff_nets \
+                -buffer_name clock_delay$k -net_name clock_delay$k -location $location
+            incr added
+        }
+        if {!$late} break
+        estimate_parasitics -placement
+    }
+}
+close $balance
+puts "clock: $added delay buffers balance the columns"
+detailed_placement
+estimate_parasitics -placement
+report_tile_clocks 5_cts_balanced {ss ff}
 
 # timing repair
 # Setup is repaired at SS with a small margin for the routes to come. Hold is repaired at both corners with a

@@ -35,15 +35,14 @@ set die_width [expr {2 * $die_margin + [snap_up [expr {5 * $tile_step + $tile_wi
 # By area: the top's cells, with the growth of their flops into scan flops, at the starting utilization, and
 # the 18 SRAMs with their halos, over the width of the spine.
 #   spine = ((cell area + scan growth) / utilization + SRAM area) / spine width
-# By tracks, through an SRAM column: an upright SRAM closes M1 to M4 over 33.6 um, so there the texture bus
-# (530 bits, west to east) has only M6, at 0.064 um a track. With track_use of the tracks in reach for one bus,
-# less the share of the M6 straps,
-#   spine = 530 x 0.064 / (track_use x (1 - M6 strap share))
-# which is 45.6 um at 0.8 and 7% (two 0.288 um straps with their gaps in 10.8 um). The M2 and M4 tracks in the
-# rows beside the SRAM (7 in 0.27 um and 1 in 0.048 um) carry the spine's own wires across the column. The two
-# distributor lanes (320 bits each) run on M6 over the spine-side edge of their tile rows, which the tiles leave
-# free, so each takes a band of 320 x 0.064 / (track_use x (1 - M6 strap share)), 27.6 um, there and nothing in
-# the spine.
+# By tracks, through an SRAM column: an upright SRAM closes M1 to M4 over 33.6 um, so every west-to-east wire
+# that stays in the spine crosses it on M6 (0.064 um a track, less the share of the M6 straps) or on M2 and M4 in
+# the rows beside it (7 tracks in 0.27 um and 1 in 0.048 um). With track_use of these tracks in reach,
+#   spine_tracks / track_use = spine x (1 - M6 strap share) / 0.064 + (spine - SRAM with halos) x (7 / 0.27 + 1 / 0.048)
+# The spine's cross-section carries the texture bus (530), both distributor lanes (640), the tiles' scan wires
+# from the west edge (up to 768) and the top's own logic: a global route of the top counted 2,900 to 3,300
+# tracks across the spine and the M6 bands beside it, of which the lanes' bands over the spine-side edge of the
+# tile rows took up to 1,000. spine_tracks holds the rest.
 set cell_area 0.0
 set scan_growth 0.0
 set srams {}
@@ -70,7 +69,9 @@ set sram_area [expr {[llength $srams] * ($sram_width + 2 * $sram_halo) * ($sram_
 set spine_by_area [expr {(($cell_area + $scan_growth) / $utilization + $sram_area) / $spine_width}]
 lassign $strap_m6 m6_width m6_spacing m6_pitch m6_offset
 set m6_share [expr {2 * ($m6_width + $m6_spacing) / $m6_pitch}]
-set spine_by_tracks [expr {$bus_tracks * 0.064 / ($track_use * (1 - $m6_share))}]
+set beside_tracks [expr {7 / 0.27 + 1 / 0.048}]
+set spine_by_tracks [expr {($spine_tracks / $track_use + ($sram_height + 2 * $sram_halo) * $beside_tracks) /
+    ((1 - $m6_share) / 0.064 + $beside_tracks)}]
 set lane_band [expr {$lane_tracks * 0.064 / ($track_use * (1 - $m6_share))}]
 set spine [snap_up [expr {max($spine_by_area, $spine_by_tracks, $sram_height + 2 * $sram_halo)}] $row_step]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, %d SRAMs %.0f um2 with halos" \
@@ -134,8 +135,8 @@ foreach inst $tiles {
 # must run along the rows as the cells' do. The triangle queues' ten flank the distributor at the middle along the north side of the
 # spine, where the triangle ports are, queue 0 west of it with pins east and queue 1 east of it with pins west.
 # Each stamp queue's pair stands back to back (pins outward) in the spine below the middle of its three tiles,
-# on the side of their row. The pairs of a west or east half stand apart in x, since two SRAMs do not fit the
-# spine's height.
+# on the side of their row. The pairs of a west or east half stand apart in x, so that a cross-section of the
+# spine meets one SRAM at most and keeps its M2 and M4 tracks beside it.
 set middle [expr {$die_width / 2}]
 set sram_pitch [expr {$sram_width + $sram_gap}]
 set north_y [expr {$spine_top - $sram_halo - $sram_height}]
@@ -211,7 +212,8 @@ check_macros
 # Triangle and oversize ports leave north and stamp ports south, on M7 over the tile rows, clear of the M7
 # straps. The bus enters west and leaves east at the spine, on M4 and M6 clear of the spine's M6 straps, with
 # the ring, clocks and resets beside it on the west. The test ports sit west beside the tile rows on M6, each
-# tile's chains beside its own row and the top's chains split between the rows next to the spine.
+# tile's chains beside its own row and the top's chains split between the rows next to the spine. Each triangle
+# port's valid and ready pins stand at the end of its data pins nearest the queues in the middle.
 proc strap_columns {layer strap origin limit} {
     lassign $strap width spacing pitch offset
     set columns {}
@@ -227,8 +229,8 @@ set m6_north [strap_columns M6 $strap_m6 $north_row [expr {$north_row + $tile_he
 
 set pin_start [expr {$die_margin + 1}]
 set pin_end [expr {$die_width - $die_margin - 1}]
-spread_pins [ports_in_order {tri0_valid tri0_data tri0_ready ovs_valid ovs_data ovs_credit tri1_valid tri1_data \
-    tri1_ready}] north $pin_start $pin_end M7 $m7_blocked
+spread_pins [ports_in_order {tri0_data tri0_valid tri0_ready ovs_valid ovs_data ovs_credit tri1_ready tri1_valid \
+    tri1_data}] north $pin_start $pin_end M7 $m7_blocked
 
 set quarter [expr {($pin_end - $pin_start) / 4}]
 set position 0

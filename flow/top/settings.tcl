@@ -14,7 +14,7 @@ set spine_gap 1.0
 set utilization 0.52
 
 # spine track budget
-set bus_tracks 530
+set spine_tracks 2300
 set lane_tracks 320
 set track_use 0.8
 
@@ -22,7 +22,9 @@ set track_use 0.8
 set sram_halo 1.08
 set sram_gap 4.0
 set distributor_width 20.0
-set stamp_queue_offset 12.0
+# The stamp queue pairs of a west or east half stand 40 um apart, centre to centre, so that the pins of the south
+# pair's east SRAM and of the north pair's west SRAM, which face each other, have a channel of some 20 um.
+set stamp_queue_offset 20.0
 set bus_region_width 12.0
 
 # routing
@@ -54,6 +56,11 @@ set tap_master BUFx12f_ASAP7_75t_L
 set column_master BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_skew 30
+set delay_master BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set balance_step 20.0
+set balance_rounds 8
+set balance_sample 7
 
 # timing repair
 set setup_margin 5
