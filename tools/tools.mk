@@ -123,3 +123,43 @@ $(EQUIV_DIR)/mtb/passed: $(TOP_NETLIST)
 # about a minute and a half a corner where sta took fifteen
 FOUR_STATE_SIM = poppy sim -f {files} --top {top} --seed 1
 TIMING_TOOL = $(PNR) -no_init -exit
+
+# equivalence of the placed tile
+# The last netlist of the flow that CI runs, after scan swap and stitching, buffering and repair, is proved
+# against the RTL in functional mode. The scan outputs, which the RTL ties low, leave both sides.
+TILE_PLACED_DB ?= build/pnr/mtb_tile/4_place.odb
+EQUIV_PLACED_DIR := $(EQUIV_DIR)/mtb_tile_placed
+
+.PHONY: equiv-tile-placed
+equiv-tile-placed: $(EQUIV_PLACED_DIR)/passed
+
+$(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
+	rm -rf $(@D) && mkdir -p $(@D)/ref $(@D)/net
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(SS_LIB_FILES)" SRAM_LEF=$(SRAM_LEF_FILE) \
+	  SRAM_LIB=$(SRAM_LIB_FILE) FLOW_DIR=flow THREADS=$(THREADS) RESULTS_DIR=$(@D)/net \
+	  SOURCE_DB=$(TILE_PLACED_DB) NETLIST_OUT=$(@D)/net/placed_full.v \
+	  $(PNR) -no_init -exit flow/write_netlist.tcl > $(@D)/net/write.log 2>&1 || { tail -5 $(@D)/net/write.log; exit 1; }
+	$(PYTHON) tools/drop_output_port.py scan_out $(@D)/net/placed_full.v $(@D)/net/placed.v
+	gatesyn ref --top mtb_tile $(addprefix --lib ,$(SS_LIB_FILES)) --threads $(THREADS) --remove-port scan_out \
+	  --findings $(@D)/ref/findings.txt -o $(@D)/ref/ref.v $(RTL_FILES) > $(@D)/ref/ref.log 2>&1
+	cp -r $(TILE_STAGES) $(@D)/stages
+	printf '%s\n' \
+	  'input_paths:' \
+	  '  - [ref/ref.v, ref/ref.v.boxes]' \
+	  '  - [net/placed.v, ref/ref.v.boxes]' \
+	  'verilog_design1_top: mtb_tile' \
+	  'verilog_design2_top: mtb_tile' \
+	  'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIB_FILES)))]' \
+	  'mode: replace' \
+	  'golden_x: free' \
+	  'coarse_cells: true' \
+	  'clock: [gclk, rclk]' \
+	  'control_rule: off' \
+	  'constants: {scan_en: 0, test_mode: 0}' \
+	  'hints: [stages]' \
+	  'threads: $(THREADS)' \
+	  'budget_wall_s: 3600' \
+	  'report_json: report.json' \
+	  'log_file: eqcheck.log' > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; rc=$$?; tail -5 run.log; exit $$rc
+	touch $@
