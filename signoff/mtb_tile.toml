@@ -60,3 +60,7 @@ scheme = "static"
 from = ["u_ring_node.committed"]
 to = ["u_ring_node.shadow"]
 reason = "the shadows load the committed copies only on cfg_apply, and no commit can change them before the apply has finished"
+
+[[retimed]]
+registers = ["u_recip.*"]
+reason = "synthesis names the staged arrays of the reciprocal apart from the RTL's reading; the unit is proved equal by the equivalence run of the synthesized and placed tile"

@@ -174,6 +174,15 @@ foreach iterm $sinks {
     $iterm connect [lindex $register_roots [nearest_column [lindex [$inst getLocation] 0]]]
     incr moved
 }
+# The trunk, the taps and the roots route on M6 and M7 at twice the width and spacing, since on M4 and M5 the
+# trunk's long wires took some 50 ps more at global route.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+    if {[regexp {^clock_(trunk|tap|gates|registers)} [$net getName]]} {
+        set_net_routing -layers M6-M7 [get_nets [$net getName]]
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
 puts "clock: trunk of 16 buffers, 12 tile pins on 6 taps, $copies gate copies, $moved registers on 6 register roots"
 detailed_placement
 foreach inst [$block getInsts] {

@@ -18,7 +18,7 @@ lefdef.read_lef_with_def = False
 lefdef.lef_files = (
     [f"{platform}/lef/asap7_tech_1x_201209.lef"]
     + [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    + os.environ["BLOCK_LEFS"].split()
+    + [os.path.abspath(path) for path in os.environ["BLOCK_LEFS"].split()]
 )
 
 layout = db.Layout()

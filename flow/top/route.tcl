@@ -19,6 +19,9 @@ set file [open $results_dir/6_2_route_drc.rpt]
 set violations [regexp -all {violation type} [read $file]]
 close $file
 if {$violations} {
+    # the routed design stays for study under a name of its own, and the stage fails
+    write_db $results_dir/6_2_route_drc.odb
+    write_def $results_dir/6_2_route_drc.def
     fail "$violations routing violations left, see 6_2_route_drc.rpt"
 }
 

@@ -37,7 +37,9 @@ set strap_m6 {0.288 0.096 10.8 2.0}
 set strap_m7 {0.544 0.256 21.6 5.0}
 set strap_m8 {1.6 1.0 10.8 4.0}
 set strap_m9 {1.6 1.0 10.8 4.0}
-set sram_strap_m5 {0.12 0.072 2.16 0.5}
+# The SRAMs' own M5 straps stand 4.32 um apart: at 2.16 um they closed a fifth of the M5 tracks over the SRAMs,
+# where the top's wires cross, and detailed routing did not close there.
+set sram_strap_m5 {0.12 0.072 4.32 0.5}
 set bump_pitch 30.0
 set bump_pad 16.0
 
