@@ -20,19 +20,31 @@ cases:
 model-check:
 	$(PYTHON) model/test_model.py --quick
 
-# testbench on RTL through the sign-off command
+# testbench on RTL through the sign-off command, with mutants and coverage
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
 bench:
-	signoff run signoff/mtb.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-mtb
+	signoff run signoff/mtb.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-mtb
 
 bench-tile:
-	signoff run signoff/mtb_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-mtb_tile
+	signoff run signoff/mtb_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-mtb_tile
 
 # constraints and taps before routing
 early: $(TILE_PNR)/4_place.def $(TOP_NETLIST)
 	signoff run signoff/mtb_tile.toml --early $(TILE_PNR)/4_place.def --out $(SIGNOFF_OUT)/early-mtb_tile
 	signoff run signoff/mtb.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early-mtb
 
-ci: model-check bench bench-tile pnr-tile equiv-tile early floorplan-check
+# the flow's part of CI: the tile through placement with its checks, the checks shown to stop on bad inputs,
+# equivalence of the placed netlist, the early sign-off of both levels and the floorplan targets
+ci-flow: model-check
+	$(MAKE) tile-place
+	$(MAKE) tile-faults
+	$(MAKE) equiv-tile-placed
+	$(MAKE) early
+	$(MAKE) floorplan-check-tile
+
+ci:
+	bash scripts/ci_steps.sh
 
 clean:
 	rm -rf build/*

@@ -34,24 +34,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "gclk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "gclk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "rclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "grst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "grst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mtb_tb",
-    "files": ["tb/mtb_tb.sv"],
+    "files": [
+      "tb/mtb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=oversize",
+      "+test=corners",
+      "+test=msaa",
+      "+test=ring",
+      "+test=greset",
+      "+test=rreset",
+      "+test=bus",
+      "+test=credit"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mtb_model.py",
-  "macros": ["fakeregfile_128x64", "mtb_tile"],
+  "macros": [
+    "fakeregfile_128x64",
+    "mtb_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mtb.sdc"]},
-  "goal": {"figure": "bench_tri_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Microtriangle shader rasterization, Sections 3.1 and 3.2"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mtb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tri_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Microtriangle shader rasterization, Sections 3.1 and 3.2"
+    ]
+  }
 }

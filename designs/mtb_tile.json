@@ -70,7 +70,17 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=oversize",
+      "+test=corners",
+      "+test=msaa",
+      "+test=ring",
+      "+test=greset",
+      "+test=rreset",
+      "+test=bus",
+      "+test=credit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -130,8 +130,11 @@ module mtb_ring_top (
       if (head_index == 3'd1) begin
         snapshot <= read_value;
       end
-      if ((head_index >= 3'd2) && for_top && (header[3:0] == OP_WRITE) && (address == ADDR_SCRATCH)) begin
-        scratch[8*byte_lane +: 8] <= source_data;
+      for (int lane = 0; lane < 4; lane++) begin
+        if ((head_index >= 3'd2) && for_top && (header[3:0] == OP_WRITE) && (address == ADDR_SCRATCH)
+            && (byte_lane == 2'(lane))) begin
+          scratch[8*lane +: 8] <= source_data;
+        end
       end
     end
   end
@@ -139,7 +142,12 @@ module mtb_ring_top (
   always_comb begin
     head_byte = source_data;
     if ((head_index >= 3'd2) && for_top && (header[3:0] == OP_READ)) begin
-      head_byte = snapshot[8*byte_lane +: 8];
+      case (byte_lane)
+        2'd0: head_byte = snapshot[7:0];
+        2'd1: head_byte = snapshot[15:8];
+        2'd2: head_byte = snapshot[23:16];
+        default: head_byte = snapshot[31:24];
+      endcase
     end
   end
 
