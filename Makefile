@@ -7,6 +7,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 SIGNOFF_OUT ?= build/signoff
+TOP_PICTURE_DEF ?= $(TOP_PNR)/6_final.def
 PYTHON ?= python3
 
 .PHONY: all cases model-check bench bench-tile early ci signoff clean
@@ -48,3 +49,16 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# small pictures of each level for the documents, drawn from the final DEF
+doc/pictures/mtb_tile.png: $(TILE_PNR)/6_final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.25 EXTRA_LEFS= \
+	  openroad -no_init -exit flow/picture.tcl > build/doc_picture_tile.log 2>&1
+
+doc/pictures/mtb.png: $(TOP_PICTURE_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=1.0 \
+	  EXTRA_LEFS="$(TILE_LEF) $(SRAM_LEF_FILE)" openroad -no_init -exit flow/picture.tcl > build/doc_picture_top.log 2>&1
+
+doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png

@@ -34,7 +34,7 @@ come from the first review and S1 to S5 from a second one. Test names refer to r
        next triangle, whose word then leaves in its place.
      - high
      - An entry is freed only when its triangle is culled or dropped or its last stamp or beat has left.
-     - ``credits`` run with output credits withheld; assertion in the input buffer that no occupied entry is written
+     - ``credit`` run with output credits withheld; assertion in the input buffer that no occupied entry is written
    * - R4
      - Four-stamp triangles need two items a cycle from a group, and one assembler sends a word only every third
        cycle.
@@ -69,7 +69,7 @@ come from the first review and S1 to S5 from a second one. Test names refer to r
      - high
      - One synchronizer per domain and equal register stages to every tile. Every sender starts at the receiver's
        depth, and the outside receivers share ``grst_n``.
-     - ``greset`` and ``credits`` runs; assertions that no credit count exceeds its depth
+     - ``greset`` and ``credit`` runs; assertions that no credit count exceeds its depth
    * - R10
      - The bus and both lanes do not fit on M6 over an upright SRAM column.
      - high

@@ -223,7 +223,8 @@ Node 0 is the top node. Node n from 1 to 12 is the tile at ring position n, whic
 south row from west to east, tiles 6 to 11 the north row from east to west). Node 15 is a broadcast to every tile.
 A tile node acts on a header whose node is 1 and forwards it with node 0, decrements a node from 2 to 14, and forwards
 0 and 15 unchanged, so one tile netlist serves every position. A packet comes back to the host with node 0 when it was
-taken by its node.
+taken by its node, and with node n - NUM_TILES when n named no tile. Broadcast, commit and top packets come back
+unchanged. The commit that the top sends after power-on does not leave on ``ring_out``.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +237,8 @@ taken by its node.
      - The addressed node writes bytes 2 to 5 into the register. Read-only and unused addresses ignore it.
    * - 1
      - read
-     - The addressed node replaces bytes 2 to 5 with the register as they pass. Unused addresses read 0. For a
-       broadcast read the bytes come back from the last tile on the ring.
+     - The addressed node replaces bytes 2 to 5 with the register, sampled when byte 1 passes. Unused addresses read
+       0. For a broadcast read the bytes come back from the last tile on the ring.
    * - 2
      - commit
      - Every tile node copies its staging registers to its committed registers as byte 5 passes, whatever the node
@@ -328,7 +329,8 @@ Top registers (node 0)
      - ``status``
      - RO
      - 0
-     - bit 0 commit pending (taken, not yet applied), bits 15:8 count of finished applies modulo 256
+     - bit 0 commit pending (taken, not yet applied), bits 15:8 count of finished applies modulo 256, counting the
+       apply after power-on, so ``status`` reads 0x00000100 once the block is ready
    * - 0x01
      - ``scratch``
      - RW
@@ -361,7 +363,7 @@ Requests that meet
    * - Write to a staging register after the commit has passed its node
      - Affects the next commit only.
    * - ``grst_n`` alone
-     - Queues, tiles, credits, collector, ``drop_count`` and the gclk side of the apply are cleared. Triangles in the
+     - Both ``triK_ready`` and every output valid fall at the first gclk edge after ``grst_n`` falls. Queues, tiles, credits, collector, ``drop_count`` and the gclk side of the apply are cleared. Triangles in the
        block and outputs not yet sent are lost. The gclk shadows of the configuration keep their values, and the ring
        is not affected. An apply still pending on the ring side is carried out after the reset. ``triK_ready`` rises
        within 16 cycles of the release of ``grst_n`` unless such an apply is pending.

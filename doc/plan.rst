@@ -79,8 +79,9 @@ For each vertex i the tile computes, with one rounding in each step:
      - ``mtb_snap``
      - Xs_i = X_i x 256 rounded to the nearest integer, ties to even
 
-The snap marks a coordinate bad when it is a NaN or an infinity, or when Xs_i lies outside -2^23 to 2^23 - 1, the
-range of signed 16.8.
+The snap marks a coordinate bad when it is a NaN or an infinity, or when the rounded Xs_i lies outside -2^23 to
+2^23 - 1, the range of signed 16.8. So 2^23 - 0.5 rounds to 2^23 and is out of range, while -2^23 + 0.5 rounds to
+-2^23 and is in range.
 
 Outcome of a triangle
 ---------------------
@@ -88,7 +89,8 @@ Outcome of a triangle
 The tests below are taken in this order, and the first that applies decides the outcome.
 
 #. **Drop.** Some w_i, after the flush of denormals, is a zero of either sign, or has its sign bit set and is not a
-   NaN. The triangle is dropped and ``drop_count`` of its tile is incremented.
+   NaN. The triangle is dropped and ``drop_count`` of its tile is incremented. A w of +infinity is not dropped (its
+   reciprocal is +0), nor is a NaN w of either sign.
 #. **Forced.** flags[0] is set. The triangle leaves on the oversize port.
 #. **Not representable.** Some of the six snapped coordinates is bad. Oversize.
 #. **Empty.** The box is empty after the scissor clamp and the tightening below. The triangle is culled.
@@ -266,7 +268,11 @@ The block takes two triangles a cycle, one on each port, which is 12 tiles / 6. 
 item a cycle into its stamp port, so the rate holds while the triangles of a group average fewer than two items
 (stamps, or three beats for an oversize word), and while the oversize port, which sends one word a cycle, keeps up with
 the four groups. The sustained workload uses a mix of one quarter each of one-stamp, two-stamp and four-stamp
-triangles and culled triangles (1.75 items on average), with every credit returned in the cycle after its item.
+triangles and culled triangles (1.75 items on average). The testbench first holds every output credit until both
+triangle queues are full, so that the measuring window sees the block's own rate rather than its buffers, and then
+returns every credit in the cycle after its item. The measured rate is 1980.2 triangles per 1000 cycles, 99.0% of
+the peak of 2000 and 0.2 above the goal. Where the last 1% goes has not been traced yet. A group's collector is
+87.5% busy under this mix, which makes its output bursts the first suspect.
 
 Configuration
 -------------

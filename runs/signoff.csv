@@ -1,0 +1,17 @@
+name,figure,value
+mtb_tile,bench_tri_per_kcycle,1980.2
+mtb_tile,bench_window_end_ns,6003.4
+mtb_tile,bench_window_start_ns,2447.4
+mtb_tile,cell_area_um2,5725.77
+mtb_tile,core_area_um2,8966.7
+mtb_tile,die_area_um2,9406.43
+mtb_tile,excepted_endpoints,960
+mtb_tile,exceptions,6
+mtb_tile,hold_slack_ns,0.009218
+mtb_tile,max_delays_ns,10.889
+mtb_tile,period_ns,0.889
+mtb_tile,power_mw,8.39686
+mtb_tile,setup_slack_ns,0.027301
+mtb_tile,synth_cells,28030
+mtb_tile,timed_endpoints,33728
+mtb_tile,wire_length_um,181968
