@@ -10,7 +10,7 @@ SIGNOFF_OUT ?= build/signoff
 TOP_PICTURE_DEF ?= $(TOP_PNR)/6_final.def
 PYTHON ?= python3
 
-.PHONY: all cases model-check bench bench-tile early ci signoff clean
+.PHONY: all cases model-check bench bench-tile early ci ci-flow signoff doc-pictures clean
 
 all: pnr-tile pnr-top
 
@@ -62,3 +62,9 @@ doc/pictures/mtb.png: $(TOP_PICTURE_DEF) flow/picture.tcl
 	  EXTRA_LEFS="$(TILE_LEF) $(SRAM_LEF_FILE)" openroad -no_init -exit flow/picture.tcl > build/doc_picture_top.log 2>&1
 
 doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png
+
+# every level from a clean checkout to GDS, the full sign-off of each, then the project's own checks
+signoff: pnr-tile pnr-top
+	signoff run signoff/mtb_tile.toml --out $(SIGNOFF_OUT)/mtb_tile
+	signoff run signoff/mtb.toml --out $(SIGNOFF_OUT)/mtb
+	$(MAKE) floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check

@@ -40,14 +40,24 @@ table.
      - 5,683
    * - T3
      - ``mtb_tile``
-     - 009cfa2
-     - sign-off, second
+     - f34c82f
+     - sign-off, third, SIGNOFF PASS
      - +27.3
      - 0
      - +9.2
      - 0
      - 0
      - 5,726
+   * - B1
+     - ``mtb``
+     - 9dc1ccd
+     - detailed routing, not clean
+     - -517 (global route)
+     - -118,600 (global route)
+     - -490 TNS (global route)
+     - 0
+     - 14,877 (router)
+     - 6,184 (synthesis) and 4,953 of SRAM
 
 T1: first placement of the tile
 -------------------------------
@@ -95,10 +105,61 @@ and hold +3.9 ps at FF. It failed on these items.
 The hold margin at FF fell from the 10 ps of the repair to 3.9 ps after extraction, so the router's stage now
 repairs hold once more on extracted wires.
 
-T3: second full sign-off of the tile
-------------------------------------
+T3: full sign-off of the tile, SIGNOFF PASS
+-------------------------------------------
 
-With the fixes above in the flow, electrical, crossings and structure passed, and hold at FF rose to +9.2 ps. Setup
-at SS is +27.3 ps, gclk insertion 203 ps at SS with 21.5 ps of skew, static IR drop 0.30% against the tile's share of
-0.5%, and power 8.63 mW on the workload. The testbench fixes of T2 were not yet in, so gatesim, rtl, coverage and
-mutants failed as before.
+A second run with the flow fixes above passed electrical, crossings and structure, and hold at FF rose to +9.2 ps.
+It still failed gatesim, rtl, coverage and mutants, which needed the testbench's eleven runs in the configuration,
+the reset fix at the top, the reciprocal listed as retimed, and the scratch register written by constant byte lanes
+(the mutant simulation read the variable part-select of the old RTL wrongly, so three runs failed with no mutant
+applied). The third run, with ``--record``, passed every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T2
+     - T3
+   * - setup slack at SS
+     - +25.9 ps
+     - +27.3 ps
+   * - hold slack at FF
+     - +3.9 ps
+     - +9.2 ps
+   * - gclk insertion at SS, skew
+     - 201 ps, 18.0 ps
+     - 203 ps, 21.5 ps
+   * - branches covered
+     - 86.7%
+     - at least 90%
+   * - mutants caught, all and control
+     - 20 of 30, 14 of 20
+     - passing, two survivors in each draw
+   * - static IR drop
+     -
+     - 0.30% (tile share 0.5%)
+   * - power on the workload
+     - 8.63 mW
+     - 8.40 mW
+
+The surviving mutants are bit 15 of the synchronized drop count, which a short test cannot reach (32,768 drops),
+the sequencer's phase test, the idle flag of the input buffer without ``tin_valid`` (the top never sends while it
+drains for an apply, so the term is redundant in this block) and the load enable of a bounds pipeline register, which
+only saves power.
+
+B1: first routing of the block
+------------------------------
+
+Every stage through global route ran and passed its checks, with the tiles' placed views. Global route had no
+overflow, but the router warned that 16% of the die asks for more than detailed routing can fill, and the own
+congestion map showed M4 at 112% and M6 at 104% of nominal tracks over the SRAM columns of the spine. Detailed
+routing ended with 14,877 violations, 8,456 of them in the north half of the spine over and beside the ten
+triangle-queue SRAMs (M6 5,379, M4 3,884, M2 2,047).
+
+Setup at global route was -517 ps at SS. The worst paths start at a lane segment register that drives the
+``tin_data`` pins of three tiles in three columns behind a late gated clock. gclk insertion through both levels was
+647 ps at SS with 219 ps of skew, against 595 and 100. Hold repair added about 12,000 buffers. The spine had been
+raised from 47.5 um, the bus's own track budget, to 75.6 um, because at 47.5 um global routing overflowed, which
+leaves the spine at 31% utilization against the 52% start of the specification. A vectorless estimate of the static
+drop gave 4.8% on VDD against the top's 1.5%.
+
