@@ -305,9 +305,60 @@ complete once the commit has returned.
 Floorplan
 ---------
 
-To be derived from the first synthesis: tile and spine sizes, channel widths and the spine track budget through an
-SRAM column on M2, M4 and M6. SRAMs are placed R0, R180, MX or MY only, with the transistors of every macro in the
-direction of the rows, and the track budget is closed by the spine's height.
+Size
+~~~~
+
+The first synthesis gave 26,699 cells for the tile with seven input entries and 28,030 with eight, and 31,871 for
+the top without its tiles, at a mean of 0.161 um2 a cell rather than the 0.11 of the first estimate. Twelve tiles
+make 368,000 cells, 20% above the planned 306,000. Ten tiles would come nearer, but the rate is the tile count over
+six and the specification asks for two triangles a cycle, so ``NUM_TILES`` stays 12.
+
+Tile
+~~~~
+
+The tile's core holds its synthesized cells and the area that the scan swap adds (each DFFHQN becomes its SDFH
+twin) at 58%, on a die twice as tall as wide whose sides are whole multiples of the row height and the site width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells and scan growth
+     - 4,309 + 563 um2 (seven entries); the same rule gives the die below with eight
+   * - die
+     - 68.58 x 137.16 um, core margin 1.08 um
+   * - starting utilization
+     - 57.5% measured on the floorplan, 64.3% after placement, repair, the clock tree and hold buffers
+   * - signal pins
+     - 544 on the north edge in the order of the data flow (triangle in, output channel, configuration and clocks,
+       ring, scan), on M3 and M5, off the M5 supply straps
+   * - supply
+     - M1 and M2 rails, and M5 straps in VSS and VDD pairs every 4.32 um, which are the tile's supply pins
+   * - routing
+     - signals on M2 to M5, clocks on M4 and M5
+
+The south row is placed R0 and the north row MX, so every tile's pins face the spine.
+
+Block
+~~~~~
+
+The block is six tiles and five channels wide and two tiles and the spine tall. Channels between tiles are
+9.9 um, so that every tile lands on the 0.144 um grid on which the tile's tracks and the top's agree. The spine's
+height comes from a track budget through an SRAM column, since an SRAM obstructs M1 to M4 and leaves only M6 as a
+horizontal layer over it. The bus alone needs 530 M6 tracks, which a 47.5 um spine holds, but the first global route
+of the top counted about 3,250 tracks across the SRAM columns, from the bus, both lanes, the tiles' scan wires from
+the west edge and the top's own logic, and detailed routing failed over the SRAMs at 75.6 um (run B1). The
+floorplan script derives the spine from that count with 80% of the tracks in reach usable, and the run record gives
+the height that each floorplan used. The spine's utilization is therefore well below the 52% start of the
+specification.
+
+SRAMs are placed R0, R180, MX or MY only, since turning one by 90 degrees would put its fins across those of the
+rows. They stand upright with their pin edges facing the logic: the ten of the triangle queues at the middle beside
+the distributor, and each stamp queue's two below the middle of its three tiles. The two texture bus stages are held
+in regions of the spine at one third and two thirds of the width. Triangle and oversize ports are on the north edge,
+stamp ports on the south edge, the bus enters west and leaves east at the spine, and the ring, clocks, resets and
+test ports are on the west edge, test ports beside their tile rows.
 
 Clocks, power and scan
 ----------------------

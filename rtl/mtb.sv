@@ -70,7 +70,7 @@ module mtb
   logic [GROUPS-1:0]              segment_drained;
 
   logic [NUM_TILES-1:0]           tin_valid;
-  logic [GROUPS-1:0][TRI_W-1:0]   tin_data;
+  logic [NUM_TILES-1:0][TRI_W-1:0] tin_data;
   logic [NUM_TILES-1:0]           tin_credit;
   logic [NUM_TILES-1:0]           tout_valid;
   logic [NUM_TILES-1:0]           tout_kind;
@@ -204,7 +204,7 @@ module mtb
       .lane_tile     (lane_tile[s / 2]),
       .lane_data     (lane_data[s / 2]),
       .tin_valid     (tin_valid[3*s +: 3]),
-      .tin_data      (tin_data[s]),
+      .tin_data      (tin_data[3*s +: 3]),
       .tin_credit    (tin_credit[3*s +: 3]),
       .cfg_idle      (cfg_idle[3*s +: 3]),
       .credit_return (credit_return[3*s +: 3]),
@@ -325,7 +325,7 @@ module mtb
       .grst_n         (tile_grst_n[t]),
       .rrst_n         (tile_rrst_n[t]),
       .tin_valid      (tin_valid[t]),
-      .tin_data       (tin_data[t / 3]),
+      .tin_data       (tin_data[t]),
       .tin_credit     (tin_credit[t]),
       .tout_valid     (tout_valid[t]),
       .tout_kind      (tout_kind[t]),

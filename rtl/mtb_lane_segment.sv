@@ -10,7 +10,7 @@ module mtb_lane_segment
   input  logic [2:0]       lane_tile,
   input  logic [TRI_W-1:0] lane_data,
   output logic [2:0]       tin_valid,
-  output logic [TRI_W-1:0] tin_data,
+  output logic [2:0][TRI_W-1:0] tin_data,
   input  logic [2:0]       tin_credit,
   input  logic [2:0]       cfg_idle,
   output logic [2:0]       credit_return,
@@ -19,22 +19,27 @@ module mtb_lane_segment
 );
 
   logic [2:0] select;
-  logic       segment_clk;
 
-  for (genvar i = 0; i < 3; i++) begin : g_select
+  // second lane stage, one copy a tile
+  // Each tile has its own register, placed at its pins, so that no register drives pins in three columns.
+  for (genvar i = 0; i < 3; i++) begin : g_tile_stage
+    logic             tile_clk;
+    logic [TRI_W-1:0] data;
+
     assign select[i] = lane_valid && (lane_tile == 3'(FIRST + i));
-  end
 
-  // second lane stage, shared by three tiles
-  mtb_clock_gate u_segment_gate (
-    .clk       (clk),
-    .enable    (select != 3'b000),
-    .test_en   (scan_en),
-    .gated_clk (segment_clk)
-  );
+    mtb_clock_gate u_tile_gate (
+      .clk       (clk),
+      .enable    (select[i]),
+      .test_en   (scan_en),
+      .gated_clk (tile_clk)
+    );
 
-  always_ff @(posedge segment_clk) begin
-    tin_data <= lane_data;
+    always_ff @(posedge tile_clk) begin
+      data <= lane_data;
+    end
+
+    assign tin_data[i] = data;
   end
 
   // first return stage

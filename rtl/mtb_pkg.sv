@@ -13,6 +13,6 @@ package mtb_pkg;
 
   // scan chains
   localparam int TILE_CHAINS = 32;
-  localparam int TOP_CHAINS = 64;
+  localparam int TOP_CHAINS = 66;
 
 endpackage

@@ -58,6 +58,50 @@ table.
      - 0
      - 14,877 (router)
      - 6,184 (synthesis) and 4,953 of SRAM
+   * - B2
+     - ``mtb``
+     - this commit's flow, with ``TOP_CHAINS`` 66 from a copy
+     - final, GDS
+     - +30.3 (extracted)
+     - 0
+     - -9.3 (extracted)
+     - 0
+     - 0
+     - 36,940 cells (synthesis)
+
+S1: first synthesis of both levels
+----------------------------------
+
+Synthesis at 889 ps with the SS libraries of all three thresholds gave the counts below, with the SRAM estimated
+from its typical view. The walker loop had +57 ps with ideal clocks and fanout-based wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - SLVT
+     - Cell area (um2)
+     - Worst slack, layout estimate
+   * - ``mtb_tile``, seven entries
+     - 26,699
+     - 7,716
+     - 9.9%
+     - 4,309
+     - +2 ps
+   * - ``mtb`` without tiles
+     - 32,180
+     - 16,534
+     - 2.7%
+     - 6,184, and 4,953 of SRAM
+     - +6 ps
+
+Twelve tiles make 352,568 cells, and ten would make 299,000, nearer the 306,000 of the specification. The rate is
+the tile count over six, so ten tiles would reach only 1667 triangles per 1000 cycles against the goal of 1980, and
+the count stays at 12. The flops set the scan chains: 32 a tile and 64 at the top keep every chain under 300 flops.
+With seven entries the workload reached 1948 triangles per 1000 cycles, and eight entries (28,030 cells a tile)
+brought it to 1980.2.
 
 T1: first placement of the tile
 -------------------------------
@@ -163,3 +207,45 @@ raised from 47.5 um, the bus's own track budget, to 75.6 um, because at 47.5 um 
 leaves the spine at 31% utilization against the 52% start of the specification. A vectorless estimate of the static
 drop gave 4.8% on VDD against the top's 1.5%.
 
+
+B2: the block routed clean
+--------------------------
+
+Three changes followed from B1. Each tile got its own last lane register, placed in a band beside its ``tin_data``
+pins, so that no register drives pins in three columns (2,560 more flops, the same latency and credit accounting,
+and the same 1980.2 triangles per 1000 cycles on the workload). All 18 SRAMs moved onto the spine's centre line, so
+that full M2, M4 and M6 channels run the whole width above and below them for the lanes, the bus and the tiles'
+pins, and the spine grew to 95.04 um from the 3,250 tracks that B1's global route counted across an SRAM column, at
+80% use. The remaining violations sat at the pins of the SRAMs facing west, and depended on where their pin edge fell
+against the 0.048 um M5 pitch: about 400 at each SRAM at 0, 0.006 and 0.036 um past it, 129 in all at 0.024 um,
+and none at 0.042 um, where those SRAMs now sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B1
+     - B2
+   * - die
+     - 465.3 x 356.4 um
+     - 465.3 x 375.8 um
+   * - spine utilization at placement
+     - 31%
+     - 27.6%
+   * - detailed route violations
+     - 14,877
+     - 0
+   * - setup at SS
+     - -517 ps (global route)
+     - +30.3 ps (extracted)
+   * - hold at FF
+     - -490 ps TNS (global route)
+     - -9.3 ps, TNS -40.6 ps (extracted)
+   * - gclk insertion and skew through both levels at SS
+     - 647 ps, 219 ps
+     - 569 ps, 181 ps
+
+The added flops no longer fit 64 top chains of 300, so ``TOP_CHAINS`` is 66 and the top's rclk chain is 449. This
+run used copies of the two files with that change, which the next build takes from the repository. Skew is still
+above 100 ps, mostly inside the top's own tree behind the copies of its clock gates, and hold misses by up to 9.3 ps
+after extraction.

@@ -1,4 +1,4 @@
-include = "signoff/mtb.limits.toml"
+include = ["signoff/mtb.limits.toml", "signoff/mtb_power.toml"]
 design = "design.json"
 
 [files]
@@ -29,3 +29,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in layout"
+
+[[rebuilt]]
+committed = "signoff/mtb_power.toml"
+built = "build/pnr/mtb/power_sources.toml"

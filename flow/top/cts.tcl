@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $sram_pins] SRAM clock pins taken off gclk"
 
 # gclk trunk
-# gclk enters at the west end of the spine. A trunk of buffers along the spine's middle carries it to the
+# gclk enters at the west end of the spine. A trunk of buffers along the spine carries it to the
 # middle of the block, where it splits to the second and fifth tile columns, and from each of these to the three
 # columns of its half. Each column's tap drives the clock pins of its two tiles directly, with little wire, and
 # two roots of the top's own tree for that column: one for the clock gates and one for the free-running
@@ -91,8 +91,12 @@ proc nearest_column {x} {
     return $best
 }
 
-set rows_y [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]
-set trunk_y [microns [expr {([tcl::mathfunc::min {*}$rows_y] + [tcl::mathfunc::max {*}$rows_y]) / 2}]]
+# The SRAMs stand on the spine's centre line, so the trunk runs in the first rows below their keep-out.
+set sram_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    [$inst getBBox] yMin
+}]]
+set trunk_y [expr {[microns $sram_bottom] - $sram_halo - 2.16}]
 set die_width [microns [[$block getDieArea] dx]]
 set middle [expr {$die_width / 2}]
 

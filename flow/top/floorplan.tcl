@@ -40,9 +40,10 @@ set die_width [expr {2 * $die_margin + [snap_up [expr {5 * $tile_step + $tile_wi
 # the rows beside it (7 tracks in 0.27 um and 1 in 0.048 um). With track_use of these tracks in reach,
 #   spine_tracks / track_use = spine x (1 - M6 strap share) / 0.064 + (spine - SRAM with halos) x (7 / 0.27 + 1 / 0.048)
 # The spine's cross-section carries the texture bus (530), both distributor lanes (640), the tiles' scan wires
-# from the west edge (up to 768) and the top's own logic: a global route of the top counted 2,900 to 3,300
-# tracks across the spine and the M6 bands beside it, of which the lanes' bands over the spine-side edge of the
-# tile rows took up to 1,000. spine_tracks holds the rest.
+# from the west edge (up to 768) and the top's own logic. A global route of the top on a 75.6 um spine counted
+# 3,250 tracks across the SRAM columns, 112% of M4 and 104% of M6 there, and detailed routing failed over them,
+# so spine_tracks is that count. With track_use at 0.8 this gives 93.7 um, and 95.04 um on the row step: 1,380
+# M6 tracks and 2,770 M2 and M4 tracks in the 59.3 um beside an SRAM, 4,150 in all.
 set cell_area 0.0
 set scan_growth 0.0
 set srams {}
@@ -132,19 +133,29 @@ foreach inst $tiles {
 
 # SRAMs
 # They stand upright, R0 with pins west or MY with pins east, and never turn by 90 degrees, since their fins
-# must run along the rows as the cells' do. The triangle queues' ten flank the distributor at the middle along the north side of the
-# spine, where the triangle ports are, queue 0 west of it with pins east and queue 1 east of it with pins west.
-# Each stamp queue's pair stands back to back (pins outward) in the spine below the middle of its three tiles,
-# on the side of their row. The pairs of a west or east half stand apart in x, so that a cross-section of the
-# spine meets one SRAM at most and keeps its M2 and M4 tracks beside it.
+# must run along the rows as the cells' do. All 18 stand in one row on the spine's centre line, so that a
+# channel of full M2, M4 and M6 tracks runs the whole width above them and another below. The tiles' pins land
+# in these channels and not over an SRAM, the north row's interfaces and lane in the north channel and the south
+# row's in the south one, and the bus and lanes pass the SRAMs beside them.
+# The triangle queues' ten flank the distributor at the middle, queue 0 west of it with pins east and queue 1
+# east of it with pins west. Each stamp queue's pair stands back to back (pins outward) below the middle of its
+# three tiles, the south groups' pairs west of the middle tile and the north groups' pairs east of it.
 set middle [expr {$die_width / 2}]
 set sram_pitch [expr {$sram_width + $sram_gap}]
-set north_y [expr {$spine_top - $sram_halo - $sram_height}]
-set north_y [expr {$row_step * floor($north_y / $row_step + 1e-9)}]
-set south_y [snap_up [expr {$spine_bottom + $sram_halo}] $row_step]
+set sram_y [expr {$spine_bottom + $row_step * round(($spine - $sram_height) / 2 / $row_step)}]
 set sram_boxes {}
+set queue_span {}
+# An SRAM's pins are M4 stubs on its pin edge, reached through M5 vias just inside that edge. With the west pin
+# edge of an R0 SRAM at 0, 0.006 or 0.036 um past the M5 pitch of 0.048 um, the router left some 400 violations at
+# each one's pins. At 0.024 um it left 129 in the whole top but ended its wires barely inside 228 pins, and at
+# 0.042 um the top routed clean. An R0 SRAM therefore moves west to 0.042 um past that pitch on the 0.054 um site
+# step, which is 0.378 um past a multiple of 0.432 um. MY SRAMs routed cleanly at every offset.
 proc place_sram {inst x y orientation} {
-    set x [expr {0.054 * round($x / 0.054)}]
+    if {$orientation eq "R0"} {
+        set x [expr {0.378 + 0.432 * floor(($x - 0.378) / 0.432)}]
+    } else {
+        set x [expr {0.054 * round($x / 0.054)}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend ::sram_boxes [list $x $y [expr {$x + $::sram_width}] [expr {$y + $::sram_height}]]
@@ -154,11 +165,12 @@ foreach inst $srams {
     if {[regexp {u_tri_queue(\d)\..*g_bank\[(\d+)\]} $name -> queue bank]} {
         if {$queue == 0} {
             set x [expr {$middle - $distributor_width / 2 - $bank * $sram_pitch - $sram_width}]
-            place_sram $inst $x $north_y MY
+            place_sram $inst $x $sram_y MY
         } else {
             set x [expr {$middle + $distributor_width / 2 + $bank * $sram_pitch}]
-            place_sram $inst $x $north_y R0
+            place_sram $inst $x $sram_y R0
         }
+        lappend queue_span {*}[lindex $sram_boxes end]
     } elseif {[regexp {g_group\[(\d+)\]\.u_stamp_queue\..*g_bank\[(\d+)\]} $name -> group bank]} {
         # group 0 is tiles 0 to 2 (south, west), 1 is 3 to 5 (south, east), 2 is 6 to 8 (north, east) and
         # 3 is 9 to 11 (north, west)
@@ -166,16 +178,59 @@ foreach inst $srams {
         set south [expr {$group in {0 1}}]
         set center [expr {$die_margin + ($west ? 1 : 4) * $tile_step + $tile_width / 2}]
         set center [expr {$center + ($south ? -1 : 1) * $stamp_queue_offset}]
-        set y [expr {$south ? $south_y : $north_y}]
         if {$bank == 0} {
-            place_sram $inst [expr {$center - $sram_width - 0.11}] $y R0
+            place_sram $inst [expr {$center - $sram_width - 0.11}] $sram_y R0
         } else {
-            place_sram $inst $center $y MY
+            place_sram $inst $center $sram_y MY
         }
     } else {
         fail "SRAM [$inst getName] belongs to no queue"
     }
 }
+
+# keep-outs
+# No rows run under an SRAM or its halo, nor under the gaps between the triangle queues' SRAMs, since the pins
+# of a bank face each gap and need all of it to reach M5 and the channels. The rows are cut there rather than
+# blocked, so that every row piece ends in a tap cell of its own.
+proc cut_rows {x1 y1 x2 y2} {
+    foreach row [$::block getRows] {
+        lassign [$row getOrigin] origin_x origin_y
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set count [$row getSiteCount]
+        set end_x [expr {$origin_x + $count * $step}]
+        set left [expr {round($x1 * $::dbu)}]
+        set right [expr {round($x2 * $::dbu)}]
+        if {$origin_y < round($y1 * $::dbu) || $origin_y >= round($y2 * $::dbu)} continue
+        if {$right <= $origin_x || $left >= $end_x} continue
+        set west_sites [expr {max(0, ($left - $origin_x) / $step)}]
+        set east_first [expr {min($count, ($right - $origin_x + $step - 1) / $step)}]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $::block ${name}_w $site $origin_x $origin_y $orient $direction $west_sites $step
+        }
+        if {$east_first < $count} {
+            odb::dbRow_create $::block ${name}_e $site [expr {$origin_x + $east_first * $step}] $origin_y $orient \
+                $direction [expr {$count - $east_first}] $step
+        }
+    }
+}
+set row_bottom [expr {$sram_y - $sram_halo}]
+set row_top [expr {$sram_y + $sram_height + $sram_halo}]
+foreach sram_box $sram_boxes {
+    lassign $sram_box left bottom right top
+    cut_rows [expr {$left - $sram_halo}] $row_bottom [expr {$right + $sram_halo}] $row_top
+}
+set xs [lsort -real [concat {*}[lmap {x1 y1 x2 y2} $queue_span { list $x1 $x2 }]]]
+set west_end [lindex $xs 0]
+set east_end [lindex $xs end]
+cut_rows $west_end $row_bottom [expr {$middle - $distributor_width / 2}] $row_top
+cut_rows [expr {$middle + $distributor_width / 2}] $row_bottom $east_end $row_top
+puts [format "floorplan: SRAM row from %.2f to %.2f um, queues from %.1f to %.1f um" $sram_y \
+    [expr {$sram_y + $sram_height}] $west_end $east_end]
 
 # texture bus stages
 # Each stage's registers are held in a band of the spine at one third and two thirds of the width, so that the
@@ -206,6 +261,35 @@ foreach stage {1 2} {
     puts [format "floorplan: %d cells of u_tex_stage%d between %.1f and %.1f um" $members $stage \
         [lindex $box 0] [lindex $box 2]]
 }
+# lane stages at the tiles
+# Each tile's own lane register stands in a band of the spine's rows next to its tin_data pins, which lie over
+# the west 41 um of the tile's spine edge, so that the register's wires to the tile are short and equal.
+foreach inst $tiles {
+    regexp {g_tile\[(\d+)\]} [plain [$inst getName]] -> index
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    if {$index < 6} {
+        set box [list $left $spine_bottom [expr {$left + 42.0}] [expr {$spine_bottom + $tin_band}]]
+    } else {
+        set box [list $left [expr {$spine_top - $tin_band}] [expr {$left + 42.0}] $spine_top]
+    }
+    set region [odb::dbRegion_create $block tin_stage$index]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region tin_stage$index]
+    set pattern "g_segment\\\[[expr {$index / 3}]\\\].u_segment.g_tile_stage\\\[[expr {$index % 3}]\\\].*"
+    set members 0
+    foreach member [$block getInsts] {
+        if {[string match $pattern [plain [$member getName]]]} {
+            $group addInst $member
+            incr members
+        }
+    }
+    if {$members < 320} {
+        fail "only $members cells of tile $index's lane stage"
+    }
+}
+puts "floorplan: lane stages held beside their tiles' pins"
 check_macros
 
 # pins

@@ -23,7 +23,10 @@ set tile_ports [llength [lsearch -all -glob [lmap mterm [[[ord::get_db] findMast
     $mterm getName }] {scan_in\[*}]]
 set tile_count [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {
     [$inst getMaster] getName }] $tile_master]]
-stitch_scan_chains $chain_max $results_dir/scan_chains.txt $chain_clocks [expr {$tile_count * $tile_ports}] \
+set top_chains [expr {[llength [lsearch -all -regexp [lmap bterm [[ord::get_db_block] getBTerms] {
+    $bterm getName }] {^scan_in\[}]] - $tile_count * $tile_ports}]
+stitch_scan_chains $chain_max $results_dir/scan_chains.txt \
+    [list gclk [expr {$top_chains - $rclk_chain_count}] rclk $rclk_chain_count] [expr {$tile_count * $tile_ports}] \
     split_bands
 check_constraints
 check_scan_port_clocks

@@ -14,22 +14,26 @@ set spine_gap 1.0
 set utilization 0.52
 
 # spine track budget
-set spine_tracks 2300
+# spine_tracks is the crossing that the last global route counted through the SRAM columns of the spine, with the
+# lanes' bands over the tile rows left out: 950 on M2, 1,030 on M4 and 1,260 on M6.
+set spine_tracks 3250
 set lane_tracks 320
 set track_use 0.8
 
 # macros in the spine
 set sram_halo 1.08
-set sram_gap 4.0
-set distributor_width 20.0
+set sram_gap 5.4
+set distributor_width 12.0
 # The stamp queue pairs of a west or east half stand 40 um apart, centre to centre, so that the pins of the south
 # pair's east SRAM and of the north pair's west SRAM, which face each other, have a channel of some 20 um.
 set stamp_queue_offset 20.0
 set bus_region_width 12.0
+set tin_band 8.64
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_restarts 6
 
 # power grid
 set strap_m5 {0.12 0.072 4.32 1.08}
@@ -44,10 +48,10 @@ set bump_pitch 30.0
 set bump_pad 16.0
 
 # placement and scan
-# The top's 16,400 gclk flops take chains 384 to 446 and its 142 rclk flops chain 447, as the constraints time them.
+# The top's rclk flops take its last chain, as the constraints time them, and its gclk flops every chain before it.
 set place_density 0.65
 set chain_max 300
-set chain_clocks {gclk 63 rclk 1}
+set rclk_chain_count 1
 set scan_enable_fanout 16
 
 # clock tree
