@@ -9,7 +9,7 @@ open_stage 2_grid
 # the kit has no scan flop. They stay out of the chains, and test mode bypasses the synchronizers. Any other flop
 # without a twin stops the stage.
 set left [swap_scan_flops]
-set strays [lsearch -all -inline -not -regexp $left {^u_reset_tree\.(u_\w+_sync\.stage[12]|\w+_n)\S* \(DFFASRHQNx1_ASAP7_75t_[RL]\)$}]
+set strays [lsearch -all -inline -not -regexp $left {^u_reset_tree\.(u_\w+_sync\.stage[12]|\w+_n)\S* \(DFFASRHQNx1_ASAP7_75t_(R|L|SL)\)$}]
 if {[llength $strays]} {
     fail "[llength $strays] flops outside the reset synchronizers have no scan twin: [lrange $strays 0 9]"
 }
