@@ -48,6 +48,16 @@ table.
      - 0
      - 0
      - 5,726
+   * - T4
+     - ``mtb_tile``
+     - d08b97a (RTL freeze)
+     - sign-off, SIGNOFF PASS
+     - +27.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,726
    * - B1
      - ``mtb``
      - 9dc1ccd
@@ -190,6 +200,17 @@ The surviving mutants are bit 15 of the synchronized drop count, which a short t
 the sequencer's phase test, the idle flag of the input buffer without ``tin_valid`` (the top never sends while it
 drains for an apply, so the term is redundant in this block) and the load enable of a bounds pipeline register, which
 only saves power.
+
+T4: the tile on the frozen RTL
+------------------------------
+
+The lane registers of B2 and the scan chain count changed the top's RTL and the package that both levels read, so
+the tile was signed off again at the freeze, with ``--record``. Its netlist and layout were unchanged and every check
+passed with the figures of T3. The block-level mutant draw of the CI run at that time left six survivors within the
+bars: a tile's reset of a multiplier valid, the power-on reset input held high (simulation starts from zeros, so
+the synchronizers still see a reset), the sign of the reciprocal (every w that reaches it is positive), a bounds load
+enable, the forced-oversize term of the stamp flag (the walker takes an oversize outcome first) and a prefetch
+condition of a stamp queue, which changes only when a word is read.
 
 B1: first routing of the block
 ------------------------------

@@ -1,5 +1,6 @@
 include = ["signoff/mtb.limits.toml", "signoff/mtb_power.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/mtb/synth.v"

@@ -8,48 +8,57 @@ triangles with w <= 0 are counted and dropped. Twelve hardened tiles (`mtb_tile`
 around a spine (`mtb`) that holds the triangle and stamp queues in 18 SRAMs, the distributor, the collector, the
 configuration ring and a 530-bit texture bus with exactly two register stages.
 
-<img src="doc/pictures/mtb_tile.png" alt="routed tile" width="140">
+<img src="doc/pictures/mtb.png" alt="routed block" width="465"> <img src="doc/pictures/mtb_tile.png" alt="routed tile" width="140">
 
-The routed tile, 68.6 x 137.2 um (run T3 of `runs/runs.rst`).
+The routed block, 465.3 x 375.8 um, with its twelve tiles around the spine (run B2 of `runs/runs.rst`), and one
+routed tile, 68.6 x 137.2 um (run T4).
 
-**Status: not signed off.** The tile gives SIGNOFF PASS. The block is placed and routed but its detailed routing
-still has DRC violations, so its full sign-off has not been run (see below).
+**Status: not signed off.** The tile gives SIGNOFF PASS. The block is routed with no router violations, but its
+hold, clock skew and static drop are still open (see below).
+
+The RTL is frozen at commit d08b97a. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of the tile come from `signoff run signoff/mtb_tile.toml --record` at commit f34c82f (run T3, excerpt in
+Figures of the tile come from `signoff run signoff/mtb_tile.toml --record` at commit d08b97a (run T4, excerpt in
 `runs/excerpts/mtb_tile_signoff.txt`, figures in `runs/signoff.csv`). Figures of the block come from the runs named
 in the last column, recorded in `runs/runs.rst`.
 
 | Target (specification) | Tile | Block | Run |
 |---|---|---|---|
-| gclk 889 ps setup at SS, 5% OCV, 27 ps uncertainty | +27.3 ps | -517 ps at global route, not routed clean | T3, B1 |
-| hold at FF and SS, 8 ps uncertainty | +9.2 ps | not measured after routing | T3 |
-| walker loop positive in every tile instance, flat | +96.9 ps alone | not measured on final views | T3 |
-| gclk insertion at most 595 ps through both levels | 203 ps inside | 647 ps at global route | T3, B1 |
-| gclk skew at most 100 ps through both levels | 21.5 ps inside | 219 ps at global route | T3, B1 |
-| throughput at least 1980 triangles per 1000 cycles | 1980.2 (bench, RTL) | same bench | T3 |
+| gclk 889 ps setup at SS, 5% OCV, 27 ps uncertainty | +27.3 ps | +30.3 ps (flow's extraction) | T4, B2 |
+| hold at FF and SS, 8 ps uncertainty | +9.2 ps | -9.3 ps at FF (flow's extraction) | T4, B2 |
+| walker loop positive in every tile instance, flat | +96.9 ps alone | not measured on final views | T4 |
+| gclk insertion at most 595 ps through both levels | 203 ps inside | 569 ps | T4, B2 |
+| gclk skew at most 100 ps through both levels | 21.5 ps inside | 181 ps | T4, B2 |
+| throughput at least 1980 triangles per 1000 cycles | 1980.2 (bench, RTL) | same bench | T4 |
 | texture bus exactly two stages | | 2 (netlist trace) | B1 |
 | SLVT at most 25% of cells | 6.6% | 8.4% top, 6.8% block | B1 |
-| static IR drop: tile 0.5%, top 1.5% | 0.30% | 4.8% (own vectorless estimate) | T3, B1 |
-| starting utilization: tile 58%, top 52% over the spine | 57.5% | 31% | T1, B1 |
+| static IR drop: tile 0.5%, top 1.5% | 0.30% | 4.8% (own vectorless estimate on B1) | T4, B1 |
+| starting utilization: tile 58%, top 52% over the spine | 57.5% | 27.6% | T1, B2 |
 | channels between tiles at most 10 um | | 9.9 um | B1 |
-| chains of at most 300 flops | 269 longest | 261 longest | T3, B1 |
-| about 306,000 cells in all | 28,030 synthesized | 31,871 top, 368,231 block | T3, B1 |
+| chains of at most 300 flops | 269 longest | 261 longest | T4, B1 |
+| about 306,000 cells in all | 28,030 synthesized | 36,940 top, 373,300 block | T4, B2 |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the bit-exact model and vector sets, the RTL of both levels, the
-testbench with eleven runs, and the tile, which passes every sign-off check including gate-level simulation,
-equivalence, mutants (two survivors in each draw, within the bars) and coverage.
+testbench with eleven runs, the tile, which passes every sign-off check including gate-level simulation,
+equivalence, mutants (two survivors in each draw, within the bars) and coverage, and the block's routing, with no
+router violation and setup met at SS.
 
 Open, each in `signoff/pending` with its figure:
 
-- The block's detailed routing has DRC violations concentrated over the ten triangle-queue SRAMs in the north half of
-  the spine, and its lanes miss timing at global route. The block's full sign-off has not been run.
-- gclk insertion and skew through both levels, flat timing on final views, and the top's IR drop.
+- The block's hold misses by up to 9.3 ps after extraction (40.6 ps in all), which wants a scripted hold ECO on the
+  routed database.
+- gclk skew through both levels is 181 ps against 100 ps, mostly inside the top's own tree behind the copies of its
+  clock gates. Insertion is 569 ps against 595 ps.
+- The top's static drop was 4.8% in a vectorless estimate against its 1.5% share, and has not been measured on the
+  current floorplan with the workload's activity.
+- The spine is 95 um tall to carry the 3,250 tracks that cross an SRAM column, which leaves it at 27.6% utilization
+  against the 52% start of the specification.
 - The throughput meets its goal by 0.2 triangles per 1000 cycles, with the cause of the last 1% untraced.
-- The block has 368,000 synthesized cells against about 306,000 planned. Ten tiles would come nearer but cannot
+- The block has 373,000 synthesized cells against about 306,000 planned. Ten tiles would come nearer but cannot
   reach the rate of 1980, so NUM_TILES stays 12.
 
 ## Building and testing
