@@ -396,9 +396,9 @@ def check_top(report, args, settings, limits, platform_dir):
     spine_width = (die[2] - die[0]) / dbu - 2 * float(settings["die_margin"])
     sram_area = sum(box_area(keep_out) for _, keep_out in halo_boxes) / dbu ** 2
     by_area = (start_cells / TOP_UTILIZATION + sram_area) / spine_width
-    report.add("starting utilization", starting <= TOP_UTILIZATION + UTILIZATION_TOLERANCE,
-               f"{100 * starting:.1f}% of {free:.0f} um2 of spine rows beside the SRAMs, target at most "
-               f"{100 * TOP_UTILIZATION:.0f}% + {100 * UTILIZATION_TOLERANCE:.0f} points (placed {100 * placed:.1f}%); "
+    report.add("starting utilization", abs(starting - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE,
+               f"{100 * starting:.1f}% of {free:.0f} um2 of spine rows beside the SRAMs, target "
+               f"{100 * TOP_UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points (placed {100 * placed:.1f}%); "
                f"spine {spine:.2f} um high, {by_area:.2f} um by area at the target")
 
     # scan, through the tile chains

@@ -186,9 +186,10 @@ def main():
         top_start_util = (cell_area(macros, top_start.components.values())
                           + scan_growth(macros, top_start.components.values())) / start_free
         top_util = cell_area(macros, top.components.values()) / top_free
-        report.add("top utilization over the spine", top_start_util <= TOP_UTILIZATION + UTILIZATION_TOLERANCE,
-                   f"{100 * top_util:.1f}% now, {100 * top_start_util:.1f}% at the floorplan, target at most "
-                   f"{100 * TOP_UTILIZATION:.0f}% + {100 * UTILIZATION_TOLERANCE:.0f} points at the start")
+        report.add("top utilization over the spine",
+                   abs(top_start_util - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                   f"{100 * top_util:.1f}% now, {100 * top_start_util:.1f}% at the floorplan, target "
+                   f"{100 * TOP_UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points at the start")
 
         # channels
         gaps = []

@@ -10,6 +10,38 @@ link_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
+# placement guides
+# The bands that held the bus stages and each tile's lane register only guided placement. Repair after the tree
+# moved some lane register cells out of a band that the SRAM keep-outs had made short, where they stay legally
+# placed, so the routed database keeps no region, and the count of cells outside their band is reported.
+set block [ord::get_db_block]
+set outside 0
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set boxes [$region getBoundaries]
+    foreach member [$group getInsts] {
+        set inside 0
+        set box [$member getBBox]
+        foreach boundary $boxes {
+            if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] \
+                    && [$box yMax] <= [$boundary yMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            incr outside
+        }
+    }
+}
+puts "final: $outside cells lie outside their placement band"
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # The database and DEF are written before extraction, which drops the router's metal patches from the design.
 save_stage 6_final
 write_verilog -remove_cells {FILLER* TAPCELL*} $results_dir/$design.v
