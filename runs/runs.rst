@@ -68,6 +68,16 @@ table.
      - 0
      - 14,877 (router)
      - 6,184 (synthesis) and 4,953 of SRAM
+   * - B3
+     - ``mtb``
+     - ab08836
+     - full sign-off, started, not finished
+     - see B2
+     -
+     -
+     - 0
+     -
+     -
    * - B2
      - ``mtb``
      - this commit's flow, with ``TOP_CHAINS`` 66 from a copy
@@ -270,3 +280,35 @@ The added flops no longer fit 64 top chains of 300, so ``TOP_CHAINS`` is 66 and 
 run used copies of the two files with that change, which the next build takes from the repository. Skew is still
 above 100 ps, mostly inside the top's own tree behind the copies of its clock gates, and hold misses by up to 9.3 ps
 after extraction.
+
+B3: first full sign-off of the block
+------------------------------------
+
+``signoff run signoff/mtb.toml --record`` was started on the layout of B2 at commit ab08836 and had not finished its
+timing, DRC, power and drop checks when the session ended, so it gave no verdict. These checks had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and fix
+   * - design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, grid, macros, corners, rebuilt
+     - pass
+     -
+   * - lvs
+     - pass (failed only on its pending row, since removed)
+     -
+   * - placement
+     - 80 cells of one tile's lane register outside their placement band
+     - Repair after the tree moved them out of a band that the SRAM keep-outs had shortened. The final stage now
+       releases the bands and reports the count; not yet rebuilt.
+   * - crossings
+     - 441 crossings with no entry
+     - Entries for the apply handshake (synchronizer), the port resets (reset), the register stages that the port
+       resets clear (other) and the scan inputs in functional mode (other); not yet run.
+
+Flat timing on the final views of B2 and T4 (``make flat-timing``, excerpts in ``runs/excerpts/``) gave a worst
+setup slack of +21.3 ps and a worst hold slack of +0.1 ps at SS, +216.0 ps and +2.1 ps at FF, the walker loop at
++96.9 ps in every one of the twelve tiles, and gclk insertion 589.0 ps with 198.4 ps of skew at SS (366.2 ps and
+129.9 ps at FF). The skew misses the 100 ps of the specification.

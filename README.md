@@ -13,8 +13,9 @@ configuration ring and a 530-bit texture bus with exactly two register stages.
 The routed block, 465.3 x 375.8 um, with its twelve tiles around the spine (run B2 of `runs/runs.rst`), and one
 routed tile, 68.6 x 137.2 um (run T4).
 
-**Status: not signed off.** The tile gives SIGNOFF PASS. The block is routed with no router violations, but its
-hold, clock skew and static drop are still open (see below).
+**Status: not signed off.** The tile gives SIGNOFF PASS. The block is routed with no router violations and setup
+met, but its clock skew, hold and static drop are still open, and its first full sign-off (run B3) had not finished
+its timing, DRC and drop checks when the session ended (see below).
 
 The RTL is frozen at commit d08b97a. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -27,15 +28,15 @@ in the last column, recorded in `runs/runs.rst`.
 | Target (specification) | Tile | Block | Run |
 |---|---|---|---|
 | gclk 889 ps setup at SS, 5% OCV, 27 ps uncertainty | +27.3 ps | +30.3 ps (flow's extraction) | T4, B2 |
-| hold at FF and SS, 8 ps uncertainty | +9.2 ps | -9.3 ps at FF (flow's extraction) | T4, B2 |
-| walker loop positive in every tile instance, flat | +96.9 ps alone | not measured on final views | T4 |
-| gclk insertion at most 595 ps through both levels | 203 ps inside | 569 ps | T4, B2 |
-| gclk skew at most 100 ps through both levels | 21.5 ps inside | 181 ps | T4, B2 |
+| hold at FF and SS, 8 ps uncertainty | +9.2 ps | -9.3 ps at FF in the flow's extraction, +0.1 ps flat | T4, B2, B3 |
+| walker loop positive in every tile instance, flat | +96.9 ps alone | +96.9 ps in all twelve, flat at SS | T4, B3 |
+| gclk insertion at most 595 ps through both levels | 203 ps inside | 589 ps flat at SS | T4, B3 |
+| gclk skew at most 100 ps through both levels | 21.5 ps inside | 198 ps flat at SS | T4, B3 |
 | throughput at least 1980 triangles per 1000 cycles | 1980.2 (bench, RTL) | same bench | T4 |
 | texture bus exactly two stages | | 2 (netlist trace) | B1 |
-| SLVT at most 25% of cells | 6.6% | 8.4% top, 6.8% block | B1 |
+| SLVT at most 25% of cells | 6.6% | 3.4% top, 6.1% block | B2 |
 | static IR drop: tile 0.5%, top 1.5% | 0.30% | 4.8% (own vectorless estimate on B1) | T4, B1 |
-| starting utilization: tile 58%, top 52% over the spine | 57.5% | 27.6% | T1, B2 |
+| starting utilization: tile 58%, top 52% over the spine | 57.7% | 23.2% | T4, B2 |
 | channels between tiles at most 10 um | | 9.9 um | B1 |
 | chains of at most 300 flops | 269 longest | 261 longest | T4, B1 |
 | about 306,000 cells in all | 28,030 synthesized | 36,940 top, 373,300 block | T4, B2 |
@@ -49,14 +50,17 @@ router violation and setup met at SS.
 
 Open, each in `signoff/pending` with its figure:
 
-- The block's hold misses by up to 9.3 ps after extraction (40.6 ps in all), which wants a scripted hold ECO on the
-  routed database.
-- gclk skew through both levels is 181 ps against 100 ps, mostly inside the top's own tree behind the copies of its
-  clock gates. Insertion is 569 ps against 595 ps.
+- The block's first full sign-off (B3) gave no verdict: design, bench, coverage, mutants, gatesim, equivalence, rtl,
+  grid, macros and LVS passed, placement failed on 80 cells outside a placement band and crossings on entries not
+  yet listed (both mended since, not rerun), and timing, DRC, routing, power and drop had not finished.
+- The block's hold misses by up to 9.3 ps in the flow's extraction (40.6 ps in all), which wants a scripted hold ECO
+  on the routed database.
+- gclk skew through both levels is 198 ps flat at SS against 100 ps, mostly inside the top's own tree behind the
+  copies of its clock gates. Insertion is 589 ps against 595 ps.
 - The top's static drop was 4.8% in a vectorless estimate against its 1.5% share, and has not been measured on the
   current floorplan with the workload's activity.
-- The spine is 95 um tall to carry the 3,250 tracks that cross an SRAM column, which leaves it at 27.6% utilization
-  against the 52% start of the specification.
+- The spine is 95 um tall to carry the 3,250 tracks that cross an SRAM column, which leaves it at 23.2% starting
+  utilization against the 52% of the specification.
 - The throughput meets its goal by 0.2 triangles per 1000 cycles, with the cause of the last 1% untraced.
 - The block has 373,000 synthesized cells against about 306,000 planned. Ten tiles would come nearer but cannot
   reach the rate of 1980, so NUM_TILES stays 12.
