@@ -14,8 +14,8 @@ The routed block, 465.3 x 375.8 um, with its twelve tiles around the spine (run 
 routed tile, 68.6 x 137.2 um (run T4).
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The block is routed with no router violations and setup
-met, but its clock skew, hold and static drop are still open, and its first full sign-off (run B3) had not finished
-its timing, DRC and drop checks when the session ended (see below).
+met, LVS and DRC pass, but its clock skew, hold and static drop are still open, and its first full sign-off (run B3)
+had not finished its timing and drop checks when the session ended (see below).
 
 The RTL is frozen at commit d08b97a. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -51,8 +51,8 @@ router violation and setup met at SS.
 Open, each in `signoff/pending` with its figure:
 
 - The block's first full sign-off (B3) gave no verdict: design, bench, coverage, mutants, gatesim, equivalence, rtl,
-  grid, macros and LVS passed, placement failed on 80 cells outside a placement band and crossings on entries not
-  yet listed (both mended since, not rerun), and timing, DRC, routing, power and drop had not finished.
+  grid, macros, LVS and DRC passed, placement failed on 80 cells outside a placement band and crossings on entries
+  not yet listed (both mended since, not rerun), and timing, routing, power and drop had not finished.
 - The block's hold misses by up to 9.3 ps in the flow's extraction (40.6 ps in all), which wants a scripted hold ECO
   on the routed database.
 - gclk skew through both levels is 198 ps flat at SS against 100 ps, mostly inside the top's own tree behind the
