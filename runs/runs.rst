@@ -285,7 +285,7 @@ B3: first full sign-off of the block
 ------------------------------------
 
 ``signoff run signoff/mtb.toml --record`` was started on the layout of B2 at commit ab08836 and had not finished its
-timing, routing, power and drop checks when the session ended, so it gave no verdict. These checks had finished:
+slack, clock, electrical, routing, power and drop checks when the session ended, so it gave no verdict. These checks had finished:
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,8 @@ timing, routing, power and drop checks when the session ended, so it gave no ver
    * - Check
      - Result
      - Cause and fix
-   * - design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, grid, macros, corners, rebuilt
+   * - design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, grid, macros, corners, rebuilt, sdc,
+       constrained, exceptions
      - pass
      -
    * - lvs

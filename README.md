@@ -51,8 +51,9 @@ router violation and setup met at SS.
 Open, each in `signoff/pending` with its figure:
 
 - The block's first full sign-off (B3) gave no verdict: design, bench, coverage, mutants, gatesim, equivalence, rtl,
-  grid, macros, LVS and DRC passed, placement failed on 80 cells outside a placement band and crossings on entries
-  not yet listed (both mended since, not rerun), and timing, routing, power and drop had not finished.
+  grid, macros, LVS, DRC and the constraint checks passed, placement failed on 80 cells outside a placement band and
+  crossings on entries not yet listed (both mended since, not rerun), and slack, clocks, electrical, routing, power
+  and drop had not finished.
 - The block's hold misses by up to 9.3 ps in the flow's extraction (40.6 ps in all), which wants a scripted hold ECO
   on the routed database.
 - gclk skew through both levels is 198 ps flat at SS against 100 ps, mostly inside the top's own tree behind the
