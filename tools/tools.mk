@@ -4,6 +4,8 @@ THREADS ?= 8
 
 # place and route, which takes OpenROAD scripts
 PNR ?= laypnr
+# procs over its own commands, which every stage reads
+PNR_HOOKS := tools/hooks/pnr.tcl
 SYNTH_DIR ?= build/synth
 EQUIV_DIR ?= build/equiv
 
@@ -136,7 +138,7 @@ equiv-tile-placed: $(EQUIV_PLACED_DIR)/passed
 $(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
 	rm -rf $(@D) && mkdir -p $(@D)/ref $(@D)/net
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(SS_LIB_FILES)" SRAM_LEF=$(SRAM_LEF_FILE) \
-	  SRAM_LIB=$(SRAM_LIB_FILE) FLOW_DIR=flow THREADS=$(THREADS) RESULTS_DIR=$(@D)/net \
+	  SRAM_LIB=$(SRAM_LIB_FILE) FLOW_DIR=flow THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) RESULTS_DIR=$(@D)/net \
 	  SOURCE_DB=$(TILE_PLACED_DB) NETLIST_OUT=$(@D)/net/placed_full.v \
 	  $(PNR) -no_init -exit flow/write_netlist.tcl > $(@D)/net/write.log 2>&1 || { tail -5 $(@D)/net/write.log; exit 1; }
 	$(PYTHON) tools/drop_output_port.py scan_out $(@D)/net/placed_full.v $(@D)/net/placed.v
