@@ -367,6 +367,17 @@ gclk insertion is at most 595 ps and skew at most 100 ps across both levels in f
 and 250 ps inside a tile. Static IR drop is at most 2% a rail in total, 0.5% in the tile and 1.5% in the top, with
 4 mW for each SRAM. Full scan uses chains of at most 300 flops inside one tile or the top.
 
+gclk enters at the west end of the spine, and a trunk of buffers on M6 and M7 carries it to the middle of the block
+and from there to a tap in each of the six tile columns. A tap drives the clock pins of its column's two tiles and
+two roots of the top's own tree, one for the clock gates and one for the free-running registers. A clock gate whose
+registers lie in several columns is copied into each of them with the same enable, so that no gated tree spans the
+block. The tile's registers are clocked their own tree's latency after the pin, about 200 ps at SS, and this
+arrival, taken as the mean over the twelve tiles, is the time to which the top's trees are balanced. Each tree below
+a clock gate or a register root is measured at SS after the tree is built. An early tree gets delay buffers ahead
+of its gate or root until it lies within 20 ps of that time, and a late gate is moved from its leaf onto its
+column's gate root. The SRAMs' clock pins hang on the nearest leaf of the free-running tree, each pair behind a
+buffer of its own.
+
 Verification
 ------------
 

@@ -2,6 +2,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 file mkdir $results_dir
 set_thread_count $::env(THREADS)
+source $::env(PNR_HOOKS)
 
 # cells, the SRAM and any blocks of the level
 proc read_lefs {block_lefs} {

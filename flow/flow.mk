@@ -25,7 +25,7 @@ top-grid: $(TOP_PNR)/2_grid.odb
 
 # one stage: the script of flow/LEVEL/STAGE.tcl in a session of its own, with its log beside its results
 pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(SS_LIB_FILES)" SRAM_LEF=$(SRAM_LEF_FILE) \
-	SRAM_LIB=$(SRAM_LIB_FILE) FLOW_DIR=flow THREADS=$(THREADS)
+	SRAM_LIB=$(SRAM_LIB_FILE) FLOW_DIR=flow THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 define pnr_stage
 	@mkdir -p $(@D)
@@ -37,7 +37,7 @@ endef
 # Each stage has a content stamp beside its database: a hash of the stamp of the stage before it, its own scripts
 # and what else it reads. The checkout is laid anew each session, so dates say nothing, and a stage reruns only
 # when its stamp's content changes.
-TILE_SCRIPTS := flow/common.tcl flow/scan.tcl flow/tile/settings.tcl
+TILE_SCRIPTS := flow/common.tcl flow/scan.tcl flow/tile/settings.tcl $(PNR_HOOKS)
 TILE_VIEWS := $(TILE_PNR)/mtb_tile.lef $(foreach corner,ss tt ff,$(TILE_PNR)/mtb_tile_$(corner).lib)
 TILE_GDS := $(TILE_PNR)/6_final.gds
 tile_inputs = NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) FAST_LIB_FILES="$(FF_LIB_FILES)" \
@@ -164,7 +164,7 @@ tile-faults: $(TILE_PNR)/2_grid.odb
 # top
 # Stages rerun on content, as the tile's do. The tile's abstract and slow model enter at the floorplan, its fast
 # and typical models where those corners are first read, and its GDS at the merge.
-TOP_SCRIPTS := flow/common.tcl flow/scan.tcl flow/top/settings.tcl
+TOP_SCRIPTS := flow/common.tcl flow/scan.tcl flow/top/settings.tcl $(PNR_HOOKS)
 TILE_FAST_LIB := $(TILE_PNR)/mtb_tile_ff.lib
 TILE_TYPICAL_LIB := $(TILE_PNR)/mtb_tile_tt.lib
 TOP_GDS := $(TOP_PNR)/6_final.gds
@@ -173,13 +173,14 @@ top_inputs = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB
 	TYPICAL_LIB_FILES="$(TT_LIB_FILES)"
 top_stamp = @$(call stamp_update,sha256sum $(1); $(PNR) -version)
 
-.PHONY: top-scan top-cts top-global-route top-route top-final top-gds
+.PHONY: top-scan top-cts top-global-route top-route top-eco top-final top-gds
 
 top-scan: $(TOP_PNR)/3_scan.odb
 top-place: $(TOP_PNR)/4_place.odb
 top-cts: $(TOP_PNR)/5_cts.odb
 top-global-route: $(TOP_PNR)/6_1_grt.odb
 top-route: $(TOP_PNR)/6_2_route.odb
+top-eco: $(TOP_PNR)/6_3_eco.odb
 top-final: $(TOP_PNR)/6_final.odb
 top-gds: $(TOP_GDS)
 
@@ -208,8 +209,11 @@ $(TOP_PNR)/6_1_grt.sha: $(TOP_PNR)/5_cts.odb FORCE
 $(TOP_PNR)/6_2_route.sha: $(TOP_PNR)/6_1_grt.odb FORCE
 	$(call top_stamp,$(TOP_PNR)/6_1_grt.sha $(TOP_SCRIPTS) flow/top/route.tcl)
 
-$(TOP_PNR)/6_final.sha: $(TOP_PNR)/6_2_route.odb FORCE
-	$(call top_stamp,$(TOP_PNR)/6_2_route.sha $(TOP_SCRIPTS) flow/top/final.tcl \
+$(TOP_PNR)/6_3_eco.sha: $(TOP_PNR)/6_2_route.odb FORCE
+	$(call top_stamp,$(TOP_PNR)/6_2_route.sha $(TOP_SCRIPTS) flow/top/eco.tcl)
+
+$(TOP_PNR)/6_final.sha: $(TOP_PNR)/6_3_eco.odb FORCE
+	$(call top_stamp,$(TOP_PNR)/6_3_eco.sha $(TOP_SCRIPTS) flow/top/final.tcl \
 	  $(PLATFORM_DIR)/rcx_patterns.rules $(TT_LIB_FILES) $(TILE_TYPICAL_LIB))
 
 $(TOP_PNR)/1_floorplan.odb: $(TOP_PNR)/1_floorplan.sha
@@ -232,6 +236,9 @@ $(TOP_PNR)/6_1_grt.odb: $(TOP_PNR)/6_1_grt.sha
 
 $(TOP_PNR)/6_2_route.odb: $(TOP_PNR)/6_2_route.sha
 	$(call pnr_stage,top/route,$(top_inputs))
+
+$(TOP_PNR)/6_3_eco.odb: $(TOP_PNR)/6_3_eco.sha
+	$(call pnr_stage,top/eco,$(top_inputs))
 
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/6_final.sha
 	$(call pnr_stage,top/final,$(top_inputs))

@@ -14,7 +14,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results_dir/$design.v
 # parasitics
 # The kit has one set of extraction rules, so the three corners' files hold the same values and differ only in
 # their names, which the top reads by corner.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss tt ff} {
     write_spef $results_dir/${design}_$corner.spef

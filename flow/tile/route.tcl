@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
@@ -17,9 +17,7 @@ detailed_route -output_drc $results_dir/6_2_route_drc.rpt -bottom_routing_layer 
 # repair on extracted wires
 # Extraction takes some 6 ps from the hold margin at FF that the global routes showed, so setup and hold are
 # repaired once more on the extracted routes with the same margins.
-repair_routed_timing -setup_margin 5 -hold_margin 10 \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M5]
+repair_on_extraction $platform_dir/rcx_patterns.rules 5 10 M2 M5
 
 detailed_route -check_only -output_drc $results_dir/6_2_route_drc.rpt
 set file [open $results_dir/6_2_route_drc.rpt]
@@ -43,7 +41,7 @@ global_connect
 check_legal_placement
 check_supplies
 
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} {
     fail "$faults wiring faults"
 }

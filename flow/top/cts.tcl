@@ -128,8 +128,20 @@ for {set k 0} {$k < 6} {incr k} {
 # clock gates
 # A gate whose registers spread over several tile columns, as the 320-bit words of the lanes, queues and
 # oversize assemblers do, gets a copy in each further column, placed among that column's registers, with the
-# same enable. Each gate then drives a local tree, and every gate hangs on its column's gate root.
+# same enable. Each gate then drives a local tree, and every gate hangs on its column's gate root. A gate none of
+# whose registers lie in its own column moves among those of the first column that has them.
+proc centroid {loads} {
+    set xs 0
+    set ys 0
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        incr xs $x
+        incr ys $y
+    }
+    list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+}
 set copies 0
+set relocated 0
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -142,6 +154,8 @@ foreach iterm $sinks {
     set own [nearest_column [lindex [$inst getLocation] 0]]
     if {![dict exists $groups $own]} {
         set own [lindex [dict keys $groups] 0]
+        $inst setLocation {*}[centroid [dict get $groups $own]]
+        incr relocated
     }
     dict for {k loads} $groups {
         if {$k == $own} continue
@@ -152,16 +166,11 @@ foreach iterm $sinks {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
         [$copy findITerm GCLK] connect $net
-        set xs 0
-        set ys 0
         foreach load $loads {
             $load disconnect
             $load connect $net
-            lassign [[$load getInst] getLocation] x y
-            incr xs $x
-            incr ys $y
         }
-        $copy setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+        $copy setLocation {*}[centroid $loads]
         $copy setPlacementStatus PLACED
         [$copy findITerm CLK] connect [lindex $gate_roots $k]
         incr copies
@@ -183,11 +192,12 @@ foreach iterm $sinks {
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
     if {[regexp {^clock_(trunk|tap|gates|registers)} [$net getName]]} {
-        set_net_routing -layers M6-M7 [get_nets [$net getName]]
+        keep_on_layers M6-M7 [get_nets [$net getName]]
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
-puts "clock: trunk of 16 buffers, 12 tile pins on 6 taps, $copies gate copies, $moved registers on 6 register roots"
+puts "clock: trunk of 16 buffers, 12 tile pins on 6 taps, $copies gate copies, $relocated gates moved to their registers,"
+puts "clock: $moved registers on 6 register roots"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[string match clock_trunk* [$inst getName]] || [string match clock_tap* [$inst getName]]} {
@@ -295,66 +305,110 @@ report_corners 5_cts_tree {ss ff}
 report_tile_clocks 5_cts_tree {ss ff}
 
 # balance
-# In each column the tiles' registers, the gated and the free-running registers of the top come out at somewhat
-# different times. The earlier groups get delay buffers ahead of their root, or of the tiles' pins, until their
-# mean arrival at SS lies within most of a buffer's delay of the latest group's.
+# Every register of both levels should be clocked near one time, the mean arrival of the tiles' registers: their
+# pin's arrival plus the middle of their own tree's latency. Each tree of the top, below a clock gate or a column's
+# register root, is measured at SS on a sample of its registers. An early tree gets a delay buffer ahead of its
+# gate or root in each round until it lies within a step of that time. A late gate, whose column tree reached it
+# through more levels than the rest, is moved once from its leaf onto its column's gate root.
 set tree_latency [tile_tree_latency $::env(TILE_LIB)]
 set tile_tree [expr {([dict get $tree_latency min] + [dict get $tree_latency max]) / 2}]
-proc group_mean {pins offset} {
+set tile_pins [get_pins -hierarchical g_tile*/gclk]
+proc tree_mean {pins} {
     set sum 0.0
+    set step [expr {max(1, [llength $pins] / $::balance_sample)}]
     set count 0
-    for {set i 0} {$i < [llength $pins]} {incr i $::balance_sample} {
+    for {set i 0} {$i < [llength $pins]} {incr i $step} {
         lassign [pin_arrival [lindex $pins $i] ss gclk] early late
         set sum [expr {$sum + ($early + $late) / 2}]
         incr count
     }
-    expr {$sum / $count + $offset}
+    expr {$sum / $count}
 }
-set added 0
-set balance [open $results_dir/5_cts_balance.rpt w]
-for {set k 0} {$k < 6} {incr k} {
-    set tap [[[$block findInst clock_tap$k] findITerm Y] getNet]
-    set tile_pins [lmap iterm [$tap getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne $tile_master} continue
-        set iterm
-    }]
-    set groups [dict create \
-        tiles [list [sta_pins $tile_pins] $tile_tree $tile_pins] \
-        gated [list [sta_pins [tree_registers [lindex $gate_roots $k]]] 0.0 \
-            [list [[$block findInst clock_gates$k] findITerm A]]] \
-        free [list [sta_pins [tree_registers [lindex $register_roots $k]]] 0.0 \
-            [list [[$block findInst clock_registers$k] findITerm A]]]]
-    for {set round 0} {$round < $balance_rounds} {incr round} {
-        set means {}
-        dict for {name group} $groups {
-            lassign $group pins offset
-            if {[llength $pins]} {
-                dict set means $name [group_mean $pins $offset]
-            }
-        }
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
-        puts $balance [format "column %d round %d: %s" $k $round \
-            [join [lmap {name mean} $means { format "%s %.1f" $name $mean }] ", "]]
-        set late 0
-        dict for {name mean} $means {
-            if {$latest - $mean < $balance_step} continue
-            set late 1
-            set loads [lindex [dict get $groups $name] 2]
-            set box [[lindex $loads 0] getBBox]
-            set location [list [microns [$box xMin]] [microns [$box yMin]]]
-            if {$name eq "tiles"} {
-                set location [lmap value [lindex [[$block findInst clock_tap$k] getLocation]] { microns $value }]
-            }
-            insert_buffer -buffer_cell $delay_master -load_pins [sta_pins $loads] -load_pins_on_diff_nets \
-                -buffer_name clock_delay$k -net_name clock_delay$k -location $location
-            incr added
-        }
-        if {!$late} break
-        estimate_parasitics -placement
+proc tile_target {} {
+    expr {[tree_mean $::tile_pins] + $::tile_tree}
+}
+
+# trees: the pin ahead of which delay goes, and the registers' clock pins
+set trees {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins [sta_pins [tree_registers [[$inst findITerm GCLK] getNet]]]
+    if {[llength $pins]} {
+        dict set trees [$inst getName] [list [$inst findITerm CLK] $pins]
     }
 }
+for {set k 0} {$k < 6} {incr k} {
+    set root [$block findInst clock_registers$k]
+    set pins [sta_pins [tree_registers [lindex $register_roots $k]]]
+    if {[llength $pins]} {
+        dict set trees [$root getName] [list [$root findITerm A] $pins]
+    }
+}
+
+# A leaf buffer left without loads goes, and so does its driver if that is left without loads in turn.
+proc remove_unloaded {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+set balance_late 30.0
+set added 0
+set moved_gates 0
+set delayed {}
+set balance [open $results_dir/5_cts_balance.rpt w]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [tile_target]
+    set early 0
+    set late 0
+    set changed 0
+    set means {}
+    dict for {name tree} $trees {
+        lassign $tree root pins
+        set mean [tree_mean $pins]
+        dict set means $name $mean
+        set inst [$root getInst]
+        set gate_root [lindex $gate_roots [nearest_column [lindex [$inst getLocation] 0]]]
+        if {$mean - $target > $balance_late} {
+            incr late
+            if {[string match ICG* [[$inst getMaster] getName]] && [$root getNet] ne $gate_root
+                    && ![dict exists $delayed $name]} {
+                set leaf [$root getNet]
+                $root disconnect
+                $root connect $gate_root
+                remove_unloaded $leaf
+                incr moved_gates
+                set changed 1
+            }
+        } elseif {$target - $mean > $balance_step} {
+            incr early
+            set location [lmap value [$inst getLocation] { microns $value }]
+            insert_buffer -buffer_cell $delay_master -load_pins [sta_pins [list $root]] \
+                -buffer_name clock_delay$added -net_name clock_delay$added -location $location
+            dict set delayed $name 1
+            incr added
+            set changed 1
+        }
+    }
+    puts $balance [format "round %d: target %.1f ps, %d trees, %d early, %d late" $round $target \
+        [dict size $trees] $early $late]
+    if {!$changed} break
+}
+foreach name [lsort [dict keys $means]] {
+    puts $balance [format "%8.1f %5d %s" [dict get $means $name] [llength [lindex [dict get $trees $name] 1]] \
+        [plain $name]]
+}
 close $balance
-puts "clock: $added delay buffers balance the columns"
+puts "clock: $added delay buffers and $moved_gates gates moved onto their column roots balance the trees"
 detailed_placement
 estimate_parasitics -placement
 report_tile_clocks 5_cts_balanced {ss ff}

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/top/clock.tcl
 read_corner_libraries [list ss [concat $::env(LIB_FILES) $::env(TILE_LIB)] \
     tt [concat $::env(TYPICAL_LIB_FILES) $::env(TILE_TYPICAL_LIB)] \
     ff [concat $::env(FAST_LIB_FILES) $::env(TILE_FAST_LIB)]] $::env(TILE_LEF)
-open_stage 6_2_route
+open_stage 6_3_eco
 link_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -49,7 +49,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results_dir/$design.v
 # parasitics
 # The kit has one set of extraction rules, so the three corners' files hold the same values and differ only in
 # their names. Each corner reads its own file, since a file read once serves the first corner alone.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss tt ff} {
     write_spef $results_dir/${design}_$corner.spef

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
@@ -50,7 +50,7 @@ global_connect
 check_legal_placement
 check_supplies
 
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} {
     fail "$faults wiring faults"
 }
