@@ -22,3 +22,23 @@ proc wiring_faults {} {
 proc keep_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# a clock tree whose skew is bounded, so that the builder does not spend skew on timing
+proc build_clock_tree {skew args} {
+    clock_tree_synthesis {*}$args -max_skew $skew
+}
+
+# the router's rule check of the routed wires, into a report
+proc check_routes {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# repair of slew, load and fanout, including ports that case analysis holds, such as scan_en
+proc repair_design_all_ports {} {
+    repair_design -case_ports
+}
+
+# port buffers stay through repair
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
