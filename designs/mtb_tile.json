@@ -80,7 +80,8 @@
       "+test=greset",
       "+test=rreset",
       "+test=bus",
-      "+test=credit"
+      "+test=credit",
+      "+test=poweron"
     ]
   },
   "spec": "doc/plan.rst",

@@ -190,7 +190,8 @@ carries finished words of all four groups, in an order that is free. A culled tr
 nothing on any port.
 
 The block never sends on a port without a credit. A credit returned in the same cycle as a send is counted, so the
-count after that edge is unchanged.
+count after that edge is unchanged. A stamp port whose queue holds stamps sends one in every cycle in which it holds a
+credit, also right after a stall for credits.
 
 Texture bus
 -----------

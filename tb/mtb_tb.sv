@@ -11,6 +11,7 @@ module mtb_tb;
   localparam int OVS_PORT = 4;
   localparam int MAX_WIN = 8;
   localparam int MAX_REQ = 8192;
+  localparam int STAMP_BURST = 64;
 
   // scoreboard states
   localparam byte FREE = 0;
@@ -223,6 +224,8 @@ module mtb_tb;
   int bus_edges = 0;
   logic [529:0] bus_history [3];
   int bus_checked = 0;
+  int burst_left [4];
+  int burst_seen [4];
 
   // ring state
   int num_tiles = 12;
@@ -776,6 +779,20 @@ module mtb_tb;
       end
     end
     quiet_cycles = item ? 0 : quiet_cycles + 1;
+
+    // stamp bursts after a credit stall
+    for (int k = 0; k < 4; k++) begin
+      if (burst_left[k] > 0) begin
+        if (stamp_valid[k] === 1'b1) begin
+          burst_seen[k]++;
+          burst_left[k]--;
+        end else if (burst_seen[k] > 0) begin
+          fail($sformatf("stamp%0d paused after %0d stamps of a burst, with its credits returned and its queue full",
+                         k, burst_seen[k]));
+          burst_left[k] = 0;
+        end
+      end
+    end
 
     // credit returns
     for (int p = 0; p < 5; p++) begin
@@ -1363,6 +1380,7 @@ module mtb_tb;
   // The stamp ports and the oversize port are probed in turn, because a held oversize port can stall the tiles before
   // every stamp port is full.
   task automatic do_probe(input string label);
+    int full_bursts;
     @(negedge gclk);
     for (int p = 0; p < 4; p++) begin
       credit_mode[p] = HOLD;
@@ -1377,12 +1395,33 @@ module mtb_tb;
     end
     $display("%s: with their credits withheld the stamp ports hold %0d %0d %0d %0d", label, occupancy[0],
              occupancy[1], occupancy[2], occupancy[3]);
+
+    // With both triangle queues full behind the stall, every stamp queue is full too, so each port must send one
+    // stamp a cycle once its credits come back.
+    if (tri_ready !== 2'b00 || tri_valid !== 2'b11) begin
+      fail($sformatf("%s: bench: the block is not backed up with the stamp credits withheld (tri_ready %b)", label,
+                     tri_ready));
+    end
     @(negedge gclk);
     for (int p = 0; p < 4; p++) begin
       credit_mode[p] = PROMPT;
+      burst_left[p] = STAMP_BURST;
+      burst_seen[p] = 0;
     end
     credit_mode[OVS_PORT] = HOLD;
     wait_outputs_stop(label);
+    full_bursts = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (burst_seen[p] == 0) begin
+        fail($sformatf("%s: stamp%0d sent nothing after its credits returned", label, p));
+      end else if (burst_seen[p] == STAMP_BURST) begin
+        full_bursts++;
+      end
+      burst_left[p] = 0;
+    end
+    if (full_bursts == 4) begin
+      $display("%s: after the stall every stamp port sent %0d stamps in consecutive cycles", label, STAMP_BURST);
+    end
     if (occupancy[OVS_PORT] != OVS_DEPTH) begin
       fail($sformatf("%s: ovs sent %0d words on its credits, the depth is %0d", label, occupancy[OVS_PORT], OVS_DEPTH));
     end
@@ -2027,6 +2066,59 @@ module mtb_tb;
     check_drops("credit");
   endtask
 
+  // both resets together in mid-traffic
+  task automatic power_on_again(input int config_after);
+    int waited;
+    @(negedge gclk);
+    accept_mask = MAX_CFG'(1) << config_after;
+    accept_win = 0;
+    #(period_ns * 0.2);
+    grst_n = 1'b0;
+    rrst_n = 1'b0;
+    #61.7;
+    grst_n = 1'b1;
+    rrst_n = 1'b1;
+    waited = 0;
+    while (ring_ready !== 1'b1 || tri_ready !== 2'b11) begin
+      @(posedge rclk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("after a power-on in mid-traffic ring_ready is %b and tri_ready %b after 2000 rclk cycles",
+                       ring_ready, tri_ready));
+        finish_run();
+      end
+    end
+    $display("power-on in mid-traffic: ready %0d rclk cycles after the release", waited);
+  endtask
+
+  // power-on run
+  task automatic run_power_on();
+    logic [31:0] scratch;
+    if (cfg_mem[0] !== RESET_CONFIG) begin
+      fail($sformatf("bench: configuration 0 of set %s is not the reset configuration", set_name));
+      finish_run();
+    end
+    program_config(1);
+    scratch = rand_main() | 32'h1;
+    ring_write(0, 8'h01, scratch);
+    stage_config(2, 15);
+
+    // Configuration 0 holds the reset values, so triangles taken after the power-on are judged against it.
+    set_credits(RANDOM, 60);
+    offer(stream_room(20000), 100);
+    wait_cycles(600);
+    expect_traffic("power-on");
+    power_on_again(0);
+    expect_register(0, 8'h00, 32'h00000100, "status after a power-on in mid-traffic");
+    expect_register(0, 8'h01, 32'h0, "scratch after a power-on in mid-traffic");
+    expect_staging(RESET_CONFIG, "staging after a power-on in mid-traffic");
+    expect_committed(RESET_CONFIG, "committed after a power-on in mid-traffic");
+    wait_cycles(600);
+    stop_offer();
+    drain("after a power-on in mid-traffic");
+    check_drops("after a power-on in mid-traffic");
+  endtask
+
   // main
   initial begin
     for (int p = 0; p < 5; p++) begin
@@ -2035,6 +2127,10 @@ module mtb_tb;
       credit_pct[p] = 100;
       credit_every[p] = 20;
       stall_left[p] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      burst_left[k] = 0;
+      burst_seen[k] = 0;
     end
     for (int i = 0; i < 65536; i++) begin
       sb_state[i] = FREE;
@@ -2072,6 +2168,7 @@ module mtb_tb;
     $display("run %s, seed %0d, gclk period %0.3f ns, vectors from %s", test_name, seed, gclk_period(), cases_dir);
     case (test_name)
       "workload", "oversize", "corners", "msaa": load_set(test_name);
+      "poweron": load_set("corners");
       "random", "bus", "credit": load_set("random");
       "ring", "greset", "rreset": load_set("config");
       default: begin
@@ -2091,6 +2188,7 @@ module mtb_tb;
       "rreset": run_rclk_reset();
       "bus": run_bus();
       "credit": run_credit();
+      "poweron": run_power_on();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
