@@ -210,7 +210,7 @@ $(TOP_PNR)/6_2_route.sha: $(TOP_PNR)/6_1_grt.odb FORCE
 	$(call top_stamp,$(TOP_PNR)/6_1_grt.sha $(TOP_SCRIPTS) flow/top/route.tcl)
 
 $(TOP_PNR)/6_3_eco.sha: $(TOP_PNR)/6_2_route.odb FORCE
-	$(call top_stamp,$(TOP_PNR)/6_2_route.sha $(TOP_SCRIPTS) flow/top/eco.tcl)
+	$(call top_stamp,$(TOP_PNR)/6_2_route.sha $(TOP_SCRIPTS) flow/top/hold_list.tcl flow/top/eco.tcl)
 
 $(TOP_PNR)/6_final.sha: $(TOP_PNR)/6_3_eco.odb FORCE
 	$(call top_stamp,$(TOP_PNR)/6_3_eco.sha $(TOP_SCRIPTS) flow/top/final.tcl \
@@ -237,7 +237,12 @@ $(TOP_PNR)/6_1_grt.odb: $(TOP_PNR)/6_1_grt.sha
 $(TOP_PNR)/6_2_route.odb: $(TOP_PNR)/6_2_route.sha
 	$(call pnr_stage,top/route,$(top_inputs))
 
+# the hold endpoints of each corner in a session of its own, then the ECO with both corners
 $(TOP_PNR)/6_3_eco.odb: $(TOP_PNR)/6_3_eco.sha
+	for corner in ss ff; do \
+	  $(pnr_env) $(top_inputs) RESULTS_DIR=$(@D) CORNER=$$corner $(PNR) -no_init -exit flow/top/hold_list.tcl \
+	    > $(@D)/6_3_hold_$$corner.log 2>&1 || { tail -20 $(@D)/6_3_hold_$$corner.log; exit 1; }; \
+	done
 	$(call pnr_stage,top/eco,$(top_inputs))
 
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/6_final.sha

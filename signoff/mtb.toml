@@ -43,13 +43,7 @@ reason = "four-phase handshake of the configuration apply between the ring and g
 [[crossing]]
 scheme = "reset"
 from = ["grst_n", "rrst_n"]
-reason = "port resets, asserted asynchronously and released through the reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["grst_n", "rrst_n"]
-to = ["u_reset_tree.grst_stage_n", "u_reset_tree.rrst_stage_n", "u_reset_tree.por_g_stage_n", "u_reset_tree.por_r_stage_n", "u_reset_tree.top_grst_n", "u_reset_tree.top_rrst_n", "u_reset_tree.top_por_g_n", "u_reset_tree.top_por_r_n", "u_reset_tree.tile_grst_n", "u_reset_tree.tile_rrst_n"]
-reason = "the port reset also clears the register stages after each synchronizer, so the block is in reset from the moment the port falls; the stages load only the synchronizer's output, so their release stays synchronous"
+reason = "port resets, asserted asynchronously and released through the reset synchronizers; the register stages after each synchronizer are cleared by the port reset too and load only the synchronizer's output, so their release stays synchronous"
 
 [[crossing]]
 scheme = "other"

@@ -16,7 +16,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 # Low-threshold buffers keep the gclk tree near 250 ps at SS. The skew bound keeps the tree from spending skew on
 # timing, since the port registers must stay near the mean arrival that the port budgets count from.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+build_clock_tree 30 -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
 
 # The port budgets count from the mean clock arrival at the registers, which the constraints read once the
 # tree stands.

@@ -29,14 +29,14 @@ check_scan_port_clocks
 # analysis holds, and repair_design buffers its net below instead. The setting, which the database keeps for
 # the later stages, stops repairs from moving logic onto a port's net, which the setup repair after the tree did
 # to ring_in_data[0].
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # repair and legalization
 # scan_en is held by case analysis in the functional constraints, and repair leaves such a port's net
 # unbuffered unless told.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 detailed_placement
 improve_placement
 

@@ -19,7 +19,7 @@ detailed_route -output_drc $results_dir/6_2_route_drc.rpt -bottom_routing_layer 
 # repaired once more on the extracted routes with the same margins.
 repair_on_extraction $platform_dir/rcx_patterns.rules 5 10 M2 M5
 
-detailed_route -check_only -output_drc $results_dir/6_2_route_drc.rpt
+check_routes $results_dir/6_2_route_drc.rpt
 set file [open $results_dir/6_2_route_drc.rpt]
 set violations [regexp -all {violation type} [read $file]]
 close $file

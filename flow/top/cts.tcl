@@ -198,6 +198,10 @@ foreach net [$block getNets] {
 }
 puts "clock: trunk of 16 buffers, 12 tile pins on 6 taps, $copies gate copies, $relocated gates moved to their registers,"
 puts "clock: $moved registers on 6 register roots"
+
+# The copies' enable and scan_en pins lie in other columns than the gates' own, so those nets are repaired again.
+estimate_parasitics -placement
+repair_design_all_ports
 detailed_placement
 foreach inst [$block getInsts] {
     if {[string match clock_trunk* [$inst getName]] || [string match clock_tap* [$inst getName]]} {
@@ -215,7 +219,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $column_master -max_skew $tree_skew
+build_clock_tree $tree_skew -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $column_master
 
 # the register clock pins below a root, through the tree's buffers and the clock gates
 proc tree_registers {net} {
@@ -268,8 +272,8 @@ foreach net $register_roots {
         }
     }
 }
-foreach iterm $sram_pins {
-    set box [$iterm getBBox]
+foreach {read write} $sram_pins {
+    set box [$read getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -280,17 +284,20 @@ foreach iterm $sram_pins {
             set best [list $net $distance]
         }
     }
-    $iterm connect [lindex $best 0]
+    $read connect [lindex $best 0]
+    $write connect [lindex $best 0]
 }
 
 # Each SRAM's two clock pins then get a buffer of their own beside them, so that the leaf sees one small load
-# and the SRAM a sharp edge.
+# and the SRAM a sharp edge. The buffers take plain names, since a name with brackets that are not escaped in the
+# database reads differently in the netlist and in the parasitics.
+set sram_index 0
 foreach {read write} $sram_pins {
-    set inst [$read getInst]
     set box [$read getBBox]
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [sta_pins [list $read $write]] \
         -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name [plain [$inst getName]]_clock -net_name [plain [$inst getName]]_clock
+        -buffer_name sram_clock$sram_index -net_name sram_clock$sram_index
+    incr sram_index
 }
 puts "clock: [expr {[llength $sram_pins] / 2}] SRAMs hung on [llength $leaves] register leaves"
 

@@ -13,74 +13,57 @@ use_extraction_rules $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
-# Hold is repaired at global route on estimated wires, and the extracted routes read up to 20 ps worse at FF. This
-# stage extracts the routed top, repairs what is left of hold with a small margin, and routes the new buffers.
-set eco_hold_margin 5
-set eco_rounds 2
+# Hold is repaired at global route on estimated wires. This stage takes the endpoints that the extracted routes
+# leave under the margin, which hold_list.tcl finds one corner at a time as sign-off does, puts delay buffers
+# ahead of them and routes the buffers. In this session both corners are loaded, so the port budgets count from
+# another register than in the lists, and each endpoint is judged by the slack that its buffers add.
 set eco_buffers_max 3
 set eco_setup_floor 40.0
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc extract {name} {
-    global results_dir platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $results_dir/$name.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $results_dir/$name.spef
-    }
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_3_eco_before.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $results_dir/6_3_eco_before.spef
 }
 
-proc hold_endpoints {margin} {
-    set found {}
+proc worst_hold {pin} {
+    set worst ""
     foreach corner {ss ff} {
-        foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 \
-                -endpoint_path_count 1] {
-            set pin [get_full_name [get_property $end endpoint]]
+        foreach end [find_timing_paths -to $pin -path_delay min -scenes $corner] {
             set slack [get_property $end slack]
-            if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-                dict set found $pin $slack
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
             }
         }
     }
-    return $found
+    return $worst
 }
 
-proc report_eco {name} {
-    global results_dir
-    set text ""
-    foreach corner {ss ff} {
-        foreach delay {max min} {
-            with_output_to_variable part [list report_checks -path_delay $delay -scenes $corner -group_path_count 3 \
-                -format end -digits 1]
-            append text "$corner $delay" \n $part \n
+# endpoints and the slack that each needs
+set needed {}
+foreach corner {ss ff} {
+    set file [open $results_dir/6_3_hold_$corner.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq ""} continue
+        lassign $line name slack
+        set gain [expr {$eco_hold_margin - $slack}]
+        if {![dict exists $needed $name] || $gain > [dict get $needed $name]} {
+            dict set needed $name $gain
         }
     }
-    foreach delay {max min} {
-        with_output_to_variable part [list report_tns -$delay -digits 1]
-        append text $part \n
-    }
-    set file [open $results_dir/${name}_corners.rpt w]
-    puts -nonewline $file $text
     close $file
 }
+puts "eco: [dict size $needed] hold endpoints below $eco_hold_margin ps at SS or FF"
 
-extract 6_3_eco_before
-report_eco 6_3_eco_before
-set before [hold_endpoints 0]
-puts "eco: [dict size $before] hold endpoints below 0 ps on the extracted routes"
-
-for {set round 0} {$round < $eco_rounds} {incr round} {
-    set misses [hold_endpoints $eco_hold_margin]
-    if {![dict size $misses]} break
-    puts "eco round $round: [dict size $misses] endpoints below $eco_hold_margin ps"
-
+if {[dict size $needed]} {
     # The fillers go while new cells are placed among the old ones, which stay where they are.
     remove_fillers
     set old_insts {}
     foreach inst [$block getInsts] {
-        dict set old_insts [$inst getName] [$inst getLocation]
+        dict set old_insts [$inst getName] 1
     }
     set old_nets {}
     foreach net [$block getNets] {
@@ -88,33 +71,31 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     global_route -start_incremental
 
-    # Each endpoint gets delay buffers ahead of its pin, placed beside it, while setup at SS keeps its margin.
+    # Each endpoint gets delay buffers ahead of its pin, placed beside it, while setup at SS keeps its floor.
     set added 0
-    set skipped {}
-    for {set pass 0} {$pass < $eco_buffers_max} {incr pass} {
-        set short [hold_endpoints $eco_hold_margin]
-        if {![dict size $short]} break
-        dict for {name slack} $short {
-            set cut [string last / $name]
-            if {$cut < 0 || [dict exists $skipped $name]} continue
-            set pin [get_pins $name]
+    dict for {name gain} $needed {
+        set cut [string last / $name]
+        if {$cut < 0} {
+            puts "eco: $name is a port and is left"
+            continue
+        }
+        set pin [get_pins $name]
+        set iterm [[$block findInst [string map {\\ ""} [string range $name 0 [expr {$cut - 1}]]]] \
+            findITerm [string map {\\ ""} [string range $name [expr {$cut + 1}] end]]]
+        set box [$iterm getBBox]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        set start [worst_hold $pin]
+        for {set count 0} {$count < $eco_buffers_max} {incr count} {
+            if {[worst_hold $pin] - $start >= $gain} break
             set setup [find_timing_paths -to $pin -path_delay max -scenes ss]
             if {[llength $setup] && [get_property [lindex $setup 0] slack] < $eco_setup_floor} {
-                dict set skipped $name $slack
-                continue
+                puts [format "eco: %s stops short, its setup slack is below %.0f ps" $name $eco_setup_floor]
+                break
             }
-            set iterm [[$block findInst [string map {\\ ""} [string range $name 0 [expr {$cut - 1}]]]] \
-                findITerm [string map {\\ ""} [string range $name [expr {$cut + 1}] end]]]
-            set box [$iterm getBBox]
-            set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
             insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name hold_eco$added \
                 -net_name hold_eco$added -location $location
             incr added
         }
-    }
-    dict for {name slack} $skipped {
-        puts [format "eco round %d: %s left at %.1f ps, its setup slack is below %.0f ps" $round $name $slack \
-            $eco_setup_floor]
     }
 
     set held {}
@@ -154,15 +135,14 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             incr rerouted
         }
     }
-    puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $rerouted nets to route"
+    puts "eco: $added buffers added, $rerouted nets to route"
     global_route -end_incremental -congestion_report_file $results_dir/6_3_eco_congestion.rpt
     detailed_route -output_drc $results_dir/6_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
     filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
     global_connect
-    extract 6_3_eco
 }
 
-detailed_route -check_only -output_drc $results_dir/6_3_eco_drc.rpt
+check_routes $results_dir/6_3_eco_drc.rpt
 set file [open $results_dir/6_3_eco_drc.rpt]
 set violations [regexp -all {violation type} [read $file]]
 close $file
@@ -176,8 +156,4 @@ set faults [wiring_faults]
 if {$faults} {
     fail "$faults wiring faults"
 }
-
-set after [hold_endpoints 0]
-puts "eco: [dict size $after] hold endpoints below 0 ps after the ECO"
-report_eco 6_3_eco
 save_stage 6_3_eco

@@ -31,11 +31,17 @@ stitch_scan_chains $chain_max $results_dir/scan_chains.txt \
 check_constraints
 check_scan_port_clocks
 
+# port buffers
+# Each port gets a buffer of its own, as at the tile. The setting, which the database keeps for the later stages,
+# stops repairs from moving logic onto a port's net, which left nine ring inputs meeting logic directly in B4.
+keep_port_buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # repair and legalization
 # scan_en is held by case analysis in the functional constraints, and repair leaves such a port's net
-# unbuffered unless told, so -case_ports gives it its own buffer tree.
+# unbuffered unless told, so it gets its own buffer tree here.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 detailed_placement
 improve_placement
 

@@ -27,7 +27,7 @@ for {set seed 1} {$seed <= $route_restarts && [violation_count]} {incr seed} {
     detailed_route -output_drc $results_dir/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
         -or_seed $seed
 }
-detailed_route -check_only -output_drc $results_dir/6_2_route_drc.rpt
+check_routes $results_dir/6_2_route_drc.rpt
 set violations [violation_count]
 if {$violations} {
     # the routed design stays for study under a name of its own, and the stage fails

@@ -71,3 +71,5 @@ set balance_sample 7
 # timing repair
 set setup_margin 5
 set hold_margin 10
+# hold left after extraction, which the ECO on the routed top repairs
+set eco_hold_margin 8
