@@ -68,6 +68,16 @@ table.
      - 0
      - 14,877 (router)
      - 6,184 (synthesis) and 4,953 of SRAM
+   * - B2
+     - ``mtb``
+     - ab08836, with ``TOP_CHAINS`` 66 from a copy
+     - final, GDS
+     - +30.3 (extracted)
+     - 0
+     - -9.3 (extracted)
+     - 0
+     - 0
+     - 36,940 cells (synthesis)
    * - B3
      - ``mtb``
      - ab08836
@@ -78,16 +88,26 @@ table.
      - 0
      -
      -
-   * - B2
+   * - B4
      - ``mtb``
-     - this commit's flow, with ``TOP_CHAINS`` 66 from a copy
-     - final, GDS
-     - +30.3 (extracted)
+     - a9ded6a
+     - GDS, partial sign-off
+     - +21.3 (flat)
      - 0
-     - -9.3 (extracted)
+     - -6.1 (sign-off)
      - 0
      - 0
-     - 36,940 cells (synthesis)
+     - 73,665 cells placed
+   * - B5
+     - ``mtb``
+     - 744dbc5
+     - GDS, full sign-off
+     - +56.3 (extracted)
+     - 0
+     - +6.0 (flat)
+     - 0
+     - 0
+     - 74,550 cells placed
 
 S1: first synthesis of both levels
 ----------------------------------
@@ -316,3 +336,111 @@ Flat timing on the final views of B2 and T4 (``make flat-timing``, excerpts in `
 setup slack of +21.3 ps and a worst hold slack of +0.1 ps at SS, +216.0 ps and +2.1 ps at FF, the walker loop at
 +96.9 ps in every one of the twelve tiles, and gclk insertion 589.0 ps with 198.4 ps of skew at SS (366.2 ps and
 129.9 ps at FF). The skew misses the 100 ps of the specification.
+
+B4: the top's trees balanced one by one
+---------------------------------------
+
+B2's skew came from the top's own trees. Grouped by the clock gate or register root above them, the registers of
+B2 arrived within a few ps of each other inside a tree, but the 157 trees' means spread from 381.7 to 578.4 ps at
+SS. The trees of the third column, whose gate root reached its gates through a deeper tree, were 40 to 60 ps late,
+and one gate that stood in another column than all its 38 registers drove them over some 150 um of wire. The old
+balance step worked on three groups per column and delayed whole groups towards the column's latest, which moved
+the early trees but not the late ones.
+
+The clock stage now measures each tree at SS once the tree builder is done and balances it against the mean
+arrival of the tiles' registers (430.1 ps at placement): 78 delay buffers went ahead of early gates and roots in five
+rounds, two late gates moved onto their column's gate root, and gates with no register in their own column moved
+among their registers. A new stage after routing, 6_3_eco, puts delay buffers ahead of the hold endpoints that the
+extracted routes leave under a margin, and routes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (``make flat-timing``)
+     - B2 with T4
+     - B4 with T4
+   * - gclk insertion at SS
+     - 589.0 ps
+     - 492.5 ps
+   * - gclk skew through both levels, SS and FF
+     - 198.4 ps, 129.9 ps
+     - 59.1 ps, 42.6 ps
+   * - worst hold, SS and FF
+     - +0.1 ps, +2.1 ps
+     - +12.7 ps, +6.5 ps
+   * - walker loop, worst of twelve tiles
+     - +96.9 ps
+     - +96.9 ps
+
+A partial sign-off of B4 (placement, crossings, slack, clocks, electrical, parasitics, corners, power, ir) was stopped
+once its other checks had reported, while the port budget audit of the clock check ran. It found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and fix
+   * - placement
+     - pass; only its pending row failed
+     - The final stage releases the placement bands since B3.
+   * - crossings
+     - every crossing matched an entry; the entry for the register stages that the port resets clear matched none
+     - The reset entry already takes those crossings, so the second entry went and the first one's reason covers
+       the stages.
+   * - parasitics, power, ir
+     - 33 clock leaf nets with partial parasitics; power and drop could not run
+     - The SRAM clock buffers took the SRAMs' names with unescaped brackets, which netlist and parasitics spell
+       differently. They now take plain names.
+   * - electrical
+     - 54 ``SE`` pins of clock gate copies over the slew limit at SS (548 ps against 320); nine ring inputs meet
+       logic with no buffer
+     - The copies of a gate join its scan_en and enable nets in other columns. The clock stage now repairs those
+       nets after making the copies. The placement stage buffers every port and keeps the buffers, as the tile's
+       does.
+   * - slack
+     - hold -6.1 ps at FF on bus inputs (14 endpoints, -33.6 ps in all); setup and every other corner met
+     - With both corners loaded, the port budgets count from a register nearest the mean at both corners, and the
+       ECO saw these endpoints positive. The ECO now takes its endpoints from one session per corner, as sign-off
+       times them, with an 8 ps margin.
+
+B5: the block at commit 744dbc5
+-------------------------------
+
+The fixes of B4 in one rebuild. Placement added 143 input and 1,829 output port buffers, the clock stage made 56 gate
+copies and balanced 157 trees with 78 delay buffers, detailed routing closed with no violation, and the ECO found
+11 endpoints under 8 ps at FF and none at SS, which 11 buffers mended. The flow's extracted timing showed setup
++56.3 ps at SS. Flat timing with T4 gave gclk insertion 486.4 ps, skew 57.2 ps at SS and 45.5 ps at FF, hold +22.8
+ps at SS and +6.0 ps at FF, and the walker loop at +96.9 ps in every tile.
+
+M1: the block's mutant survivors
+--------------------------------
+
+The mutant draw of B3 left six survivors at the block. Two now fail the bench. ``power_on_n`` stuck at 1 fails the
+new ``poweron`` run, which pulls both resets low together under traffic and then reads ``status`` 0x100, ``scratch``
+0 and the reset values in staging and committed registers (``node 0 register 00 (status after a power-on in
+mid-traffic): expected 00000100 read 00000000``). A stamp queue whose read issue ignores a single held word fails the
+new burst check of the ``credit`` run, by which each stamp port sends 64 stamps in consecutive cycles once its
+credits return (``stamp0 paused after 1 stamps of a burst, with its credits returned and its queue full``). Both
+checks pass on the real RTL, where every run of ``signoff run signoff/mtb.toml --only design,bench`` passed.
+
+The other four cannot change what the ports show, by these arguments; none has a formal proof, since the sign-off
+proofs timed out on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port can differ
+   * - tile 7's multiplier stage-2 valid kept through the gclk reset
+     - The tile's reset lasts at least four gclk edges, after which the valid equals the real one. The data it
+       leaves is read only under the multiplier's output valid, which the reset clears.
+   * - reciprocal sign register loaded on the wrong stage's valid
+     - A w enters the reciprocal at most every second cycle, so the sign register holds the right value at the edge
+       where the next stage takes it. A set sign belongs only to dropped triangles.
+   * - bounds stage-1 upper x loaded without its valid
+     - A triangle's six snapped values arrive in six consecutive valid cycles, and the stage reads the register only
+       in the cycle after y2. A value loaded while idle is overwritten at the next x0.
+   * - the forced-oversize term removed from the stamp flag of an input buffer entry
+     - A forced triangle also carries the oversize flag, which takes precedence wherever the walker decides its
+       outputs. The stamp flag then changes only counters that are reloaded from the next entry.
