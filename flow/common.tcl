@@ -104,7 +104,8 @@ proc read_constraints {sdc} {
         rename ::$command ::strict_query_original_$command
         interp alias {} ::$command {} strict_query $command
     }
-    set failed [catch {with_output_to_variable log {read_sdc $sdc}} message]
+    # The command goes in as a list, since OpenROAD's timer runs it at the global level.
+    set failed [catch {with_output_to_variable log [list read_sdc $sdc]} message]
     foreach command [dict keys $::strict_queries] {
         interp alias {} ::$command {}
         rename ::strict_query_original_$command ::$command

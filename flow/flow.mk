@@ -164,6 +164,8 @@ tile-faults: $(TILE_PNR)/2_grid.odb
 # top
 # Stages rerun on content, as the tile's do. The tile's abstract and slow model enter at the floorplan, its fast
 # and typical models where those corners are first read, and its GDS at the merge.
+# the open timer that sign-off runs, for the ECO's lists
+SIGNOFF_TIMER ?= openroad
 TOP_SCRIPTS := flow/common.tcl flow/scan.tcl flow/top/settings.tcl $(PNR_HOOKS)
 TILE_FAST_LIB := $(TILE_PNR)/mtb_tile_ff.lib
 TILE_TYPICAL_LIB := $(TILE_PNR)/mtb_tile_tt.lib
@@ -210,7 +212,7 @@ $(TOP_PNR)/6_2_route.sha: $(TOP_PNR)/6_1_grt.odb FORCE
 	$(call top_stamp,$(TOP_PNR)/6_1_grt.sha $(TOP_SCRIPTS) flow/top/route.tcl)
 
 $(TOP_PNR)/6_3_eco.sha: $(TOP_PNR)/6_2_route.odb FORCE
-	$(call top_stamp,$(TOP_PNR)/6_2_route.sha $(TOP_SCRIPTS) flow/top/hold_list.tcl flow/top/eco.tcl)
+	$(call top_stamp,$(TOP_PNR)/6_2_route.sha $(TOP_SCRIPTS) flow/top/extract.tcl flow/top/hold_list.tcl flow/top/eco.tcl)
 
 $(TOP_PNR)/6_final.sha: $(TOP_PNR)/6_3_eco.odb FORCE
 	$(call top_stamp,$(TOP_PNR)/6_3_eco.sha $(TOP_SCRIPTS) flow/top/final.tcl \
@@ -237,10 +239,13 @@ $(TOP_PNR)/6_1_grt.odb: $(TOP_PNR)/6_1_grt.sha
 $(TOP_PNR)/6_2_route.odb: $(TOP_PNR)/6_2_route.sha
 	$(call pnr_stage,top/route,$(top_inputs))
 
-# the hold endpoints of each corner in a session of its own, then the ECO with both corners
+# The routed top's parasitics, its hold and slew misses at each corner in a session of its own in sign-off's timer,
+# then the ECO with both corners.
 $(TOP_PNR)/6_3_eco.odb: $(TOP_PNR)/6_3_eco.sha
+	$(pnr_env) $(top_inputs) RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/top/extract.tcl > $(@D)/6_2_route_spef.log 2>&1 \
+	  || { tail -20 $(@D)/6_2_route_spef.log; exit 1; }
 	for corner in ss ff; do \
-	  $(pnr_env) $(top_inputs) RESULTS_DIR=$(@D) CORNER=$$corner $(PNR) -no_init -exit flow/top/hold_list.tcl \
+	  $(pnr_env) $(top_inputs) RESULTS_DIR=$(@D) CORNER=$$corner $(SIGNOFF_TIMER) -no_init -exit flow/top/hold_list.tcl \
 	    > $(@D)/6_3_hold_$$corner.log 2>&1 || { tail -20 $(@D)/6_3_hold_$$corner.log; exit 1; }; \
 	done
 	$(call pnr_stage,top/eco,$(top_inputs))

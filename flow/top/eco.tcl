@@ -14,19 +14,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 # Hold is repaired at global route on estimated wires. This stage takes the endpoints that the extracted routes
-# leave under the margin, which hold_list.tcl finds one corner at a time as sign-off does, puts delay buffers
-# ahead of them and routes the buffers. In this session both corners are loaded, so the port budgets count from
-# another register than in the lists, and each endpoint is judged by the slack that its buffers add.
+# leave under the margin, and the pins over their slew limit, which hold_list.tcl finds one corner at a time in
+# sign-off's timer. Hold endpoints get delay buffers ahead of them, and the nets of the slew misses are repaired
+# alone. In this session both corners are loaded, so the port budgets count from another register than in the
+# lists, and each endpoint is judged by the slack that its buffers add.
 set eco_buffers_max 3
 set eco_setup_floor 40.0
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_3_eco_before.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $results_dir/6_3_eco_before.spef
+    read_spef -corner $corner $results_dir/6_2_route.spef
 }
 
 proc worst_hold {pin} {
@@ -48,22 +47,42 @@ foreach corner {ss ff} {
     set file [open $results_dir/6_3_hold_$corner.txt]
     foreach line [split [string trim [read $file]] \n] {
         if {$line eq ""} continue
-        lassign $line name slack
-        set gain [expr {$eco_hold_margin - $slack}]
+        lassign $line name slack margin
+        set gain [expr {$margin - $slack}]
         if {![dict exists $needed $name] || $gain > [dict get $needed $name]} {
             dict set needed $name $gain
         }
     }
     close $file
 }
-puts "eco: [dict size $needed] hold endpoints below $eco_hold_margin ps at SS or FF"
+puts "eco: [dict size $needed] hold endpoints below their margin at SS or FF"
 
-if {[dict size $needed]} {
+# nets of the pins over their slew limit
+set slew_nets {}
+foreach corner {ss ff} {
+    set file [open $results_dir/6_3_slew_$corner.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq ""} continue
+        if {[lindex $line 0] eq "limit"} {
+            set slew_limit [lindex $line 1]
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            set pin [get_ports [lindex $line 0]]
+        }
+        dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    close $file
+}
+puts "eco: [dict size $slew_nets] nets over a slew limit at SS or FF"
+
+if {[dict size $needed] || [dict size $slew_nets]} {
     # The fillers go while new cells are placed among the old ones, which stay where they are.
     remove_fillers
     set old_insts {}
     foreach inst [$block getInsts] {
-        dict set old_insts [$inst getName] 1
+        dict set old_insts [$inst getName] [[$inst getMaster] getName]
     }
     set old_nets {}
     foreach net [$block getNets] {
@@ -98,9 +117,21 @@ if {[dict size $needed]} {
         }
     }
 
+    # Slew is repaired on the listed nets alone, every other net being held. The test controls are freed from
+    # case analysis here, since their nets are timed only then.
+    if {[dict size $slew_nets]} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        set_max_transition $slew_limit [current_design]
+        set_dont_touch [get_nets *]
+        unset_dont_touch [get_nets [dict keys $slew_nets]]
+        repair_design_all_ports
+        unset_dont_touch [get_nets *]
+    }
+
     set held {}
     foreach inst [$block getInsts] {
-        if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $old_insts [$inst getName]] && [dict get $old_insts [$inst getName]] eq
+                [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -114,7 +145,8 @@ if {[dict size $needed]} {
     # since the net ahead of it keeps its pin count.
     set touched {}
     foreach inst [$block getInsts] {
-        if {[dict exists $old_insts [$inst getName]]} continue
+        set name [$inst getName]
+        if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -135,7 +167,7 @@ if {[dict size $needed]} {
             incr rerouted
         }
     }
-    puts "eco: $added buffers added, $rerouted nets to route"
+    puts "eco: $added hold buffers added, [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells in all, $rerouted nets to route"
     global_route -end_incremental -congestion_report_file $results_dir/6_3_eco_congestion.rpt
     detailed_route -output_drc $results_dir/6_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
     filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

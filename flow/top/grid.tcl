@@ -58,8 +58,8 @@ check_supplies
 
 # bumps
 # Bumps stand on a square grid of bump_pitch, VDD and VSS in a checkerboard, so each rail's bumps are
-# bump_pitch x 1.41 apart. Each bump feeds the M9 straps of its net under its pad, at the pad's centre line.
-# The points go to the sign-off configuration as the power sources.
+# bump_pitch x 1.41 apart. Each bump feeds the M9 straps of its net under its pad, at four points along the pad's
+# length on each strap. The points go to the sign-off configuration as the power sources.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -87,9 +87,13 @@ for {set i 0} {$i < $columns} {incr i} {
         foreach strap $straps($name) {
             lassign [lmap value $strap { expr {double($value) / $dbu} }] left right bottom top
             set middle [expr {($left + $right) / 2}]
-            if {abs($middle - $x) <= $bump_pad / 2 && $y >= $bottom && $y <= $top} {
-                lappend sources($name) [format {["M9", %.3f, %.3f]} $middle $y]
-                incr fed
+            if {abs($middle - $x) > $bump_pad / 2} continue
+            foreach step {-0.375 -0.125 0.125 0.375} {
+                set point [expr {$y + $step * $bump_pad}]
+                if {$point >= $bottom && $point <= $top} {
+                    lappend sources($name) [format {["M9", %.3f, %.3f]} $middle $point]
+                    incr fed
+                }
             }
         }
         if {!$fed} {
