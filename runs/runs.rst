@@ -101,13 +101,23 @@ table.
    * - B5
      - ``mtb``
      - 744dbc5
-     - GDS, full sign-off
-     - +56.3 (extracted)
+     - full sign-off, FAIL (ir, slack, electrical, rtl)
+     - +77.0 (sign-off)
      - 0
-     - +6.0 (flat)
+     - -5.1 (sign-off)
      - 0
      - 0
      - 74,550 cells placed
+   * - B6
+     - ``mtb``
+     - 9f897be
+     - full sign-off, FAIL (ir alone), recorded
+     - +89.6 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 74,084 cells placed
 
 S1: first synthesis of both levels
 ----------------------------------
@@ -413,6 +423,35 @@ copies and balanced 157 trees with 78 delay buffers, detailed routing closed wit
 +56.3 ps at SS. Flat timing with T4 gave gclk insertion 486.4 ps, skew 57.2 ps at SS and 45.5 ps at FF, hold +22.8
 ps at SS and +6.0 ps at FF, and the walker loop at +96.9 ps in every tile.
 
+``signoff run signoff/mtb.toml --record`` on this layout gave SIGNOFF FAIL with 26 checks passed, among them
+placement, crossings, clocks (port skew 28.4 ps, clock slew 29.4 ps), parasitics, power (314.9 mW, of which 284.4
+mW in the tiles and SRAMs), LVS, DRC, routing, levels and goals. Setup was +77.0 ps at SS. Four checks failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and fix
+   * - ir
+     - 9.51% on VDD and 9.77% on VSS, worst at the spine's SRAMs; logic beside them 5.8%
+     - The spine draws some 4.9 W/mm2 with its 18 SRAMs, through single M9 straps carrying up to 8 mA and M6 to M7
+       via sites 21.6 um apart. M8 and M9 straps now stand twice as dense, M7's too, and each bump feeds its
+       straps at four points along its pad.
+   * - slack
+     - hold -5.1 ps at FF, 10 endpoints on bus inputs
+     - On the same path the flow's own timer read +8.3 ps, OpenROAD's timer +5.3 ps on the flow's parasitics and
+       +0.8 ps on sign-off's, whose trunk wires come out some 10% slower. A path from an input port has no common
+       clock path to cancel that. The ECO now lists its endpoints in OpenROAD's timer and gives input-port paths a
+       20 ps margin.
+   * - electrical
+     - slew over 320 ps on 59 pins at SS, up to 468 ps, most on scan_en nets of clock gate copies
+     - The flow times scan_en as a constant, so no repair sees those nets. The ECO lists slew in OpenROAD's timer
+       against 300 ps and repairs the listed nets alone, with the test controls freed from case analysis.
+   * - rtl
+     - error: the RTL reader was killed with signal 9
+     - A clean-clone CI run beside it had taken the memory; it was stopped, and the next run has the machine alone.
+
 M1: the block's mutant survivors
 --------------------------------
 
@@ -444,3 +483,40 @@ proofs timed out on them.
    * - the forced-oversize term removed from the stamp flag of an input buffer entry
      - A forced triangle also carries the oversize flag, which takes precedence wherever the walker decides its
        outputs. The stamp flag then changes only counters that are reloaded from the next entry.
+
+B6: the block at commit 9f897be
+-------------------------------
+
+The fixes of B5 in one rebuild, with the denser M7 to M9 grid. The ECO listed 3 hold endpoints at FF and 16 at SS
+under their margins and 81 nets over the 300 ps slew limit, and added 21 hold buffers and 139 cells in all.
+``signoff run signoff/mtb.toml --record`` passed 29 checks and failed on the static drop alone (excerpt in
+``runs/excerpts/mtb_signoff_b6.txt``, figures in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B5
+     - B6
+   * - setup and hold, worst over modes and corners
+     - +77.0 ps, -5.1 ps
+     - +89.6 ps, +3.9 ps
+   * - pins over their slew limit at SS
+     - 59
+     - 0
+   * - static drop, VDD and VSS
+     - 9.51%, 9.77%
+     - 3.93%, 3.64%
+   * - worst drop away from the SRAMs
+     - 5.8%
+     - 1.4%
+   * - port skew, clock slew
+     - 28.4 ps, 29.4 ps
+     - 20.6 ps, 28.1 ps
+
+The drop now sits at the SRAMs alone, each of which draws 4 mW through its M4 bars, its own M5 straps and the few
+core M6 to M7 via sites beside it, where up to 5.4 mA flows. Flat timing with T4 (``make flat-timing``): gclk
+insertion 489.7 ps, skew 53.0 ps at SS and 47.9 ps at FF, worst hold +27.1 ps at SS and +9.7 ps at FF, the walker
+loop at +96.9 ps in every tile. ``make targets-check`` passed every target but the spine's starting utilization
+(23.2% against 52%). The scan shift simulation of both levels and the four-state reset simulation passed on the
+layout of B5, whose netlist B6 differs from only by ECO buffers; they were not run again on B6.

@@ -1,4 +1,20 @@
 name,figure,value
+mtb,bench_tri_per_kcycle,1980.2
+mtb,bench_window_end_ns,6003.4
+mtb,bench_window_start_ns,2447.4
+mtb,cell_area_um2,11926.1
+mtb,core_area_um2,43813.2
+mtb,die_area_um2,174885
+mtb,excepted_endpoints,1096
+mtb,exceptions,8
+mtb,hold_slack_ns,0.003856
+mtb,max_delays_ns,10.889
+mtb,period_ns,0.889
+mtb,power_mw,315.33
+mtb,setup_slack_ns,0.08955
+mtb,synth_cells,36974
+mtb,timed_endpoints,91162
+mtb,wire_length_um,1.88845e+06
 mtb_tile,bench_tri_per_kcycle,1980.2
 mtb_tile,bench_window_end_ns,6003.4
 mtb_tile,bench_window_start_ns,2447.4

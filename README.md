@@ -10,61 +10,60 @@ configuration ring and a 530-bit texture bus with exactly two register stages.
 
 <img src="doc/pictures/mtb.png" alt="routed block" width="465"> <img src="doc/pictures/mtb_tile.png" alt="routed tile" width="140">
 
-The routed block, 465.3 x 375.8 um, with its twelve tiles around the spine (run B2 of `runs/runs.rst`), and one
+The routed block, 465.3 x 375.8 um, with its twelve tiles around the spine (run B6 of `runs/runs.rst`), and one
 routed tile, 68.6 x 137.2 um (run T4).
 
-**Status: not signed off.** The tile gives SIGNOFF PASS. The block is routed with no router violations and setup
-met, LVS and DRC pass, but its clock skew, hold and static drop are still open, and its first full sign-off (run B3)
-had not finished its timing and drop checks when the session ended (see below).
+**Status: not signed off.** The tile gives SIGNOFF PASS (T4). The block's last full sign-off (B6, commit 9f897be)
+passed every check but the static drop, which reads 3.9% on VDD at the spine's SRAMs against the top's 1.5% share.
+The spine's starting utilization also misses its target. Both stand in `signoff/pending`.
 
 The RTL is frozen at commit d08b97a. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures of the tile come from `signoff run signoff/mtb_tile.toml --record` at commit d08b97a (run T4, excerpt in
-`runs/excerpts/mtb_tile_signoff.txt`, figures in `runs/signoff.csv`). Figures of the block come from the runs named
-in the last column, recorded in `runs/runs.rst`.
+`runs/excerpts/mtb_tile_signoff.txt`). Figures of the block come from `signoff run signoff/mtb.toml --record` at
+commit 9f897be (run B6, excerpt in `runs/excerpts/mtb_signoff_b6.txt`) and from `make flat-timing targets-check`
+on the same layout with T4 (`runs/excerpts/flat_timing_ss.txt`, `flat_timing_ff.txt`). Recorded figures of both
+levels are in `runs/signoff.csv`.
 
 | Target (specification) | Tile | Block | Run |
 |---|---|---|---|
-| gclk 889 ps setup at SS, 5% OCV, 27 ps uncertainty | +27.3 ps | +30.3 ps (flow's extraction) | T4, B2 |
-| hold at FF and SS, 8 ps uncertainty | +9.2 ps | -9.3 ps at FF in the flow's extraction, +0.1 ps flat | T4, B2, B3 |
-| walker loop positive in every tile instance, flat | +96.9 ps alone | +96.9 ps in all twelve, flat at SS | T4, B3 |
-| gclk insertion at most 595 ps through both levels | 203 ps inside | 589 ps flat at SS | T4, B3 |
-| gclk skew at most 100 ps through both levels | 21.5 ps inside | 198 ps flat at SS | T4, B3 |
-| throughput at least 1980 triangles per 1000 cycles | 1980.2 (bench, RTL) | same bench | T4 |
-| texture bus exactly two stages | | 2 (netlist trace) | B1 |
-| SLVT at most 25% of cells | 6.6% | 3.4% top, 6.1% block | B2 |
-| static IR drop: tile 0.5%, top 1.5% | 0.30% | 4.8% (own vectorless estimate on B1) | T4, B1 |
-| starting utilization: tile 58%, top 52% over the spine | 57.7% | 23.2% | T4, B2 |
-| channels between tiles at most 10 um | | 9.9 um | B1 |
-| chains of at most 300 flops | 269 longest | 261 longest | T4, B1 |
-| about 306,000 cells in all | 28,030 synthesized | 36,940 top, 373,300 block | T4, B2 |
+| gclk 889 ps setup at SS, 5% OCV, 27 ps uncertainty | +27.3 ps | +89.6 ps (sign-off), +21.3 ps flat | T4, B6 |
+| hold at FF and SS, 8 ps uncertainty | +9.2 ps | +3.9 ps at FF (sign-off), +9.7 ps flat | T4, B6 |
+| walker loop positive in every tile instance, flat | +96.9 ps alone | +96.9 ps in all twelve, flat at SS | T4, B6 |
+| gclk insertion at most 595 ps through both levels | 203 ps inside | 489.7 ps flat at SS | T4, B6 |
+| gclk skew at most 100 ps through both levels | 21.5 ps inside | 53.0 ps flat at SS, 47.9 ps at FF | T4, B6 |
+| throughput at least 1980 triangles per 1000 cycles | 1980.2 (bench, RTL) | 1980.2 (bench, RTL) | T4, B6 |
+| texture bus exactly two stages | | 2 (netlist trace) | B6 |
+| SLVT at most 25% of cells | 6.6% | 2.6% top, 6.0% block | T4, B6 |
+| static IR drop: tile 0.5%, top 1.5% | 0.30% | 3.93% VDD, 3.64% VSS (1.4% away from the SRAMs) | T4, B6 |
+| starting utilization: tile 58%, top 52% over the spine | 57.7% | 23.2% | T4, B6 |
+| channels between tiles at most 10 um | | 9.9 um | B6 |
+| chains of at most 300 flops | 269 longest | 292 longest | T4, B6 |
+| about 306,000 cells in all | 28,030 synthesized | 36,974 top, 372,870 block | T4, B6 |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the bit-exact model and vector sets, the RTL of both levels, the
-testbench with eleven runs, the tile, which passes every sign-off check including gate-level simulation,
-equivalence, mutants (two survivors in each draw, within the bars) and coverage, and the block's routing, with no
-router violation and setup met at SS.
+testbench with twelve runs, the tile, which passes every sign-off check, and at the block every sign-off check but
+the static drop: function (bench, coverage, mutants, gate-level simulation, equivalence, RTL match, crossings),
+layout (placement, macros, grid, routing, power, DRC, LVS) and timing (slack in both modes at every corner, clocks,
+electrical, constraints and exceptions), with the levels check on T4. Flat timing through both levels passes:
+gclk skew and insertion meet their targets since the top's clock trees are balanced one by one (B4).
 
 Open, each in `signoff/pending` with its figure:
 
-- The block's first full sign-off (B3) gave no verdict: design, bench, coverage, mutants, gatesim, equivalence, rtl,
-  grid, macros, LVS, DRC and the constraint checks passed, placement failed on 80 cells outside a placement band and
-  crossings on entries not yet listed (both mended since, not rerun), and slack, clocks, electrical, routing, power
-  and drop had not finished.
-- The block's hold misses by up to 9.3 ps in the flow's extraction (40.6 ps in all), which wants a scripted hold ECO
-  on the routed database.
-- gclk skew through both levels is 198 ps flat at SS against 100 ps, mostly inside the top's own tree behind the
-  copies of its clock gates. Insertion is 589 ps against 595 ps.
-- The top's static drop was 4.8% in a vectorless estimate against its 1.5% share, and has not been measured on the
-  current floorplan with the workload's activity.
+- Static drop at the block: 3.93% on VDD against the top's 1.5% in B6, at the spine's SRAMs, whose 4 mW each come
+  up through a few M6 to M7 via sites; the logic around them drops 1.4%. The grid of B5 dropped 9.5%, and B6's
+  denser M7 to M9 straps and bump feeds took that to 3.9%.
 - The spine is 95 um tall to carry the 3,250 tracks that cross an SRAM column, which leaves it at 23.2% starting
-  utilization against the 52% of the specification.
+  utilization against the 52% of the specification. 47.5 um overflowed global routing and 75.6 um left 14,877
+  detailed-route violations.
 - The throughput meets its goal by 0.2 triangles per 1000 cycles, with the cause of the last 1% untraced.
 - The block has 373,000 synthesized cells against about 306,000 planned. Ten tiles would come nearer but cannot
   reach the rate of 1980, so NUM_TILES stays 12.
+- Four mutants of the block's last draw are argued equivalent in `runs/runs.rst` (M1) without a formal proof.
 
 ## Building and testing
 
@@ -79,7 +78,7 @@ equivalence tools are named, with versions and the step each runs, in `tools/REA
 | `make cases` | regenerates the vector sets from the model |
 | `make pnr-tile`, `make pnr-top` | each level to GDS and hand-off views |
 | `make floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check` | the project's own checks (`scripts/README.rst`) |
-| `make signoff` | full sign-off of the tile, then the block |
+| `make signoff` | full sign-off of the tile, then the block, then the project's own checks |
 
 ## Layout of the repository
 
