@@ -520,3 +520,27 @@ insertion 489.7 ps, skew 53.0 ps at SS and 47.9 ps at FF, worst hold +27.1 ps at
 loop at +96.9 ps in every tile. ``make targets-check`` passed every target but the spine's starting utilization
 (23.2% against 52%). The scan shift simulation of both levels and the four-state reset simulation passed on the
 layout of B5, whose netlist B6 differs from only by ECO buffers; they were not run again on B6.
+
+B7: straps of each SRAM's own, partial sign-off
+-----------------------------------------------
+
+Each SRAM got M6 and M7 straps of its own at 5.4 um, joined to its M5 straps and to the core's M8, in a rebuild into
+a separate build folder. Detailed routing closed with no violation, setup read +59.4 ps at SS in the flow's
+extraction, and the ECO added 469 hold buffers for 401 endpoints under their margins. Only the power and drop checks
+were run on it (``signoff run`` with the layout files of this build and ``--only power,ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B6
+     - B7
+   * - static drop, VDD and VSS
+     - 3.93%, 3.64%
+     - 1.85%, 1.54%
+   * - worst point
+     - SRAM of ``u_tri_queue0`` bank 1
+     - SRAM of ``u_tri_queue1`` bank 1
+
+The drop still misses the top's 1.5% by 0.35 points. DRC, LVS, timing and the other checks were not run on B7, and
+its layout is not recorded.

@@ -41,14 +41,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles and SRAMs
 # A tile's supply pins are its M5 straps, which the core grid's M6 straps cross. An SRAM's supply pins are M4
-# bars across it, which take M5 straps of their own up to M6.
+# bars across it, which take M5, M6 and M7 straps of their own up to the core's M8.
 define_pdn_grid -name tiles -macro -cells $tile_master -halo 0
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 define_pdn_grid -name srams -macro -cells $sram_master -halo 0
 straps srams M5 $sram_strap_m5
+straps srams M6 $sram_strap_m6
+straps srams M7 $sram_strap_m7
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
 pdngen
 
 # M8 and M9 come without resistance in the kit's technology file, which the grid checks need.

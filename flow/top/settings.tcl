@@ -47,6 +47,10 @@ set strap_m9 {1.6 1.0 5.4 1.0}
 # The SRAMs' own M5 straps stand 4.32 um apart: at 2.16 um they closed a fifth of the M5 tracks over the SRAMs,
 # where the top's wires cross, and detailed routing did not close there.
 set sram_strap_m5 {0.12 0.072 4.32 0.5}
+# B6 still dropped 3.9% at the SRAMs, with 5 mA in single M6 to M7 via sites beside them, against 1.4% at the
+# logic around them. Each SRAM gets M6 and M7 straps of its own, twice as dense as the core's, for more via sites.
+set sram_strap_m6 {0.288 0.096 5.4 1.0}
+set sram_strap_m7 {0.544 0.256 5.4 1.0}
 set bump_pitch 30.0
 set bump_pad 16.0
 
