@@ -57,7 +57,7 @@ Open, each in `signoff/pending` with its figure:
 - Static drop at the block: 3.93% on VDD against the top's 1.5% in B6, at the spine's SRAMs, whose 4 mW each come
   up through a few M6 to M7 via sites; the logic around them drops 1.4%. The grid of B5 dropped 9.5%, and B6's
   denser M7 to M9 straps and bump feeds took that to 3.9%. The flow now also gives each SRAM M6 and M7 straps of
-  its own (commit after 4f2337f), which a partial sign-off of that layout (B7, power and drop only) read at 1.85%
+  its own (commit 240a273), which a partial sign-off of that layout (B7, power and drop only) read at 1.85%
   on VDD and 1.54% on VSS. DRC, LVS and timing have not been run on it, so `make signoff` now builds a layout that
   differs from the recorded B6 by the SRAMs' straps and the ECO that follows.
 - The spine is 95 um tall to carry the 3,250 tracks that cross an SRAM column, which leaves it at 23.2% starting
