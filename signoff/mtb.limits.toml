@@ -73,4 +73,8 @@ load_ff = 4.0
 
 [[goal]]
 figure = "bench_tri_per_kcycle"
-min = 1980                     # 12 tiles / 6, two triangles a cycle, in triangles per 1000 cycles
+min = 1650                     # 99% of NUM_TILES / 6 with ten tiles, in triangles per 1000 cycles
+
+[[goal]]
+figure = "die_area_um2"
+max = 135000                   # ten tiles in two rows of five around a spine at 52% starting utilization

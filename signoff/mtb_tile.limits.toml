@@ -26,3 +26,7 @@ name = ["gclk", "rclk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9410                     # 68.58 x 137.16 um at 58% starting utilization
