@@ -23,8 +23,7 @@ proc read_libraries {{block_lefs {}} {block_libs {}}} {
     }
 }
 
-# Timing corners for the steps that repair setup and hold together: corners holds a corner's name and its cell
-# libraries for each corner, and the SRAM's single view joins every one.
+# the SRAM's single typical view joins every corner
 proc read_corner_libraries {corners {block_lefs {}}} {
     read_lefs $block_lefs
     define_corners {*}[dict keys $corners]
@@ -35,9 +34,8 @@ proc read_corner_libraries {corners {block_lefs {}}} {
     }
 }
 
-# The fast libraries give XOR2 and XNOR2 one more arc group than the slow ones, which the timer reports when it
-# first links the corners. Linking them here keeps these notes out of the constraints' reading, which must be
-# silent.
+# The fast libraries give XOR2 and XNOR2 one more arc group than the slow ones, and the timer notes it at the
+# first link. Linking here keeps the note out of the constraints' reading, which must be silent.
 proc link_corners {} {
     with_output_to_variable log {report_worst_slack -max}
     puts [join [lsearch -all -inline [split $log \n] {*STA-1122*}] \n]
@@ -61,8 +59,8 @@ proc fail {message} {
 }
 
 # constraints
-# Every name in the SDC must match, one pattern at a time, so that a renamed register or port stops the stage
-# instead of leaving a constraint that applies to nothing. Any warning while the file is read is also an error.
+# Each SDC pattern must match something, so that a renamed register or port stops the stage instead of
+# leaving a constraint on nothing. A warning while reading is an error too.
 set strict_queries {
     get_ports {-filter -of_objects}
     get_pins {-filter -of_objects}
@@ -104,7 +102,7 @@ proc read_constraints {sdc} {
         rename ::$command ::strict_query_original_$command
         interp alias {} ::$command {} strict_query $command
     }
-    # The command goes in as a list, since OpenROAD's timer runs it at the global level.
+    # passed as a list, since the timer runs it at the global level
     set failed [catch {with_output_to_variable log [list read_sdc $sdc]} message]
     foreach command [dict keys $::strict_queries] {
         interp alias {} ::$command {}
@@ -131,8 +129,7 @@ proc check_constraints {} {
 }
 
 # supplies
-# Every supply pin must be on the supply net of its kind. global_connect leaves a pin that is already on another
-# net alone, so such a pin is only found by looking at each one.
+# global_connect leaves a supply pin that is already on another net alone, so every pin is looked at.
 proc check_supplies {} {
     set block [ord::get_db_block]
     set faults {}
@@ -158,8 +155,7 @@ proc check_supplies {} {
 }
 
 # macros
-# A block instance must be fixed inside the core, on the manufacturing grid, clear of every other block and in
-# an orientation that keeps its transistors along the rows (never turned by 90 degrees).
+# A macro turned by 90 degrees would put its fins across the rows' fins.
 proc check_macros {} {
     set block [ord::get_db_block]
     set grid [[ord::get_db_tech] getManufacturingGrid]

@@ -1,4 +1,4 @@
-# ASAP7's scan flop SDFHx<n> is the DFFHQNx<n> with a scan multiplexer, and like it has only QN
+# SDFHx<n> is DFFHQNx<n> with a scan multiplexer, and like it has only QN
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
         return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -25,9 +25,7 @@ proc net_of_port {name} {
 }
 
 # swap
-# Each plain flop becomes its scan twin under the same name, with D, CLK and QN on their nets and SE on scan_en,
-# and in the placement group of the flop. SI stays open until the chains are stitched after global placement.
-# Returns the flops that have no twin.
+# SI stays open until the chains are stitched after global placement.
 proc swap_scan_flops {} {
     set block [ord::get_db_block]
     set scan_enable [net_of_port scan_en]
@@ -92,8 +90,7 @@ proc port_behind {net} {
 }
 
 # order of a chain
-# A stripe of the die goes down its west half and back up its east half, so that both ends of the chain lie at
-# the north edge, where the scan ports are.
+# down the west half, back up the east half
 proc order_stripe {flops} {
     set xs [lsort -real [lmap flop $flops { lindex [$flop getLocation] 0 }]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
@@ -117,8 +114,7 @@ proc order_stripe {flops} {
     return $order
 }
 
-# A band of the die goes east along its south half and back west along its north half, so that both ends of the
-# chain lie at the west edge.
+# east along the south half, back west along the north half
 proc order_band {flops} {
     set ys [lsort -real [lmap flop $flops { lindex [$flop getLocation] 1 }]]
     set middle [lindex $ys [expr {[llength $ys] / 2}]]
@@ -142,8 +138,7 @@ proc order_band {flops} {
     return $order
 }
 
-# Splits flops into count chains of nearly equal length in bands from south to north, for scan ports on the west
-# edge of a wide level.
+# bands from south to north
 proc split_bands {flops count} {
     set sorted [lmap item [lsort -real -index 0 [lmap flop $flops { list [lindex [$flop getLocation] 1] $flop }]] {
         lindex $item 1
@@ -158,7 +153,7 @@ proc split_bands {flops count} {
     return $chains
 }
 
-# Splits flops into count chains of nearly equal length in stripes from west to east.
+# stripes from west to east
 proc split_stripes {flops count} {
     set sorted [lmap item [lsort -real -index 0 [lmap flop $flops { list [lindex [$flop getLocation] 0] $flop }]] {
         lindex $item 1
@@ -173,8 +168,8 @@ proc split_stripes {flops count} {
     return $chains
 }
 
-# scan_out is a constant in the netlist until stitching: a tie cell, perhaps behind a port buffer. The chain's
-# last QN takes the tie's place.
+# Until stitching, scan_out is driven by a tie cell, perhaps behind a port buffer. The chain's last QN takes
+# the tie's place.
 proc connect_scan_out {port last_net} {
     set net [net_of_port $port]
     set driver NULL
@@ -230,7 +225,7 @@ proc qn_net {flop} {
     return $net
 }
 
-# Chains for each clock in proportion to its flops, at least enough to keep every chain at max_length or below.
+# chains per clock
 proc share_chains {domains chain_count total max_length} {
     set shares {}
     set given 0
@@ -258,14 +253,8 @@ proc share_chains {domains chain_count total max_length} {
 }
 
 # stitch
-# Chains never mix clocks. Without a chain_clocks list each clock gets chains in proportion to its flops, at
-# least enough to keep every chain at max_length or below, and the clocks take the chains in the order of their
-# names. A list of clocks and chain counts ({gclk 29 rclk 3}) fixes the numbering instead, in its own order, so
-# that the constraints can time each chain's ports on its clock. A chain does not end on the first stage of a
-# synchronizer, since a port driven by a flop that samples another clock fails the crossing check. The listing
-# file names each chain's clock and its flops from scan_in to scan_out. Chains take the scan ports from
-# first_port up, where lower ports belong to blocks inside the level, and split is the proc that lays the chains
-# out, in stripes (ports on the north edge) or in bands (ports on the west edge).
+# A chain never ends on the first stage of a synchronizer, since a scan port driven by a flop that samples
+# another clock fails the crossing check.
 proc stitch_scan_chains {max_length listing_file {chain_clocks {}} {first_port 0} {split split_stripes}} {
     set block [ord::get_db_block]
     set port_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
@@ -348,9 +337,7 @@ proc stitch_scan_chains {max_length listing_file {chain_clocks {}} {first_port 0
     close $file
 }
 
-# Every path through a scan port must start and end on one clock, so a chain whose ports the constraints time on
-# another clock than its flops' stops the stage. Hold paths are read, since a functional mode may drop the scan
-# ports' setup check.
+# Hold paths are read, since a functional mode may drop the scan ports' setup check.
 proc check_scan_port_clocks {} {
     set faults {}
     foreach port [get_ports -quiet {scan_in[*] scan_out[*]}] {

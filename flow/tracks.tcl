@@ -1,4 +1,4 @@
-# routing tracks of the kit: x offset and pitch, y offset and pitch
+# kit tracks, x offset and pitch, y offset and pitch
 set kit_tracks {
     M1 {0.009 0.036 0.009 0.036}
     M3 {0.009 0.036 0.009 0.036}
@@ -27,11 +27,8 @@ proc make_kit_tracks {top_layer} {
 }
 
 # pins
-# Spreads the ports evenly over a stretch of one die edge, in the order given, each on a track of its layer,
-# taking the layers in turn. A pin that falls into a blocked stretch of its layer ({layer from to}) or within
-# two tracks of the last pin on its layer moves on along the edge, and the first layer in turn that keeps it
-# within half a step of its place wins, else the layer that moves it least. With a single layer, the pins are
-# spread over the stretches left free.
+# A pin that falls on a blocked stretch ({layer from to}) or within two tracks of the last pin on its layer
+# moves on along the edge.
 proc spread_pins {ports edge from to layers {blocked {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -106,8 +103,7 @@ proc clear_of {blocked layer spot offset pitch} {
     return $spot
 }
 
-# The stretches of from to that pins may use: all of it for several layers, which stand in for each other, and
-# for one layer what its blocked stretches leave.
+# free stretches of one layer, or the whole stretch when several layers stand in for each other
 proc free_stretches {from to layers blocked} {
     set free [list [list $from $to]]
     if {[llength $layers] > 1} {
@@ -135,8 +131,7 @@ proc free_stretches {from to layers blocked} {
     return $free
 }
 
-# Orders ports by the position of their base name in names, then by bit. An entry of several names
-# interleaves their bits (scan_in[0], scan_out[0], scan_in[1] and so on).
+# ports in order of their base names, then by bit, and an entry of several names interleaves their bits
 proc ports_in_order {names} {
     set ranked {}
     foreach bterm [[ord::get_db_block] getBTerms] {

@@ -4,6 +4,5 @@ source $::env(FLOW_DIR)/tile/settings.tcl
 read_libraries
 open_stage 6_final
 
-# The abstract closes M1 to M5, the tile's own layers, over the whole die, so that the top crosses the tile on
-# M6 and above only.
+# M1 to M5 blocked over the whole die, so the top crosses the tile on M6 and above only
 write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef

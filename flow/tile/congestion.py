@@ -14,8 +14,7 @@ with open(def_file) as handle:
 dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
 x0, y0, x1, y1 = (int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", head).groups())
 
-# Wires are counted where they cross the edges between the router's gcells of 1.08 um (four rows), as the
-# router counts its tracks, each layer in its own direction.
+# crossings of gcell edges, each layer in its own direction, as the router counts its tracks
 gcell = int(round(1.08 * dbu))
 columns = (x1 - x0) // gcell + 1
 rows = (y1 - y0) // gcell + 1
@@ -37,7 +36,7 @@ with open(segments_file) as handle:
             first, last = sorted(((ay - y0) // gcell, (by - y0) // gcell))
             grid[first:last, column] += 1
 
-# Supply straps and rails stay in the count of tracks, so the shares read a little low where they run.
+# supply straps and rails stay in the track count, so shares read a little low where they run
 share = {layer: use[layer] / (1.08 / pitch[layer]) for layer in pitch}
 worst = np.maximum.reduce(list(share.values()))
 

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 
-# Setup is repaired at SS and hold at SS and FF in one session.
+# slow and fast corners
 read_corner_libraries [list ss $::env(LIB_FILES) ff $::env(FAST_LIB_FILES)]
 open_stage 4_place
 link_corners
@@ -13,13 +13,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 # clock trees
-# Low-threshold buffers keep the gclk tree near 250 ps at SS. The skew bound keeps the tree from spending skew on
-# timing, since the port registers must stay near the mean arrival that the port budgets count from.
+# low-threshold buffers for a short tree, and a tight skew bound because the port registers must stay
+# near the mean arrival that the port budgets count from
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 build_clock_tree 30 -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
 
-# The port budgets count from the mean clock arrival at the registers, which the constraints read once the
-# tree stands.
+# read again, since the port budgets need the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 check_constraints
@@ -28,8 +27,7 @@ estimate_parasitics -placement
 report_corners 5_cts_tree {ss ff}
 
 # timing repair
-# Hold inside the tile reads some 5 ps worse in flat timing across the levels than alone, so hold is repaired
-# with a 10 ps margin.
+# the hold margin also covers the tile's hold in flat timing, which reads worse than alone
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -1,5 +1,5 @@
-# A faulty copy of the grid stage. FAULT=pin moves one cell's VDD pin onto a signal net, which global_connect
-# leaves alone. FAULT=vias removes the VDD vias of the bottom 20 um, so that the rails there float.
+# faulty grid stage
+# global_connect leaves a VDD pin on a signal net alone, so only the supply check finds it.
 source $::env(FLOW_DIR)/common.tcl
 
 read_libraries

@@ -7,13 +7,12 @@ link_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-# The database and DEF are written before extraction, which drops the router's metal patches from the design.
+# saved before extraction, which drops the router's metal patches
 save_stage 6_final
 write_verilog -remove_cells {FILLER* TAPCELL*} $results_dir/$design.v
 
 # parasitics
-# The kit has one set of extraction rules, so the three corners' files hold the same values and differ only in
-# their names, which the top reads by corner.
+# the kit has one set of extraction rules, so the three files differ only in name
 use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss tt ff} {

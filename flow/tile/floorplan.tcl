@@ -7,17 +7,12 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design $design
 
-# The tile places no macros, so any that the netlist holds is illegal from the start.
+# no macros in the tile
 check_macros
 read_constraints $::env(SDC)
 check_constraints
 
 # core size
-# The core holds the synthesized cells plus the area that the scan swap adds (each DFFHQN flop becomes its SDFH
-# twin, 0.073 um2 more at x1) at the starting utilization:
-#   core area = (cell area + scan growth) / utilization
-# The die is twice as tall as wide, with the core inside a margin on every side. A die of k x 0.27 by k x 0.54 um
-# puts the core on whole rows and sites, so k is the smallest whole number whose core holds that area.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -51,9 +46,6 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $cor
 make_kit_tracks M5
 
 # pins
-# All signal pins sit on the north edge, which faces the spine, in the order of the data flow from west to east,
-# spread evenly over the core's width. They alternate between M3 and M5, and a pin that would land on an M5
-# strap goes to M3.
 set pin_order {
     tin_valid tin_data tin_credit
     tout_valid tout_kind tout_last tout_data tout_credit
@@ -70,6 +62,7 @@ if {[llength $ports] != [llength $signals]} {
     fail "ports outside the pin order: [lmap name $signals { if {$name in $ports} continue; set name }]"
 }
 
+# M5 pins off the supply straps
 set strap_columns {}
 set pair [expr {2 * $strap_width + $strap_spacing}]
 for {set x [expr {$core_margin + $strap_offset}]} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {

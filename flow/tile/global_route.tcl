@@ -12,15 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 # global route
-# The route must end without overflow: a die that does not route here will not route in detail.
 global_route -congestion_report_file $results_dir/6_1_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners 6_1_grt_routed {ss ff}
 
 # repair on the routes
-# The routes move setup and hold from the placement's estimate, so both are repaired again with the same margins,
-# and the cells that the repair moves or adds are routed anew.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5

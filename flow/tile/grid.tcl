@@ -5,7 +5,6 @@ read_libraries
 open_stage 1_floorplan
 
 # taps and endcaps
-# The kit asks for a tap within 25 um along each row. Both ends of every row get an endcap.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # supply nets
@@ -15,8 +14,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # grid
-# Rails follow the rows on M1 and M2, where the cells' supply pins are, and M5 straps cross them. The straps are
-# the tile's supply pins, which the top reaches with M6 straps.
+# the M5 straps are also the tile's supply pins
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

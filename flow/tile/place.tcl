@@ -7,8 +7,7 @@ open_stage 3_scan
 read_constraints $::env(SDC)
 
 # wire estimates
-# The kit's figures stand for signal wires. Clock wires are taken as M5, the layer that the tree will use, in
-# place of the kit's far more resistive average.
+# clock wires as M5, the tree's layer, since the kit's average is far more resistive
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -23,18 +22,13 @@ check_constraints
 check_scan_port_clocks
 
 # port buffers
-# Each port gets a buffer of its own, so that the top sees one known load and driver at every pin. The stitched
-# scan outputs are among them. Regular threshold serves, since the port budgets leave room, and a faster buffer
-# would only take hold margin from inputs with no minimum delay. buffer_ports passes over scan_en, which case
-# analysis holds, and repair_design buffers its net below instead. The setting, which the database keeps for
-# the later stages, stops repairs from moving logic onto a port's net, which the setup repair after the tree did
-# to ring_in_data[0].
+# Later repairs must not move logic onto a port's net, as the setup repair after the tree once did to
+# ring_in_data[0]. The database keeps this setting for the later stages.
 keep_port_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # repair and legalization
-# scan_en is held by case analysis in the functional constraints, and repair leaves such a port's net
-# unbuffered unless told.
+# scan_en is held by case analysis, and plain repair passes over such a port's net.
 estimate_parasitics -placement
 repair_design_all_ports
 detailed_placement
@@ -51,7 +45,6 @@ estimate_parasitics -placement
 report_stage 4_place 10
 
 # walker loop
-# The walker's own registers form the loop that sets the clock, so its worst path is reported apart.
 set walker [get_cells -quiet -filter "is_sequential == 1" *u_walker*]
 set file [open $results_dir/4_place_walker.rpt w]
 if {[llength $walker]} {

@@ -15,8 +15,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $results_dir/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 
 # repair on extracted wires
-# Extraction takes some 6 ps from the hold margin at FF that the global routes showed, so setup and hold are
-# repaired once more on the extracted routes with the same margins.
 repair_on_extraction $platform_dir/rcx_patterns.rules 5 10 M2 M5
 
 check_routes $results_dir/6_2_route_drc.rpt
@@ -27,15 +25,14 @@ if {$violations} {
     fail "$violations routing violations left, see 6_2_route_drc.rpt"
 }
 
-# The kit's technology LEF has no antenna rules, so this only confirms that nothing needs repair.
+# the kit's technology LEF has no antenna rules, so this check finds nothing to repair
 set antennas [check_antennas]
 if {$antennas} {
     fail "$antennas antenna violations"
 }
 
 # fill
-# Plain fillers close every row. Decaps are left out: drawn after routing, their metal can come too close to the
-# wires.
+# No decaps, since their metal drawn after routing can come too close to the wires.
 filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_legal_placement

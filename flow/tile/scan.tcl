@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/scan.tcl
 read_libraries
 open_stage 2_grid
 
-# The tile is fully scanned, so every flop must have a scan twin.
+# full scan, no flop left without a twin
 set left [swap_scan_flops]
 if {[llength $left]} {
     fail "[llength $left] flops have no scan twin: [lrange $left 0 9]"

@@ -5,8 +5,7 @@ set site asap7sc7p5t
 set utilization 0.58
 set core_margin 1.08
 
-# supply straps on M5, which are also the tile's supply pins
-# A pair (VSS, then VDD) repeats every 4.32 um. The floorplan keeps M5 signal pins off these columns.
+# M5 supply straps
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 4.32
@@ -18,8 +17,7 @@ set clock_layers M4-M5
 set pin_layers {M3 M5}
 
 # placement and scan
-# The scan ports are numbered by clock: chains 0 to 28 hold the gclk flops and 29 to 31 the rclk flops, as the
-# constraints time them.
+# chain numbering by clock, which the constraints' scan port timing must match
 set place_density 0.70
 set chain_max 300
 set chain_clocks {gclk 29 rclk 3}

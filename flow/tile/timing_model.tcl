@@ -8,8 +8,8 @@ read_corner_libraries [list $corner $::env($libraries)]
 open_stage 6_final
 link_corners
 
-# The model is written without the input drivers, since write_timing_model would count the clock port's driver
-# into every arc and so hide hold at the top.
+# no input drivers, since write_timing_model would add the clock port's driver to every arc and hide hold at
+# the top
 set ::clock_tree_built 1
 set ::no_port_drivers 1
 read_constraints $::env(SDC)
