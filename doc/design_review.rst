@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each fault
 below was fixed in the plan, and the last column names the test, assertion or run that shows the fix. Rows R1 to R12
-come from the first review and S1 to S5 from a second one. Test names refer to runs of the top-level testbench
+come from the first review and S1 to S5 from a second one. V1 to V5 come from the review of the revision to ten
+tiles, below. Test names refer to runs of the top-level testbench
 (``tb/mtb_tb.sv``, ``+test=NAME``).
 
 .. list-table::
@@ -117,3 +118,75 @@ come from the first review and S1 to S5 from a second one. Test names refer to r
      - medium
      - SRAMs are placed R0, R180, MX or MY only, and the spine grows to close the track budget.
      - floorplan check in CI (macro orientation)
+
+Revision to ten tiles
+---------------------
+
+The revision from twelve tiles to ten changed the stamp groups to 3, 2, 3 and 2 tiles, lengthened the lanes, moved
+the tiles' scan wires and the lanes off the spine's horizontal tracks and shortened the spine. It was reviewed in the
+same way, against the requirements and the revised plan. The tests and runs in the last column are being written,
+and none of them has a result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - V1
+     - The distributor sends a triangle to an end tile in the last cycle before it stops for an apply. The triangle
+       is still in the tile's last lane register while the tile reports ``cfg_idle``, so ``cfg_apply`` arrives a
+       cycle after the triangle enters the tile, which then projects it with new or mixed values. The longer lanes
+       of ten tiles widen this window.
+     - high
+     - The apply samples ``cfg_idle`` only after both lanes are empty and every tile's input credits have
+       returned, as S1 requires of the queues. The specification states this.
+     - ``ring`` run with a triangle sent to each end tile (0, 4, 5 and 9) in the cycle before the apply stops the
+       distributor, every triangle checked against the configuration that the model says it saw
+     - none yet
+   * - V2
+     - Top wires pass over the tiles: the lanes on M6, the triangle and oversize wires on M6 and M7, the stamp
+       wires and the tiles' scan wires on M7. The tile was signed off with nothing above M5, so the coupling onto
+       the walker loop's output nets at the spine edge is seen neither by the tile's sign-off nor by flat timing
+       with the tile's own parasitics, and it differs between the rows.
+     - medium
+     - A top routing blockage on M6 and M7 over each tile's output band, or a coupling estimate on the loop's nets
+       with a tile margin that covers it, stated in the plan. The loop's slack for each instance comes from flat
+       timing.
+     - flat timing with the ten instances; a layout picture of the tile with the top's wires over it; the coupling
+       margin stated in the plan, which it is not yet
+     - none yet
+   * - V3
+     - The spine was sized by area alone. The 18 SRAMs in a row are about 150 um wide, more than the middle third
+       of the block, so the bus passes SRAMs between its stages, where M6 holds about 490 tracks after straps
+       against the bus's 530.
+     - medium
+     - The spine's height is the larger of its 52% area figure and a track count through the worst SRAM column,
+       within the die area of the specification (a spine of at most about 68 um). The bus stays in the spine.
+     - the spine's track budget in the plan; a global route of the top with no overflow, its congestion map
+       committed
+     - none yet
+   * - V4
+     - The scan ports stood in two places: the port table put every chain on the west edge and the floorplan put
+       each tile's chains beside the tile, and moving the tile's scan pins would contradict the tile carrying over
+       unchanged.
+     - medium
+     - ``scan_en``, ``test_mode`` and the top's own chains on the west edge. Each tile's 64 chain ports on the
+       north or south edge beside it, reaching the tile's own pins over the tile on M7 or down its channel. The
+       tile's pins stay where they are.
+     - floorplan and pin-side check in CI (``make floorplan-check``); scan shift simulation through every chain
+       (``make scan-sim-top``)
+     - none yet
+   * - V5
+     - Two rows of five 1:2 tiles are 386.8 x 274.3 um before the spine is added. A 3:2 block at the planned height
+       would need about 508 um of width, which exceeds the die area of the specification.
+     - low
+     - The deviation from 3:2 follows from the tile count that the specification accepts, and the documents state
+       it with its reason. With the shorter spine the bus ports sit lower on the west and east edges, which the
+       integration notes state.
+     - the README and the integration notes
+     - none yet

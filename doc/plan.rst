@@ -316,27 +316,76 @@ six and the specification asks for two triangles a cycle, so ``NUM_TILES`` stays
 Tile
 ~~~~
 
-The tile's core holds its synthesized cells and the area that the scan swap adds (each DFFHQN becomes its SDFH
-twin) at 58%, on a die twice as tall as wide whose sides are whole multiples of the row height and the site width:
+The tile's core holds the synthesized cells and the area that the scan swap will add, at the starting utilization of
+58%. Each DFFHQN flop becomes its SDFH twin of the same drive, which is 0.073 um2 larger at x1. The die is k x 0.27 um
+wide and k x 0.54 um tall, so its width is a whole number of 0.054 um sites, its height a whole number of 0.27 um rows,
+and its aspect 1:2. The core lies 1.08 um (four rows) inside every die edge, and k is the smallest whole number whose
+core holds this area:
 
-.. list-table::
+    core area = (cell area + scan growth) / 0.58
+
+.. list-table:: Tile die, from the floorplan of run T4
    :header-rows: 1
 
    * - Item
      - Value
-   * - cells and scan growth
-     - 4,309 + 563 um2 (seven entries); the same rule gives the die below with eight
+   * - cell area
+     - 4,565.9 um2
+   * - scan growth
+     - 607.7 um2 (8,336 flops)
+   * - core area needed
+     - 8,920.0 um2
+   * - k
+     - 254 (a k of 253 gives a core of only 8,894.5 um2)
    * - die
-     - 68.58 x 137.16 um, core margin 1.08 um
+     - 68.58 x 137.16 um
+   * - core
+     - 66.42 x 135.00 um, 8,966.7 um2
    * - starting utilization
-     - 57.5% measured on the floorplan, 64.3% after placement, repair, the clock tree and hold buffers
-   * - signal pins
-     - 544 on the north edge in the order of the data flow (triangle in, output channel, configuration and clocks,
-       ring, scan), on M3 and M5, off the M5 supply straps
-   * - supply
-     - M1 and M2 rails, and M5 straps in VSS and VDD pairs every 4.32 um, which are the tile's supply pins
-   * - routing
-     - signals on M2 to M5, clocks on M4 and M5
+     - 57.7% on the floorplan, 64% in the final stage after repair, the clock tree and hold buffers
+
+The tile has 544 signal pins: 322 for the triangle input, 132 for the output channel, 2 for the configuration, 4 for
+the clocks and resets, 18 for the ring, 2 test controls and 64 scan ports. They sit on the north edge, which faces the
+spine, in the order of the data flow from west to east (triangle in, output channel, configuration, clocks and
+resets, ring, test), with the bits of ``scan_in`` and ``scan_out`` interleaved. They are spread evenly from 0.5 um
+inside the core's west edge to 0.5 um inside its east edge, 1.58 to 67.00 um, which gives one pin every 0.120 um, and
+alternate between M3 and M5. Every pin keeps at least two tracks from the last pin on its layer (0.072 um on M3 and
+0.096 um on M5), against the 0.240 um between two pins of one layer. An M5 pin must stay 0.1 um clear of each strap
+pair, which blocks 0.512 um of every 4.32 um of M5 (12%), so a pin that falls there takes M3 or moves along the
+edge, whichever moves it less.
+
+The supply is M1 and M2 rails of 0.018 um along the rows, crossed by M5 straps that are also the tile's supply pins.
+A strap pair (VSS, then VDD) is 0.312 um wide (two straps of 0.12 um, 0.072 um apart) and repeats every 4.32 um from
+1.08 um inside the core's west edge. The top reaches the straps with M6 straps. Taps stand every 25 um along each row,
+as the kit requires, with an endcap at both ends. Signals route on M2 to M5 and clocks on M4 and M5. The tile's
+abstract blocks M1 to M5 over the whole die, so the top crosses a tile on M6 and above only.
+
+.. list-table:: Tile implementation margins
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - setup margin of each repair
+     - 5 ps
+     -
+   * - hold margin of each repair
+     - 10 ps
+     - In run T2 extraction took 6.1 ps of the margin at FF (10 ps at repair, 3.9 ps extracted), so hold is repaired
+       after the clock tree, on the global routes and again on extracted wires. The margin also allows for the
+       tile's hold paths reading worse in flat timing than in the tile alone, about 5 ps, a figure that no run
+       record holds.
+   * - clock wire estimate before the tree
+     - M5
+     - The kit's average layer is far more resistive than M5, on which the tree is built.
+   * - port buffers
+     - BUFx2_ASAP7_75t_R on every port, kept through repair
+     - The top sees one known load and driver at every pin. The port budgets leave room for a regular-threshold
+       buffer, and a faster one would take hold margin from inputs with a minimum delay of 0. Repairs must not move
+       logic onto a port's net, which the setup repair after the clock tree once did to ``ring_in_data[0]``.
+
+The kit has one set of extraction rules, so the tile's SS, TT and FF parasitics hold the same values under three
+names, and only the cells differ between corners.
 
 The south row is placed R0 and the north row MX, so every tile's pins face the spine.
 
@@ -368,15 +417,64 @@ and 250 ps inside a tile. Static IR drop is at most 2% a rail in total, 0.5% in 
 4 mW for each SRAM. Full scan uses chains of at most 300 flops inside one tile or the top.
 
 gclk enters at the west end of the spine, and a trunk of buffers on M6 and M7 carries it to the middle of the block
-and from there to a tap in each of the six tile columns. A tap drives the clock pins of its column's two tiles and
-two roots of the top's own tree, one for the clock gates and one for the free-running registers. A clock gate whose
-registers lie in several columns is copied into each of them with the same enable, so that no gated tree spans the
+and from there to a tap in each tile column. A tap drives the clock pins of its column's two tiles and two roots of
+the top's own tree, one for the clock gates and one for the free-running registers. A clock gate whose registers lie
+in several columns is copied into each of them with the same enable, so that no gated tree spans the
 block. The tile's registers are clocked their own tree's latency after the pin, about 200 ps at SS, and this
-arrival, taken as the mean over the twelve tiles, is the time to which the top's trees are balanced. Each tree below
+arrival, taken as the mean over the tiles, is the time to which the top's trees are balanced. Each tree below
 a clock gate or a register root is measured at SS after the tree is built. An early tree gets delay buffers ahead
 of its gate or root until it lies within 20 ps of that time, and a late gate is moved from its leaf onto its
 column's gate root. The SRAMs' clock pins hang on the nearest leaf of the free-running tree, each pair behind a
 buffer of its own.
+
+The tile's tree is built of low-threshold buffers (BUFx4 to BUFx16f, with a BUFx16f root), which keep it inside the
+tile's 250 ps. Run T4 measured 203 ps of insertion at SS with 21.5 ps of skew. Its skew bound of 30 ps stops the
+tree builder from spending skew on timing, because the port registers must stay near the mean arrival from which
+the port budgets count. The constraints are read again once the tree stands, so that the budgets take that arrival.
+
+Before placement every DFFHQN flop is swapped for its SDFH twin under the same name, with SE on ``scan_en``. The
+chains are stitched after global placement from the flops' places, never mix clocks, and hold at most 300 flops.
+Each clock gets chains in proportion to its flops, at least enough for 300 a chain, and a chain left over goes to
+the clock whose chains are longest on average. The tile's 32 chains are fixed in its RTL, and its settings fix their
+numbering by clock, because the constraints time each scan port on its chain's clock. Placement stops when a scan
+port is timed on another clock (run T1).
+
+.. list-table:: Tile scan chains, run T4
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Proportional share of 32
+     - Chains for 300 a chain
+     - Chains
+     - Ports
+     - Longest chain
+   * - gclk
+     - 7,777
+     - 29.85
+     - 26
+     - 29
+     - 0 to 28
+     - 269
+   * - rclk
+     - 559
+     - 2.15
+     - 2
+     - 3
+     - 29 to 31
+     - 187
+
+The 32nd chain goes to rclk, whose two chains would average 279.5 flops against gclk's 268.2. A tile chain takes a
+stripe of the die from west to east, and runs down the west half of the stripe and back up its east half, so that
+both ends lie at the north edge beside the scan pins. A top chain takes a band from south to north, and runs east
+along the south half of the band and back west along its north half, so that both ends lie at the west edge. A chain
+never ends on the first stage of a synchronizer, since a scan port driven by a flop that samples another clock fails
+the crossing check.
+
+``scan_en``, ``test_mode`` and the top's own chains are on the west edge. Each tile's 64 chain ports are on the
+block's edge beside that tile, the south edge for tiles 0 to 4 and the north edge for tiles 5 to 9 (320 on each), and
+their wires reach the tile's own scan pins over the tile on M7 or down the channel beside it. The tile's pins do not
+move.
 
 Verification
 ------------
