@@ -22,7 +22,7 @@ tiles, below. Test names refer to runs of the top-level testbench
      - high
      - The tile marks the last beat with ``tout_last`` and the collector keeps its grant on one tile from the first
        beat to the last.
-     - ``oversize`` run, every word compared with its triangle; assertion on beat order in the collector
+     - ``oversize`` run, every word compared with its triangle, and an assertion on beat order in the collector
    * - R2
      - Four input entries cover 24 cycles, less than the round trip of the credit, so twelve tiles reach only about
        1.8 triangles a cycle.
@@ -35,19 +35,20 @@ tiles, below. Test names refer to runs of the top-level testbench
        next triangle, whose word then leaves in its place.
      - high
      - An entry is freed only when its triangle is culled or dropped or its last stamp or beat has left.
-     - ``credit`` run with output credits withheld; assertion in the input buffer that no occupied entry is written
+     - ``credit`` run with output credits withheld, and an assertion in the input buffer that no occupied entry is
+       written
    * - R4
      - Four-stamp triangles need two items a cycle from a group, and one assembler sends a word only every third
        cycle.
      - medium
      - One assembler per group, and the oversize port takes words round-robin. The plan states the mix for which the
        rate holds.
-     - ``oversize`` run prints its rate; ``workload`` states its mix
+     - ``oversize`` run, which prints its rate, and ``workload``, which states its mix
    * - R5
      - A sliver of four stamps in a row was sent to the oversize port, though the paper allows it.
      - medium
      - Boxes of at most four stamps laid out 2x2, 4x1 or 1x4 leave as stamps.
-     - ``msaa`` set covers every layout with one to four live stamps; model self-check
+     - ``msaa`` set, which covers every layout with one to four live stamps, and the model self-check
    * - R6
      - Tiles load a new configuration as the ring reaches them, about 124 gclk cycles apart, so one draw uses two
        viewports and a triangle can mix scale and offset.
@@ -58,7 +59,7 @@ tiles, below. Test names refer to runs of the top-level testbench
      - After a gclk reset alone the tiles lose the programmed configuration or hold unknown shadows.
      - high
      - Superseded by S3: the shadows have no reset and keep their values through a gclk reset alone.
-     - ``greset`` run; four-state reset simulation
+     - ``greset`` run and the four-state reset simulation
    * - R8
      - A ring reset alone corrupts a shadow load or loads reset values.
      - medium
@@ -70,12 +71,12 @@ tiles, below. Test names refer to runs of the top-level testbench
      - high
      - One synchronizer per domain and equal register stages to every tile. Every sender starts at the receiver's
        depth, and the outside receivers share ``grst_n``.
-     - ``greset`` and ``credit`` runs; assertions that no credit count exceeds its depth
+     - ``greset`` and ``credit`` runs, with assertions that no credit count exceeds its depth
    * - R10
      - The bus and both lanes do not fit on M6 over an upright SRAM column.
      - high
      - Each lane runs on M6 over its own tile row. The spine height comes from a track budget on M2, M4 and M6.
-     - track budget in the plan; top global route without overflow
+     - track budget in the plan, and a global route of the top without overflow
    * - R11
      - Against an ideal outside clock, outputs launched late in the tree miss their budget, and zero-delay inputs need
        hold buffers.
@@ -94,7 +95,7 @@ tiles, below. Test names refer to runs of the top-level testbench
      - high
      - On an apply request both ready signals fall, both queues and all tiles drain, and only then ``cfg_apply``
        pulses.
-     - ``ring`` run: triangles taken before the request use the old configuration
+     - ``ring`` run, in which triangles taken before the request must use the old configuration
    * - S2
      - A second commit sent while an apply is pending changes committed registers as they are loaded, so tiles load
        a mixture.
@@ -112,7 +113,7 @@ tiles, below. Test names refer to runs of the top-level testbench
        reset clears bus returns.
      - medium
      - A ``ring_ready`` output, and bus stages without reset.
-     - ``rreset`` run with a packet in the first ready cycle; ``bus`` run across a gclk reset
+     - ``rreset`` run with a packet in the first ready cycle, and ``bus`` run across a gclk reset
    * - S5
      - The fallback of laying SRAMs down (R90) turns their transistors across the fin direction.
      - medium
@@ -149,16 +150,16 @@ and none of them has a result yet.
        distributor, every triangle checked against the configuration that the model says it saw
      - none yet
    * - V2
-     - Top wires pass over the tiles: the lanes on M6, the triangle and oversize wires on M6 and M7, the stamp
-       wires and the tiles' scan wires on M7. The tile was signed off with nothing above M5, so the coupling onto
-       the walker loop's output nets at the spine edge is seen neither by the tile's sign-off nor by flat timing
-       with the tile's own parasitics, and it differs between the rows.
+     - Top wires pass over the tiles. The lanes run on M6, the triangle and oversize wires on M6 and M7, and the
+       stamp wires and the tiles' scan wires on M7. The tile was signed off with nothing above M5, so the coupling
+       onto the walker loop's output nets at the spine edge is seen neither by the tile's sign-off nor by flat
+       timing with the tile's own parasitics, and it differs between the rows.
      - medium
      - A top routing blockage on M6 and M7 over each tile's output band, or a coupling estimate on the loop's nets
        with a tile margin that covers it, stated in the plan. The loop's slack for each instance comes from flat
        timing.
-     - flat timing with the ten instances; a layout picture of the tile with the top's wires over it; the coupling
-       margin stated in the plan, which it is not yet
+     - flat timing with the ten instances, a layout picture of the tile with the top's wires over it, and the
+       coupling margin stated in the plan, which it is not yet
      - none yet
    * - V3
      - The spine was sized by area alone. The 18 SRAMs in a row are about 150 um wide, more than the middle third
@@ -167,19 +168,19 @@ and none of them has a result yet.
      - medium
      - The spine's height is the larger of its 52% area figure and a track count through the worst SRAM column,
        within the die area of the specification (a spine of at most about 68 um). The bus stays in the spine.
-     - the spine's track budget in the plan; a global route of the top with no overflow, its congestion map
+     - the spine's track budget in the plan, and a global route of the top with no overflow, whose congestion map is
        committed
      - none yet
    * - V4
-     - The scan ports stood in two places: the port table put every chain on the west edge and the floorplan put
+     - The scan ports stood in two places. The port table put every chain on the west edge and the floorplan put
        each tile's chains beside the tile, and moving the tile's scan pins would contradict the tile carrying over
        unchanged.
      - medium
      - ``scan_en``, ``test_mode`` and the top's own chains on the west edge. Each tile's 64 chain ports on the
        north or south edge beside it, reaching the tile's own pins over the tile on M7 or down its channel. The
        tile's pins stay where they are.
-     - floorplan and pin-side check in CI (``make floorplan-check``); scan shift simulation through every chain
-       (``make scan-sim-top``)
+     - floorplan and pin-side check in CI (``make floorplan-check``), and the scan shift simulation through every
+       chain (``make scan-sim-top``)
      - none yet
    * - V5
      - Two rows of five 1:2 tiles are 386.8 x 274.3 um before the spine is added. A 3:2 block at the planned height

@@ -227,8 +227,8 @@ from a send by the distributor to the return of its credit at the distributor, i
      - 38 to 43
 
 The round trip is 37 cycles at least and 43 on average under the workload, when the walker waits for the items of
-earlier triangles, so ``TILE_DEPTH`` is 8, which covers 48 cycles. Seven entries gave 1948 triangles per 1000 cycles
-on the workload and eight give more than 1980.
+earlier triangles, so ``TILE_DEPTH`` is 8, which covers 48 cycles. With twelve tiles, seven entries gave 1948
+triangles per 1000 cycles on the workload and eight gave 1980.2 (run S1).
 
 Top
 ---
@@ -308,19 +308,20 @@ Floorplan
 Size
 ~~~~
 
-The first synthesis gave 26,699 cells for the tile with seven input entries and 28,030 with eight, and 31,871 for
-the top without its tiles, at a mean of 0.161 um2 a cell rather than the 0.11 of the first estimate. Twelve tiles
-make 368,000 cells, 20% above the planned 306,000. Ten tiles would come nearer, but the rate is the tile count over
-six and the specification asks for two triangles a cycle, so ``NUM_TILES`` stays 12.
+The first synthesis (run S1) gave 26,699 cells for the tile with seven input entries and 28,030 with eight. The top
+without its tiles had 32,180 cells in S1 and 36,974 in run B6, after a lane register was added beside each tile, and
+its lane registers and collector staging scale with the tile count. Twelve tiles make about 373,000 cells (372,870 in
+B6), eleven about 342,000 and ten about 311,000, against about 306,000 in the specification, so ``NUM_TILES`` is 10. The tile itself
+does not change, and its RTL, netlist, layout and sign-off (run T4) carry over.
 
 Tile
 ~~~~
 
 The tile's core holds the synthesized cells and the area that the scan swap will add, at the starting utilization of
 58%. Each DFFHQN flop becomes its SDFH twin of the same drive, which is 0.073 um2 larger at x1. The die is k x 0.27 um
-wide and k x 0.54 um tall, so its width is a whole number of 0.054 um sites, its height a whole number of 0.27 um rows,
-and its aspect 1:2. The core lies 1.08 um (four rows) inside every die edge, and k is the smallest whole number whose
-core holds this area:
+wide and k x 0.54 um tall, so its width is a whole number of 0.054 um sites, its height a whole number of 0.27 um
+rows, and its aspect 1:2. The core lies 1.08 um (four rows) inside every die edge, and k is the smallest whole number
+whose core holds this area:
 
     core area = (cell area + scan growth) / 0.58
 
