@@ -125,8 +125,8 @@ Revision to ten tiles
 
 The revision from twelve tiles to ten changed the stamp groups to 3, 2, 3 and 2 tiles, lengthened the lanes, moved
 the tiles' scan wires and the lanes off the spine's horizontal tracks and shortened the spine. It was reviewed in the
-same way, against the requirements and the revised plan. The tests and runs in the last column are being written,
-and none of them has a result yet.
+same way, against the requirements and the revised plan. Each fix below is one that the plan must carry. The tests
+and runs that cover them are being written, and none of them has a result yet.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ and none of them has a result yet.
        of ten tiles widen this window.
      - high
      - The apply samples ``cfg_idle`` only after both lanes are empty and every tile's input credits have
-       returned, as S1 requires of the queues. The specification states this.
+       returned, as S1 requires of the queues.
      - ``ring`` run with a triangle sent to each end tile (0, 4, 5 and 9) in the cycle before the apply stops the
        distributor, every triangle checked against the configuration that the model says it saw
      - none yet
@@ -186,8 +186,8 @@ and none of them has a result yet.
      - Two rows of five 1:2 tiles are 386.8 x 274.3 um before the spine is added. A 3:2 block at the planned height
        would need about 508 um of width, which exceeds the die area of the specification.
      - low
-     - The deviation from 3:2 follows from the tile count that the specification accepts, and the documents state
-       it with its reason. With the shorter spine the bus ports sit lower on the west and east edges, which the
-       integration notes state.
+     - The deviation from 3:2 follows from the tile count that the specification accepts, and the README and the
+       integration notes state it with its reason. The notes also state that the bus ports sit lower on the west
+       and east edges with the shorter spine.
      - the README and the integration notes
      - none yet
