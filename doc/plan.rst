@@ -320,7 +320,7 @@ Tile
 The tile's core holds the synthesized cells and the area that the scan swap will add, at the starting utilization of
 58%. Each DFFHQN flop becomes its SDFH twin of the same drive, which is 0.073 um2 larger at x1. The die is k x 0.27 um
 wide and k x 0.54 um tall, so its width is a whole number of 0.054 um sites, its height a whole number of 0.27 um
-rows, and its aspect 1:2. The core lies 1.08 um (four rows) inside every die edge, and k is the smallest whole number
+rows, and its aspect 1:2. The core lies 1.08 um (four rows) inside each die edge, and k is the smallest whole number
 whose core holds this area:
 
     core area = (cell area + scan growth) / 0.58
@@ -380,8 +380,8 @@ abstract blocks M1 to M5 over the whole die, so the top crosses a tile on M6 and
      - M5
      - The kit's average layer is far more resistive than M5, on which the tree is built.
    * - port buffers
-     - BUFx2_ASAP7_75t_R on every port, kept through repair
-     - The top sees one known load and driver at every pin. The port budgets leave room for a regular-threshold
+     - BUFx2_ASAP7_75t_R on each port, kept through repair
+     - The top sees one known load and driver at each pin. The port budgets leave room for a regular-threshold
        buffer, and a faster one would take hold margin from inputs with a minimum delay of 0. Repairs must not move
        logic onto a port's net, which the setup repair after the clock tree once did to ``ring_in_data[0]``.
 
@@ -433,7 +433,7 @@ tile's 250 ps. Run T4 measured 203 ps of insertion at SS with 21.5 ps of skew. I
 tree builder from spending skew on timing, because the port registers must stay near the mean arrival from which
 the port budgets count. The constraints are read again once the tree stands, so that the budgets take that arrival.
 
-Before placement every DFFHQN flop is swapped for its SDFH twin under the same name, with SE on ``scan_en``. The
+Before placement each DFFHQN flop is swapped for its SDFH twin under the same name, with SE on ``scan_en``. The
 chains are stitched after global placement from the flops' places, never mix clocks, and hold at most 300 flops.
 Each clock gets chains in proportion to its flops, at least enough for 300 a chain, and a chain left over goes to
 the clock whose chains are longest on average. The tile's 32 chains are fixed in its RTL, and its settings fix their
@@ -474,7 +474,7 @@ the crossing check.
 
 ``scan_en``, ``test_mode`` and the top's own chains are on the west edge. Each tile's 64 chain ports are on the
 block's edge beside that tile, the south edge for tiles 0 to 4 and the north edge for tiles 5 to 9 (320 on each), and
-their wires reach the tile's own scan pins over the tile on M7 or down the channel beside it. The tile's pins do not
+their wires reach the tile's scan pins over the tile on M7 or down the channel beside it. The tile's pins do not
 move.
 
 Verification
