@@ -5,12 +5,13 @@ export TMPDIR := /tmp
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_OUT ?= build/signoff
 TOP_PICTURE_DEF ?= $(TOP_PNR)/6_final.def
 PYTHON ?= python3
 
-.PHONY: all cases model-check bench bench-tile early ci ci-flow signoff doc-pictures clean
+.PHONY: all cases model-check bench bench-tile early ci ci-flow signoff doc-pictures clean handoff
 
 all: pnr-tile pnr-top
 

@@ -1,0 +1,166 @@
+# included from the project's Makefile after flow/flow.mk and scripts/checks.mk; paths count from the project's root
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/h_handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+LOOP_CORNERS := ss ff
+TILE_COUNT := $(shell sed -n 's/^ *parameter int NUM_TILES = \([0-9]*\).*/\1/p' rtl/mtb.sv)
+
+TILE_HANDOFF := $(HANDOFF_DIR)/mtb_tile
+TOP_HANDOFF := $(HANDOFF_DIR)/mtb
+TILE_HANDOFF_VIEWS := $(addprefix $(TILE_HANDOFF)/,mtb_tile.gds mtb_tile.lef mtb_tile.v \
+	$(foreach corner,$(HANDOFF_CORNERS),mtb_tile_$(corner).lib mtb_tile_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),mtb_tile_$(mode).sdc))
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_HANDOFF)/,mtb.gds mtb.lef mtb.v \
+	$(foreach corner,$(HANDOFF_CORNERS),mtb_$(corner).lib mtb_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),mtb_$(mode).sdc) mtb_walker_loop.rpt)
+HANDOFF_VIEWS := $(TILE_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS)
+
+handoff_env = $(pnr_env) THREADS=$(HANDOFF_THREADS)
+
+.PHONY: handoff handoff-tile handoff-top handoff-faults
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+handoff-tile: $(TILE_HANDOFF_VIEWS)
+handoff-top: $(TOP_HANDOFF_VIEWS)
+
+# The manifest hashes every view again on each run, since a view copied by hand would not show in any date.
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) FORCE
+	$(PYTHON) scripts/manifest.py --root $(HANDOFF_DIR) --out $@ $(HANDOFF_VIEWS)
+
+# views that the layout writes
+# The tile's abstract and models are those that the block was built with, so they are copied, not written again.
+$(TILE_HANDOFF)/mtb_tile.gds: $(TILE_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(TILE_HANDOFF)/,$(notdir $(TILE_VIEWS))): $(TILE_HANDOFF)/%: $(TILE_PNR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(TILE_HANDOFF)/,mtb_tile.v $(foreach corner,$(HANDOFF_CORNERS),mtb_tile_$(corner).spef)): \
+		$(TILE_HANDOFF)/%: $(TILE_PNR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TILE_PNR)/$* $@
+
+$(TOP_HANDOFF)/mtb.gds: $(TOP_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(TOP_HANDOFF)/,mtb.v $(foreach corner,$(HANDOFF_CORNERS),mtb_$(corner).spef)): \
+		$(TOP_HANDOFF)/%: $(TOP_PNR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_PNR)/$* $@
+
+# block abstract and timing models
+# Each model is written in a session with its corner alone, as the tile's are.
+$(HANDOFF_WORK)/mtb/views.sha: $(TOP_PNR)/6_final.odb $(TILE_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum $(TOP_PNR)/6_final.sha $(TILE_VIEWS) $(TOP_SDC) /opt/signoff/sdc.tcl $(TOP_SCRIPTS) \
+	  flow/top/abstract.tcl flow/top/timing_model.tcl; $(PNR) -version)
+
+$(TOP_HANDOFF)/mtb.lef: $(HANDOFF_WORK)/mtb/views.sha
+	@mkdir -p $(@D)
+	$(handoff_env) $(top_inputs) FINAL_DB=$(TOP_PNR)/6_final.odb RESULTS_DIR=$(HANDOFF_WORK)/mtb VIEWS_DIR=$(@D) \
+	  $(PNR) -no_init -exit flow/top/abstract.tcl > $(HANDOFF_WORK)/mtb/mtb_lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/mtb/mtb_lef.log; exit 1; }
+
+$(TOP_HANDOFF)/mtb_%.lib: $(HANDOFF_WORK)/mtb/views.sha
+	@mkdir -p $(@D)
+	$(handoff_env) $(top_inputs) FINAL_DB=$(TOP_PNR)/6_final.odb SPEF=$(TOP_PNR)/mtb_$*.spef CORNER=$* \
+	  RESULTS_DIR=$(HANDOFF_WORK)/mtb VIEWS_DIR=$(@D) $(PNR) -no_init -exit flow/top/timing_model.tcl \
+	  > $(HANDOFF_WORK)/mtb/mtb_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/mtb/mtb_$*.log; exit 1; }
+
+# constraints of each mode
+# Each mode's constraints are written resolved from the final database and its SS parasitics, then read back in a
+# session of their own, which must give the same worst and total slack.
+define handoff_sdc
+	@mkdir -p $(@D) $(HANDOFF_WORK)/$(1)
+	$(handoff_env) BLOCK_LEFS="$(2)" BLOCK_LIBS="$(3)" FINAL_DB=$(4)/6_final.odb SPEF=$(4)/$(1)_ss.spef SDC=$(5) \
+	  MODE=$* SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$*.sdc RESULTS_DIR=$(HANDOFF_WORK)/$(1) $(PNR) -no_init -exit \
+	  flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc.log; exit 1; }
+	$(handoff_env) BLOCK_LEFS="$(2)" BLOCK_LIBS="$(3)" FINAL_DB=$(4)/6_final.odb SPEF=$(4)/$(1)_ss.spef \
+	  SDC=$(HANDOFF_WORK)/$(1)/$(1)_$*.sdc MODE=$* RESULTS_DIR=$(HANDOFF_WORK)/$(1) $(PNR) -no_init -exit \
+	  flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc_back.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc_back.log; exit 1; }
+	@grep '^slack' $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc.log > $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc.slack \
+	  && grep '^slack' $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc_back.log > $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc_back.slack \
+	  && cmp $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc.slack $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc_back.slack \
+	  || { echo "$(1) $*: the written constraints do not time as the source does"; \
+	    cat $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc.slack $(HANDOFF_WORK)/$(1)/$(1)_$*_sdc_back.slack; exit 1; }
+	cp $(HANDOFF_WORK)/$(1)/$(1)_$*.sdc $@
+endef
+
+$(HANDOFF_WORK)/mtb_tile/sdc.sha: $(TILE_PNR)/6_final.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum $(TILE_PNR)/6_final.sha $(TILE_SDC) /opt/signoff/sdc.tcl $(TILE_SCRIPTS) \
+	  flow/handoff_sdc.tcl; $(PNR) -version)
+
+$(HANDOFF_WORK)/mtb/sdc.sha: $(TOP_PNR)/6_final.odb $(TILE_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum $(TOP_PNR)/6_final.sha $(TILE_VIEWS) $(TOP_SDC) /opt/signoff/sdc.tcl \
+	  $(TOP_SCRIPTS) flow/handoff_sdc.tcl; $(PNR) -version)
+
+$(TILE_HANDOFF)/mtb_tile_%.sdc: $(HANDOFF_WORK)/mtb_tile/sdc.sha
+	$(call handoff_sdc,mtb_tile,,,$(TILE_PNR),$(TILE_SDC))
+
+$(TOP_HANDOFF)/mtb_%.sdc: $(HANDOFF_WORK)/mtb/sdc.sha
+	$(call handoff_sdc,mtb,$(TILE_LEF),$(TILE_LIB),$(TOP_PNR),$(TOP_SDC))
+
+# walker loop
+# Flat timing of the handed-off netlists and parasitics, one session a corner. Both corners run before the target
+# fails, and the report reaches the hand-off only when every instance at both corners is positive.
+LOOP_WORK := $(HANDOFF_WORK)/loop
+loop_env = LIB_FILES="$(1)" SRAM_LIB=$(SRAM_LIB_FILE) TOP_NETLIST=$(TOP_HANDOFF)/mtb.v \
+	TILE_NETLIST=$(TILE_HANDOFF)/mtb_tile.v TOP_SPEF=$(TOP_HANDOFF)/mtb_$(2).spef \
+	TILE_SPEF=$(TILE_HANDOFF)/mtb_tile_$(2).spef SDC=$(TOP_SDC) CORNER=$(2) TILE_COUNT=$(TILE_COUNT) \
+	THREADS=$(HANDOFF_THREADS) REPORT=$(LOOP_WORK)/loop_$(2).txt
+
+$(LOOP_WORK)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum scripts/loop_report.tcl $(TOP_SDC) /opt/signoff/sdc.tcl rtl/mtb.sv; \
+	  echo $(SS_LIB_FILES) $(FF_LIB_FILES) $(SRAM_LIB_FILE); $(PNR) -version)
+
+$(TOP_HANDOFF)/mtb_walker_loop.rpt: $(LOOP_WORK)/inputs.sha $(TOP_HANDOFF)/mtb.v $(TILE_HANDOFF)/mtb_tile.v \
+		$(foreach corner,$(LOOP_CORNERS),$(TOP_HANDOFF)/mtb_$(corner).spef $(TILE_HANDOFF)/mtb_tile_$(corner).spef)
+	@rc=0; \
+	$(call loop_env,$(SS_LIB_FILES),ss) $(TIMING_TOOL) scripts/loop_report.tcl > $(LOOP_WORK)/ss.log 2>&1 || rc=1; \
+	tail -1 $(LOOP_WORK)/ss.log; \
+	$(call loop_env,$(FF_LIB_FILES),ff) $(TIMING_TOOL) scripts/loop_report.tcl > $(LOOP_WORK)/ff.log 2>&1 || rc=1; \
+	tail -1 $(LOOP_WORK)/ff.log; \
+	if [ $$rc = 0 ]; then cat $(foreach corner,$(LOOP_CORNERS),$(LOOP_WORK)/loop_$(corner).txt) > $@; fi; exit $$rc
+
+# bad inputs
+# Each case passes only when the step fails on its bad input: the manifest with a view missing, constraints that
+# time differently after writing (a case analysis line dropped), and the walker loop with gclk at 400 ps.
+FAULT_WORK := $(HANDOFF_WORK)/faults
+
+handoff-faults: $(TILE_HANDOFF_VIEWS) $(TOP_HANDOFF)/mtb.v $(TOP_HANDOFF)/mtb_ss.spef
+	@rm -rf $(FAULT_WORK) && mkdir -p $(FAULT_WORK)/views/mtb_tile
+	cp $(filter-out %.gds %.spef,$(TILE_HANDOFF_VIEWS)) $(FAULT_WORK)/views/mtb_tile/
+	@if $(PYTHON) scripts/manifest.py --root $(FAULT_WORK)/views --out $(FAULT_WORK)/views/MANIFEST.txt \
+	  $(addprefix $(FAULT_WORK)/views/mtb_tile/,$(notdir $(filter-out %.gds %.spef,$(TILE_HANDOFF_VIEWS))) \
+	  mtb_tile.gds) > $(FAULT_WORK)/manifest.log 2>&1; \
+	  then echo "manifest: passed without mtb_tile.gds"; exit 1; fi
+	@grep -q "missing .*mtb_tile.gds" $(FAULT_WORK)/manifest.log \
+	  || { echo "manifest: failed for another reason"; cat $(FAULT_WORK)/manifest.log; exit 1; }
+	@echo "manifest: stopped: $$(grep -m1 '^FAIL item' $(FAULT_WORK)/manifest.log)"
+	grep -v 'set_case_analysis 0 \[get_ports {scan_en}\]' $(TILE_HANDOFF)/mtb_tile_func.sdc > $(FAULT_WORK)/mtb_tile_func.sdc
+	$(handoff_env) BLOCK_LEFS= BLOCK_LIBS= FINAL_DB=$(TILE_PNR)/6_final.odb SPEF=$(TILE_PNR)/mtb_tile_ss.spef \
+	  SDC=$(FAULT_WORK)/mtb_tile_func.sdc MODE=func RESULTS_DIR=$(FAULT_WORK) $(PNR) -no_init -exit \
+	  flow/handoff_sdc.tcl > $(FAULT_WORK)/sdc_back.log 2>&1 || { tail -20 $(FAULT_WORK)/sdc_back.log; exit 1; }
+	@if cmp -s <(grep '^slack' $(FAULT_WORK)/sdc_back.log) <(grep '^slack' $(HANDOFF_WORK)/mtb_tile/mtb_tile_func_sdc.log); \
+	  then echo "constraints: the bad file timed as the source did"; exit 1; fi
+	@echo "constraints: stopped: $$(grep '^slack' $(FAULT_WORK)/sdc_back.log) against \
+	  $$(grep '^slack' $(HANDOFF_WORK)/mtb_tile/mtb_tile_func_sdc.log)"
+	sed 's/? 10000 : 889}/? 10000 : 400}/' $(TOP_SDC) > $(FAULT_WORK)/mtb.sdc
+	@grep -q '? 10000 : 400}' $(FAULT_WORK)/mtb.sdc || { echo "walker loop: the gclk period was not found"; exit 1; }
+	@if $(call loop_env,$(SS_LIB_FILES),ss) SDC=$(FAULT_WORK)/mtb.sdc REPORT=$(FAULT_WORK)/loop_ss.txt \
+	  $(TIMING_TOOL) scripts/loop_report.tcl > $(FAULT_WORK)/loop.log 2>&1; \
+	  then echo "walker loop: passed at 400 ps"; exit 1; fi
+	@grep -q "^FAIL walker loop ss: .*has slack -" $(FAULT_WORK)/loop.log \
+	  || { echo "walker loop: failed for another reason"; tail -5 $(FAULT_WORK)/loop.log; exit 1; }
+	@echo "walker loop: stopped: $$(tail -1 $(FAULT_WORK)/loop.log | cut -c1-160)"
