@@ -1,63 +1,425 @@
-Integration notes
-=================
+Waitsburg-MTB integration notes
+===============================
+
+The block ``mtb`` is handed to chip integration as a hard macro, in the same way as the tile ``mtb_tile`` is handed
+to the block. It holds ten instances of the tile (``g_tile[0].u_tile`` to ``g_tile[9].u_tile``) in two rows of five
+around a spine that carries the top's own logic, its 18 SRAMs and the texture bus. Ports, word formats, credit depths
+and the behaviour behind each port are specified in the Waitsburg-MTB interface (``doc/interface.rst``), and the
+floorplan, clocks and scan structure are derived in the Waitsburg-MTB plan (``doc/plan.rst``). This document gives
+what the chip needs around the macro. Figures of the ten-tile block that have not been measured yet are marked
+"not yet measured", and figures that rest on the SRAM's typical-only view are marked as estimates.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - block outline
+     - 386.8 x 339.1 um (131,200 um2), aspect 1.14:1
+   * - tile outline
+     - 68.58 x 137.16 um, five tiles and four channels of 9.9 um in a row
+   * - south row
+     - tiles 0 to 4 from west to east, placed R0, pins facing the spine
+   * - north row
+     - tiles 5 to 9 from east to west, placed MX, pins facing the spine
+   * - spine
+     - 58.32 um tall, from 140.4 to 198.7 um above the south edge
+   * - layers used
+     - signals on M1 to M7 (M1 to M5 inside the tiles), supply on M8 and M9
+   * - abstract
+     - every layer from M1 to M9 is blocked over the whole outline, with the signal pins and the M9 supply straps open
+
+The plan's floorplan section derives these sizes. The outline and spine figures are those of the planned floorplan,
+and the floorplan stage prints the values that a run used. The block is about 1.14:1 rather than the 3:2 of the
+requirements, because the requirements accept ten tiles and ten 1:2 tiles in two rows of five are 1.41:1 before the
+spine is added. A 3:2 block at this height would be 508 um wide, above the die area ceiling of 135,000 um2 in the
+specification's limits. The short spine also places the texture bus ports lower on the west and east edges than in a
+block with rows of six, since they are spread over the spine's stretch of each edge.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position along the edge
+   * - ``tri0_*``, ``tri1_*``, ``ovs_*``
+     - north
+     - M7
+     - over the north tile row, valid and ready of each triangle port at the end of its data pins nearest the middle
+   * - ``stampK_*``
+     - south
+     - M7
+     - each port on the stretch of the south edge nearest its stamp queue
+   * - ``tex_in_*``
+     - west
+     - M4, M6
+     - the spine's stretch, 140.9 to 198.2 um
+   * - ``tex_out_*``
+     - east
+     - M4, M6
+     - the spine's stretch, 140.9 to 198.2 um
+   * - ``gclk``, ``rclk``, ``grst_n``, ``rrst_n``, ``ring_*``
+     - west
+     - M4, M6
+     - the spine's stretch, ahead of ``tex_in_*``
+   * - ``scan_en`` and the first half of the top's chains
+     - west
+     - M6
+     - within 40 um below the spine
+   * - ``test_mode`` and the second half of the top's chains
+     - west
+     - M6
+     - within 40 um above the spine
+   * - chain ports of tile t
+     - south for tiles 0 to 4, north for tiles 5 to 9
+     - M7
+     - beside tile t, over its scan pins and the channel east of them
+
+The tiles' chain wires run from these ports to the tile's own scan pins over the tile on M7 or down the channel
+beside it, and the triangle, oversize and stamp wires cross the tile rows on M6 and M7. The block uses every layer
+up to M9, so the chip routes nothing over it.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's port registers, not from the clock port. A
+neighbouring block whose registers are clocked at that mean arrival therefore meets the budgets below. Minimum delays
+are 0 on every port. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF.
+
+.. list-table:: Maximum delay outside the block, ps
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input, func
+     - Output, func
+     - shift
+   * - triangle ports
+     - ``triK_valid``, ``triK_data`` in, ``triK_ready`` out
+     - gclk
+     - 355
+     - 445
+     - 2,500
+   * - oversize port
+     - ``ovs_valid``, ``ovs_data`` out, ``ovs_credit`` in
+     - gclk
+     - 445
+     - 445
+     - 2,500
+   * - stamp ports
+     - ``stampK_valid``, ``stampK_data`` out, ``stampK_credit`` in
+     - gclk
+     - 445
+     - 445
+     - 2,500
+   * - texture bus
+     - ``tex_in_*`` in, ``tex_out_*`` out
+     - gclk
+     - 400
+     - 400
+     - 2,500
+   * - ring
+     - ``ring_in_*`` in, ``ring_out_*``, ``ring_ready`` out
+     - rclk
+     - 5,000
+     - 5,000
+     - 5,000
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - gclk
+     - 355
+     -
+     - 2,500
+   * - scan chains
+     - ``scan_in``, ``scan_out`` of each chain
+     - the chain's clock
+     - hold only
+     - hold only
+     - 2,500
+
+In shift mode both clocks run at 10 ns and every port but the ring has 25% of the period each way. In functional
+mode the scan ports carry no data that any register or port uses, so only their hold is checked there. ``grst_n``
+and ``rrst_n`` reach only the reset synchronizers (and every register while ``test_mode`` bypasses them). They are
+held to one gclk period of the mode from the port, without a hold check.
+
+Clocks
+------
+
+``gclk`` (889 ps, 1.125 GHz) and ``rclk`` (10 ns) are asynchronous to each other and enter at the west edge of the
+spine. A trunk on M6 and M7 carries gclk to a tap in each tile column, which drives the two tiles' clock pins and the
+top's trees of that column. Each tile adds its own tree of about 200 ps at SS, and the top's trees are balanced to
+the mean arrival at the tiles' registers, so the port registers of both levels are clocked close to one time. rclk is
+a small tree of its own.
+
+.. list-table:: gclk through both levels, flat timing at SS
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Ten-tile block
+   * - insertion from the ``gclk`` port to the latest flop
+     - 595 ps
+     - not yet measured
+   * - skew over the flops of both levels
+     - 100 ps
+     - not yet measured
+   * - mean arrival at the port registers, to which the budgets count
+     -
+     - not yet measured
+   * - insertion inside a tile (run T4)
+     - about 250 ps
+     - 203 ps, skew 21.5 ps
+
+The chip's gclk tree must deliver the edge to the ``gclk`` port early enough that the block's mean arrival at its
+port registers lines up with the registers of its neighbours on the triangle, stamp, oversize and bus interfaces.
+The handed-off constraints name the register whose arrival lies nearest that mean (the ``-reference_pin`` of each
+``set_input_delay`` and ``set_output_delay``).
+
+Resets
+------
+
+``grst_n`` and ``rrst_n`` are active low. Each may be asserted at any time without a clock and is released
+synchronously inside, through one synchronizer in the top and equal register stages to every tile, so every register
+of a domain leaves reset in the same cycle. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Ready again
+   * - ``grst_n`` alone
+     - queues, tiles, credit counts, collector, ``drop_count`` and the gclk side of the apply. Triangles inside and
+       outputs not yet sent are lost.
+     - the configuration in use (gclk shadows), the ring and the texture bus, which has no reset
+     - ``triK_ready`` within 16 gclk cycles of the release, or after a pending apply has finished
+   * - ``rrst_n`` alone
+     - ring transport, staging registers and top registers. Ring bytes in flight are lost.
+     - committed configuration, shadows and all gclk traffic
+     - ``ring_ready`` within 8 rclk cycles of the release
+   * - both together (power-on)
+     - all of the above
+     - nothing
+     - ``ring_ready`` and ``triK_ready`` once the block has committed and applied the reset values on its own
+
+The receivers downstream of the stamp and oversize ports must be reset with ``grst_n``, since the block sets its
+credit counts to their depths in the same reset. The interface's section on requests that meet gives the full
+outcome of each reset in mid-traffic.
+
+Scan and test
+-------------
+
+The block has 386 scan chains, ten tiles of 32 chains followed by the top's 66, on ``scan_in[385:0]`` and
+``scan_out[385:0]``. Every chain holds flops of one clock only and at most 300 flops. ASAP7's scan flop has only an
+inverted output, so a chain inverts when it holds an odd number of such stages, and the scan shift simulation
+(``make scan-sim-tile scan-sim-top``) checks each chain's length and inversion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Clock
+     - Flops a chain
+     - Ports on the edge
+   * - 32t to 32t + 28
+     - tile t
+     - gclk
+     - 268 or 269 (run T4)
+     - beside tile t, south for t = 0 to 4, north for t = 5 to 9
+   * - 32t + 29 to 32t + 31
+     - tile t
+     - rclk
+     - 186 or 187 (run T4)
+     - as above
+   * - 320 to 384
+     - top
+     - gclk
+     - at most 300, not yet measured
+     - west
+   * - 385
+     - top
+     - rclk
+     - at most 300, not yet measured
+     - west
+
+The flops of the reset synchronizers have an asynchronous set or reset, have no scan twin and are on no chain.
+
+.. list-table:: Test controls
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Behaviour
+   * - functional
+     - 0
+     - 0
+     - normal operation, constraints mode ``func``
+   * - shift
+     - 1
+     - 1
+     - every chain shifts and every clock gate is open, both clocks at 10 ns, reset synchronizers bypassed,
+       constraints mode ``shift``
+   * - capture
+     - 0
+     - 1
+     - flops take their functional inputs, clock gates follow their enables and the reset synchronizers are
+       bypassed. The constraints have no mode for capture, so capture at speed is not timed.
+
+Power
+-----
+
+The block's grid is a mesh of M5 to M9 straps over the whole outline, tiles included, and its supply pins are the M9
+straps of ``VDD`` and ``VSS`` (1.6 um wide, a pair every 5.4 um, running north to south). The block's sign-off
+feeds it from bumps on a 30 um square grid with ``VDD`` and ``VSS`` in a checkerboard, each with a 16 um pad, one
+bump row on the SRAMs' centre line. Each bump feeds the M9 straps of its net under its pad at four points along the pad. The
+points are listed in ``signoff/mtb_power.toml``, which the grid stage writes, and a chip grid that feeds the block at
+fewer or weaker points must show its own drop. The drop is shared between the levels, since drops add.
+
+.. list-table:: Static IR drop, per rail, 4 mW counted for each SRAM
+   :header-rows: 1
+
+   * - Level
+     - Share of 2%
+     - Signed off with
+     - Run
+   * - ``mtb_tile``
+     - 0.5%
+     - 0.30%
+     - T4
+   * - ``mtb`` without the tiles' own drop
+     - 1.5%
+     - not yet measured for ten tiles
+     -
+
+The twelve-tile block of run B6 dropped 3.93% on ``VDD``, and a partial sign-off of its layout with the SRAMs' own
+straps (run B7) read 1.85% on ``VDD`` and 1.54% on ``VSS``. Neither is a figure of the block handed off here.
+
+Configuration ring
+------------------
+
+The ring runs in ``rclk`` from ``ring_in`` at the west edge through the top node, then the south tiles from west to
+east and the north tiles from east to west, and back to ``ring_out`` at the west edge. A packet is six bytes (header,
+address, four data bytes), each node adds one ``rclk`` cycle, and the host must take every byte that leaves. The host
+may start a packet only while ``ring_ready`` is high.
+
+Writes land in the staging registers of the addressed tile, or of every tile for a broadcast. A commit copies
+staging to committed in each tile as it passes. When the commit has returned to the top, the top stops accepting
+triangles, lets both queues and lanes drain until every tile has returned all its credits and reports idle, and then
+pulses ``cfg_apply`` to all ten tiles in the same cycle. Every triangle taken before the commit uses the old values and
+every triangle taken after the apply uses the new ones. ``status`` counts the applies. Packet format, node numbering,
+registers and the cases where requests meet are specified in the interface's ring and register sections.
+
+Texture bus
+-----------
+
+``tex_out_valid``, ``tex_out_tag`` and ``tex_out_data`` (530 bits in all) equal the ``tex_in`` bits of exactly two
+gclk cycles before, whatever ``tex_in_valid`` is. The two stages have no reset, so neither reset disturbs the bus.
+The first stage is held at one third of the block's width (128.9 um from the west edge) and the second at two thirds
+(257.9 um), so each segment spans about a third of the block. Both ports have 400 ps outside the block against the
+mean clock arrival, and ``targets-check`` traces every output bit to its input through exactly two gclk flops.
 
 Hand-off views
 --------------
 
-``make pnr-tile pnr-top`` builds both levels from a clean checkout. The views that chip integration takes are these.
+``make handoff`` writes every view of both levels into ``build/handoff/mtb_tile/`` and ``build/handoff/mtb/``,
+with ``build/handoff/MANIFEST.txt`` listing each file's level, corner, size and SHA-256. It depends on the final
+databases that ``make pnr-tile pnr-top`` build, and builds them first from a clean checkout. ``make handoff-tile``
+writes the tile's views alone. Its working files and logs go to ``build/h_handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Tile (``build/pnr/mtb_tile/``)
-     - Block (``build/pnr/mtb/``)
+     - ``mtb_tile``
+     - ``mtb``
+     - Made by
    * - GDS
-     - ``6_final.gds``
-     - ``6_final.gds``, merged with the tiles' GDS and the kit's cells
+     - ``mtb_tile.gds``
+     - ``mtb.gds``, with the tiles' layout merged in
+     - the GDS stage of each level, copied
    * - LEF abstract
      - ``mtb_tile.lef``
-     - written from the routed block
-   * - Liberty, SS, TT and FF
-     - ``mtb_tile_ss.lib``, ``mtb_tile_tt.lib``, ``mtb_tile_ff.lib``, each written in a session with one corner
-     - as for the tile
+     - ``mtb.lef``
+     - ``flow/tile/abstract.tcl``, ``flow/top/abstract.tcl``
+   * - Liberty at SS, TT, FF
+     - ``mtb_tile_ss.lib`` and so on
+     - ``mtb_ss.lib`` and so on
+     - ``flow/tile/timing_model.tcl``, ``flow/top/timing_model.tcl``
    * - netlist
      - ``mtb_tile.v``
-     - ``mtb.v``
-   * - SPEF, per corner
+     - ``mtb.v``, tiles as instances of ``mtb_tile``
+     - the final stage of each level, copied
+   * - SPEF at SS, TT, FF
      - ``mtb_tile_ss.spef`` and so on
-     - ``mtb_ss.spef`` and so on
-   * - constraints
-     - ``constraints/mtb_tile.sdc``
-     - ``constraints/mtb.sdc``
+     - ``mtb_ss.spef`` and so on, the top alone
+     - the final stage of each level, copied
+   * - SDC, modes func and shift
+     - ``mtb_tile_func.sdc``, ``mtb_tile_shift.sdc``
+     - ``mtb_func.sdc``, ``mtb_shift.sdc``
+     - ``flow/handoff_sdc.tcl``
+   * - walker loop report
+     -
+     - ``mtb_walker_loop.rpt``
+     - ``scripts/loop_report.tcl``
 
-The SRAM (the kit's ``fakeregfile_128x64``) has no GDS and only a typical timing view. Figures that rest on it are
-estimates, and its arcs are derated by 1.5 late at SS and 0.7 early at FF in the constraints.
+The tile's views are those that the block was built and signed off with, so they are copied rather than written
+again. Each Liberty model is written in a session with its own corner alone, from the final database and that
+corner's parasitics, and without the port drivers of the constraints, since the model would count the clock port's
+driver into every arc. At the block the SRAM's arcs are derated to the corner (1.5 late at SS, 0.7 early at FF), so
+every figure of the block's models that rests on an SRAM path is an estimate.
 
-Clocks and resets
------------------
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same values and differ only in
+their names. A flat analysis of the chip reads ``mtb.v`` and ``mtb_tile.v``, the block's SPEF, and the tile's SPEF
+once for each instance (``read_spef -path g_tile[N].u_tile``).
 
-``gclk`` and ``rclk`` enter at the west edge of the spine and are asynchronous to each other. Port budgets count from
-the mean clock arrival at the port registers, so a neighbour that lines up with the block's mean arrival meets the
-budgets of the specification. ``grst_n`` and ``rrst_n`` may be asserted at any time without a clock. A power-on
-reset is both resets low together, and the block is ready when ``ring_ready`` and both ``triK_ready`` are high.
+The constraints of each mode are those of ``constraints/mtb.sdc`` and ``constraints/mtb_tile.sdc``, read against the
+routed clock trees and SS parasitics and written out resolved, so they need neither the mode variable nor the clock
+arrival helper. They name no corner, so the SRAM carries both of its derates at once, as in any session with several
+corners. Each written file is read back in a session of its own and must give the same worst and total slack as its
+source, or the target fails. The manifest fails on a missing, empty, unlisted or misnamed view and writes nothing
+then. ``make handoff-faults`` shows each of these steps failing on a bad input.
 
-The downstream receivers of the stamp and oversize ports must be reset with ``grst_n``, since the block starts its
-credit counts at their depths in the same reset.
+Walker loop report
+------------------
 
-Power
------
+The walker loop sets the clock. The requirements ask for its worst setup slack in each tile instance from flat timing,
+positive in every instance, with no exception on the loop. ``mtb_walker_loop.rpt`` holds it at SS and at FF, one
+session a corner: the block's netlist with each of the ten instances linked to the tile's routed netlist and annotated
+with the tile's SPEF, the block's own SPEF, and ``constraints/mtb.sdc`` in mode ``func``. For each instance it gives
+the worst path from any walker register to any walker register of the same instance, with its slack, arrival,
+required time, startpoint and endpoint. The report is written only when all ten instances are positive at both
+corners. A missing input, an instance missing or added, an instance without walker registers or without a timed path
+fails the target, and the reasons stand in ``build/h_handoff/loop/``.
 
-The block's grid is on M8 and M9 and must be fed from bumps on M9 at a 30 um pitch in a checkerboard of VDD and VSS.
-The tile takes 0.5% of the static drop budget and the top 1.5%, so a feed that adds drop above M9 is outside the 2%
-that the specification allows.
+.. list-table:: Walker loop, worst setup slack, ps
+   :header-rows: 1
 
-Scan
-----
+   * - Source
+     - SS
+     - FF
+   * - tile alone, its own routed netlist and SPEF (run T4)
+     - +96.9
+     - not yet measured
+   * - each of the ten instances, flat
+     - not yet measured
+     - not yet measured
 
-Scan ports are on the west edge beside the tile rows. Chains 0 to 383 belong to the tiles (32 each, in tile order, the
-last three of each tile on ``rclk``), and chains 384 to 447 to the top (447 on ``rclk``). Each chain holds at most
-300 flops. ASAP7's scan flop has an inverting output, so a chain inverts when it holds an odd number of stages
-with that output; the scan shift simulation (``make scan-sim-tile scan-sim-top``) checks each chain's length and
-parity. The eight flops of the reset synchronizers have asynchronous set and reset and no scan twin, and are not on a
-chain.
+Block Liberty against flat timing
+---------------------------------
+
+The block's Liberty is compared with flat timing at SS on a few port paths: a triangle input to its first register,
+the last register to a stamp port output, and the texture bus from ``tex_in_data`` into the first stage and from the
+second stage out to ``tex_out_data``. Each path is timed twice with the same clock definition (gclk propagated from
+its port, input and output delays of 0 against the clock port, and the uncertainty, OCV derates and SRAM derates of
+``constraints/mtb.sdc`` at SS). Once through the block's SS model linked as a single cell, and once through the
+block's and the tiles' netlists with their SPEF. The difference for each path is the error that the model brings to
+chip timing. Neither run has been made, because the ten-tile block has no final database yet, so the differences are
+not yet measured. Figures that pass an SRAM will be marked as estimates.
