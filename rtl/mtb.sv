@@ -1,7 +1,7 @@
 module mtb
   import mtb_pkg::*;
 #(
-  parameter int NUM_TILES = 12
+  parameter int NUM_TILES = 10
 ) (
   input  logic                                       tri0_valid,
   input  logic [TRI_W-1:0]                           tri0_data,
@@ -45,7 +45,22 @@ module mtb
   output logic [NUM_TILES*TILE_CHAINS+TOP_CHAINS-1:0] scan_out
 );
 
-  localparam int GROUPS = NUM_TILES / 3;
+  // each row of five tiles splits into a group of three and a group of two, one stamp port each
+  localparam int ROW = NUM_TILES / 2;
+  localparam int GROUPS = 4;
+
+  function automatic int group_first(int group);
+    return (group / 2) * ROW + (group % 2) * ((ROW + 1) / 2);
+  endfunction
+
+  function automatic int group_tiles(int group);
+    return (group % 2 == 0) ? (ROW + 1) / 2 : ROW / 2;
+  endfunction
+
+  // the grouping is built and verified at ten tiles only
+  if (NUM_TILES != 10) begin : g_tile_count
+    $error("mtb is built for NUM_TILES = 10 only");
+  end
 
   logic [NUM_TILES-1:0]           tile_grst_n;
   logic [NUM_TILES-1:0]           tile_rrst_n;
@@ -192,10 +207,14 @@ module mtb
     .drained       (distributor_drained)
   );
 
-  // segment s serves tiles 3s to 3s + 2, which are also collector group s.
+  // lane segments, one a group
   for (genvar s = 0; s < GROUPS; s++) begin : g_segment
+    localparam int FIRST_TILE = group_first(s);
+    localparam int TILES = group_tiles(s);
+
     mtb_lane_segment #(
-      .FIRST ((s % 2) * 3)
+      .TILES (TILES),
+      .FIRST (FIRST_TILE % ROW)
     ) u_segment (
       .clk           (gclk),
       .rst_n         (top_grst_n),
@@ -203,12 +222,12 @@ module mtb
       .lane_valid    (lane_valid[s / 2]),
       .lane_tile     (lane_tile[s / 2]),
       .lane_data     (lane_data[s / 2]),
-      .tin_valid     (tin_valid[3*s +: 3]),
-      .tin_data      (tin_data[3*s +: 3]),
-      .tin_credit    (tin_credit[3*s +: 3]),
-      .cfg_idle      (cfg_idle[3*s +: 3]),
-      .credit_return (credit_return[3*s +: 3]),
-      .tile_idle     (tile_idle[3*s +: 3]),
+      .tin_valid     (tin_valid[FIRST_TILE +: TILES]),
+      .tin_data      (tin_data[FIRST_TILE +: TILES]),
+      .tin_credit    (tin_credit[FIRST_TILE +: TILES]),
+      .cfg_idle      (cfg_idle[FIRST_TILE +: TILES]),
+      .credit_return (credit_return[FIRST_TILE +: TILES]),
+      .tile_idle     (tile_idle[FIRST_TILE +: TILES]),
       .drained       (segment_drained[s])
     );
   end
@@ -217,15 +236,20 @@ module mtb
   assign port_credit = {stamp3_credit, stamp2_credit, stamp1_credit, stamp0_credit};
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    mtb_collector u_collector (
+    localparam int FIRST_TILE = group_first(g);
+    localparam int TILES = group_tiles(g);
+
+    mtb_collector #(
+      .TILES (TILES)
+    ) u_collector (
       .clk         (gclk),
       .rst_n       (top_grst_n),
       .scan_en     (scan_en),
-      .tout_valid  (tout_valid[3*g +: 3]),
-      .tout_kind   (tout_kind[3*g +: 3]),
-      .tout_last   (tout_last[3*g +: 3]),
-      .tout_data   (tout_data[3*g +: 3]),
-      .tout_credit (tout_credit[3*g +: 3]),
+      .tout_valid  (tout_valid[FIRST_TILE +: TILES]),
+      .tout_kind   (tout_kind[FIRST_TILE +: TILES]),
+      .tout_last   (tout_last[FIRST_TILE +: TILES]),
+      .tout_data   (tout_data[FIRST_TILE +: TILES]),
+      .tout_credit (tout_credit[FIRST_TILE +: TILES]),
       .stamp_space (stamp_space[g]),
       .ovs_free    (ovs_free[g]),
       .stamp_valid (stamp_write[g]),
@@ -347,5 +371,16 @@ module mtb
 
   // the top's chains are stitched in layout
   assign scan_out[NUM_TILES*TILE_CHAINS +: TOP_CHAINS] = '0;
+
+  // checks
+  // no triangle may be on a lane, entering a tile or held in one when the tiles load a new configuration
+  always_ff @(posedge gclk) begin
+    if (top_grst_n && cfg_apply[0]) begin
+      assert (queue_head_pop == '0);
+      assert (lane_valid == '0);
+      assert (tin_valid == '0);
+      assert (&cfg_idle);
+    end
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 module mtb_apply_ctrl #(
-  parameter int NUM_TILES = 12
+  parameter int NUM_TILES = 10
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

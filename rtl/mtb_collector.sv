@@ -1,14 +1,16 @@
 module mtb_collector
   import mtb_pkg::*;
-(
+#(
+  parameter int TILES = 3
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic [2:0]                  tout_valid,
-  input  logic [2:0]                  tout_kind,
-  input  logic [2:0]                  tout_last,
-  input  logic [2:0][STAMP_W-1:0]     tout_data,
-  output logic [2:0]                  tout_credit,
+  input  logic [TILES-1:0]              tout_valid,
+  input  logic [TILES-1:0]              tout_kind,
+  input  logic [TILES-1:0]              tout_last,
+  input  logic [TILES-1:0][STAMP_W-1:0] tout_data,
+  output logic [TILES-1:0]              tout_credit,
   input  logic                        stamp_space,
   input  logic                        ovs_free,
   output logic                        stamp_valid,
@@ -20,40 +22,40 @@ module mtb_collector
   localparam int PTR_W = $clog2(OUT_DEPTH);
   localparam int COUNT_W = $clog2(OUT_DEPTH + 1);
 
-  wire  [2:0][OUT_DEPTH-1:0][STAMP_W-1:0] entry_data;
-  wire  [2:0][OUT_DEPTH-1:0]              entry_kind;
-  wire  [2:0][OUT_DEPTH-1:0]              entry_last;
-  logic [2:0][PTR_W-1:0]                  wr_ptr;
-  logic [2:0][PTR_W-1:0]                  rd_ptr;
-  logic [2:0][COUNT_W-1:0]                count;
-  logic [2:0][COUNT_W-1:0]                count_next;
-  logic [2:0]                             head_kind;
-  logic [2:0]                             head_last;
-  logic [2:0]                             eligible;
-  logic [2:0][PTR_W-1:0]                  next_read;
-  logic [2:0]                             occupied;
-  logic [1:0]                             last_grant;
-  logic [1:0]                             pick;
-  logic                                   grant_any;
-  logic [2:0]                             pop;
-  logic                                   pick_kind;
-  logic                                   pick_last;
-  logic [PTR_W-1:0]                       pick_entry;
-  logic                                   grant_valid;
-  logic                                   grant_kind;
-  logic [1:0]                             grant_beat;
-  logic [1:0]                             grant_tile;
-  logic [PTR_W-1:0]                       grant_entry;
-  logic [STAMP_W-1:0]                     grant_data;
-  logic                                   locked;
-  logic [1:0]                             lock_tile;
-  logic [1:0]                             beat;
-  logic                                   item_valid;
-  logic                                   item_kind;
-  logic                                   item_clk;
+  wire  [TILES-1:0][OUT_DEPTH-1:0][STAMP_W-1:0] entry_data;
+  wire  [TILES-1:0][OUT_DEPTH-1:0]              entry_kind;
+  wire  [TILES-1:0][OUT_DEPTH-1:0]              entry_last;
+  logic [TILES-1:0][PTR_W-1:0]                  wr_ptr;
+  logic [TILES-1:0][PTR_W-1:0]                  rd_ptr;
+  logic [TILES-1:0][COUNT_W-1:0]                count;
+  logic [TILES-1:0][COUNT_W-1:0]                count_next;
+  logic [TILES-1:0]                             head_kind;
+  logic [TILES-1:0]                             head_last;
+  logic [TILES-1:0]                             eligible;
+  logic [TILES-1:0][PTR_W-1:0]                  next_read;
+  logic [TILES-1:0]                             occupied;
+  logic [1:0]                                   last_grant;
+  logic [1:0]                                   pick;
+  logic                                         grant_any;
+  logic [TILES-1:0]                             pop;
+  logic                                         pick_kind;
+  logic                                         pick_last;
+  logic [PTR_W-1:0]                             pick_entry;
+  logic                                         grant_valid;
+  logic                                         grant_kind;
+  logic [1:0]                                   grant_beat;
+  logic [1:0]                                   grant_tile;
+  logic [PTR_W-1:0]                             grant_entry;
+  logic [STAMP_W-1:0]                           grant_data;
+  logic                                         locked;
+  logic [1:0]                                   lock_tile;
+  logic [1:0]                                   beat;
+  logic                                         item_valid;
+  logic                                         item_kind;
+  logic                                         item_clk;
 
   // staging buffers
-  for (genvar i = 0; i < 3; i++) begin : g_tile
+  for (genvar i = 0; i < TILES; i++) begin : g_tile
     for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_entry
       logic               entry_clk;
       logic [STAMP_W-1:0] data;
@@ -126,9 +128,9 @@ module mtb_collector
   always_comb begin
     pick = last_grant;
     grant_any = 1'b0;
-    for (int step = 1; step <= 3; step++) begin
-      for (int i = 0; i < 3; i++) begin
-        if (!grant_any && eligible[i] && (i == ((int'(last_grant) + step) % 3))) begin
+    for (int step = 1; step <= TILES; step++) begin
+      for (int i = 0; i < TILES; i++) begin
+        if (!grant_any && eligible[i] && (i == ((int'(last_grant) + step) % TILES))) begin
           pick = 2'(i);
           grant_any = 1'b1;
         end
@@ -141,7 +143,7 @@ module mtb_collector
     pick_kind = 1'b0;
     pick_last = 1'b0;
     pick_entry = '0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < TILES; i++) begin
       if (pick == 2'(i)) begin
         pop[i] = grant_any;
         pick_kind = head_kind[i];
@@ -154,7 +156,7 @@ module mtb_collector
   // grant state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 2'd2;
+      last_grant <= 2'(TILES - 1);
       locked <= 1'b0;
       lock_tile <= 2'd0;
       beat <= 2'd0;
@@ -193,7 +195,7 @@ module mtb_collector
   // reached the tile, so the entry cannot have been written again.
   always_comb begin
     grant_data = '0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < TILES; i++) begin
       if (grant_tile == 2'(i)) begin
         grant_data = entry_data[i][grant_entry];
       end
@@ -217,7 +219,7 @@ module mtb_collector
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < TILES; i++) begin
         assert (count[i] <= COUNT_W'(OUT_DEPTH));
         assert (!(tout_valid[i] && (count[i] == COUNT_W'(OUT_DEPTH))));
       end

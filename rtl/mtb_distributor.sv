@@ -1,7 +1,7 @@
 module mtb_distributor
   import mtb_pkg::*;
 #(
-  parameter int NUM_TILES = 12
+  parameter int NUM_TILES = 10
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

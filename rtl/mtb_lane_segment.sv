@@ -1,28 +1,29 @@
 module mtb_lane_segment
   import mtb_pkg::*;
 #(
+  parameter int TILES = 3,
   parameter int FIRST = 0
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             lane_valid,
-  input  logic [2:0]       lane_tile,
-  input  logic [TRI_W-1:0] lane_data,
-  output logic [2:0]       tin_valid,
-  output logic [2:0][TRI_W-1:0] tin_data,
-  input  logic [2:0]       tin_credit,
-  input  logic [2:0]       cfg_idle,
-  output logic [2:0]       credit_return,
-  output logic [2:0]       tile_idle,
-  output logic             drained
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        lane_valid,
+  input  logic [2:0]                  lane_tile,
+  input  logic [TRI_W-1:0]            lane_data,
+  output logic [TILES-1:0]            tin_valid,
+  output logic [TILES-1:0][TRI_W-1:0] tin_data,
+  input  logic [TILES-1:0]            tin_credit,
+  input  logic [TILES-1:0]            cfg_idle,
+  output logic [TILES-1:0]            credit_return,
+  output logic [TILES-1:0]            tile_idle,
+  output logic                        drained
 );
 
-  logic [2:0] select;
+  logic [TILES-1:0] select;
 
   // second lane stage, one copy a tile
-  // Each tile has its own register, placed at its pins, so that no register drives pins in three columns.
-  for (genvar i = 0; i < 3; i++) begin : g_tile_stage
+  // Each tile has its own register, placed at its pins, so that no register drives pins in several columns.
+  for (genvar i = 0; i < TILES; i++) begin : g_tile_stage
     logic             tile_clk;
     logic [TRI_W-1:0] data;
 
@@ -53,7 +54,7 @@ module mtb_lane_segment
       tin_valid <= select;
       credit_return <= tin_credit;
       tile_idle <= cfg_idle;
-      drained <= tin_valid == 3'b000;
+      drained <= tin_valid == '0;
     end
   end
 

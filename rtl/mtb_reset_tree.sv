@@ -1,5 +1,5 @@
 module mtb_reset_tree #(
-  parameter int NUM_TILES = 12
+  parameter int NUM_TILES = 10
 ) (
   input  logic                 gclk,
   input  logic                 rclk,
