@@ -45,6 +45,41 @@ def move_connection(text, instance, pin, to_net, from_net):
     return text[:start] + head + connection + text[start + len(head):]
 
 
+def move_pin(text, name, x=None, y=None):
+    """Moves the placed location of a port in a DEF; a coordinate left out stays."""
+    pattern = rf"(^    - {re.escape(name)} \+ NET [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \w+ ;)"
+    match = re.search(pattern, text, re.M)
+    if not match:
+        raise CheckError(f"no placed pin {name} in the DEF")
+    x = match.group(2) if x is None else str(x)
+    y = match.group(3) if y is None else str(y)
+    return text[:match.start()] + match.group(1) + f"{x} {y}" + match.group(4) + text[match.end():]
+
+
+def pin_location(text, name):
+    match = re.search(rf"^    - {re.escape(name)} \+ NET [^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not match:
+        raise CheckError(f"no placed pin {name} in the DEF")
+    return int(match.group(1)), int(match.group(2))
+
+
+def tile_scan_bits(args):
+    """Tile count of the top's DEF and chain count of the tile's DEF."""
+    top = read_def(args.top_def, want=("COMPONENTS",))
+    tile = read_def(args.tile_def, want=("PINS",))
+    tiles = len([c for c in top.components.values() if c.master == "mtb_tile"])
+    chains = len([name for name in tile.pins if name.startswith("scan_in[")])
+    if not tiles or not chains:
+        raise CheckError(f"{tiles} tiles in the top's DEF, {chains} chains in the tile's")
+    return top, tiles, chains
+
+
+def top_floorplan_check(args, path):
+    return [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"), "--level", "top", "--def", path,
+            "--floorplan-def", floorplan_beside(args.top_def), "--tile-def", args.tile_def,
+            "--tile-lef", args.tile_lef, "--sram-lef", args.sram_lef]
+
+
 # mutations
 # Each writes one bad input from a good one and names the message with which the check must stop.
 
@@ -90,9 +125,54 @@ def turned_sram(args, out):
     path = os.path.join(out, "top.def")
     with open(path, "w") as handle:
         handle.write(text[:match.start()] + match.group(1) + "W" + match.group(3) + text[match.end():])
-    return [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"), "--level", "top", "--def", path,
-            "--floorplan-def", floorplan_beside(args.top_def), "--tile-def", args.tile_def,
-            "--tile-lef", args.tile_lef, "--sram-lef", args.sram_lef], r"FAIL floorplan mtb: .*SRAM orientation"
+    return top_floorplan_check(args, path), r"FAIL floorplan mtb: .*SRAM orientation"
+
+
+def scan_pin_west(args, out):
+    """The first chain input of the last tile, which stands at the west end of the north row, moved to the
+    middle of the west edge."""
+    top, tiles, chains = tile_scan_bits(args)
+    with open(args.top_def) as handle:
+        text = handle.read()
+    x1, y1, _, y2 = top.die
+    text = move_pin(text, f"scan_in[{(tiles - 1) * chains}]", x1, (y1 + y2) // 2)
+    path = os.path.join(out, "top.def")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return top_floorplan_check(args, path), r"FAIL floorplan mtb: .*pin sides"
+
+
+def scan_pin_astray(args, out):
+    """The first chain input of tile 0 moved along the south edge to the place of tile 2's."""
+    _, _, chains = tile_scan_bits(args)
+    with open(args.top_def) as handle:
+        text = handle.read()
+    x, _ = pin_location(text, f"scan_in[{2 * chains}]")
+    text = move_pin(text, "scan_in[0]", x)
+    path = os.path.join(out, "top.def")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return top_floorplan_check(args, path), r"FAIL floorplan mtb: .*tile scan pins"
+
+
+def scan_port_swap(args, out):
+    """The nets of scan_in[0] and scan_out[0] exchanged with those of tile 1's first chain, so that every chain
+    still runs from its own ports and bit 0 passes the wrong tile."""
+    _, _, chains = tile_scan_bits(args)
+    with open(args.top_def) as handle:
+        text = handle.read()
+    section = text.index("\nNETS ")
+    nets = text[section:]
+    for port in ("scan_in", "scan_out"):
+        first = f"( PIN {port}[0] )"
+        other = f"( PIN {port}[{chains}] )"
+        if nets.count(first) != 1 or nets.count(other) != 1:
+            raise CheckError(f"the top's nets do not hold {first} and {other} once each")
+        nets = nets.replace(first, "@swap@").replace(other, first).replace("@swap@", other)
+    path = os.path.join(out, "top.def")
+    with open(path, "w") as handle:
+        handle.write(text[:section] + nets)
+    return top_floorplan_check(args, path), r"FAIL floorplan mtb: .*scan port order"
 
 
 def short_chain(args, out):
@@ -221,6 +301,25 @@ def slvt_tile(args, out):
         r"FAIL targets mtb: .*SLVT share tile"
 
 
+def missing_walker(args, out):
+    """A copy of the first flat timing report without the walker loop line of its last tile."""
+    if not args.flat_timing:
+        raise CheckError("no flat timing report given")
+    with open(args.flat_timing[0]) as handle:
+        lines = handle.read().splitlines()
+    walker = [i for i, line in enumerate(lines) if re.match(r"walker loop tile\s+\d+:", line)]
+    if not walker:
+        raise CheckError(f"no walker loop line in {args.flat_timing[0]}")
+    last = max(walker, key=lambda i: int(re.match(r"walker loop tile\s+(\d+)", lines[i]).group(1)))
+    del lines[last]
+    path = os.path.join(out, os.path.basename(args.flat_timing[0]))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return [sys.executable, os.path.join(SCRIPTS, "check_targets.py"), "--tile-def", args.tile_def,
+            "--top-def", args.top_def, "--tile-lef", args.tile_lef, "--sram-lef", args.sram_lef,
+            "--flat-timing", path], r"FAIL targets mtb: .*walker loop"
+
+
 def floorplan_beside(def_file):
     return os.path.join(os.path.dirname(def_file), "1_floorplan.def")
 
@@ -229,12 +328,16 @@ CASES = {
     "floorplan-pin": pin_off_edge,
     "floorplan-chain": broken_chain,
     "floorplan-sram": turned_sram,
+    "floorplan-scan-west": scan_pin_west,
+    "floorplan-scan-astray": scan_pin_astray,
+    "floorplan-scan-order": scan_port_swap,
     "scan-sim-chain": short_chain,
     "four-state-tile": tile_reset,
     "four-state-top": top_reset,
     "flat-timing-clock": fast_clock,
     "targets-bus": bypassed_stage,
     "targets-slvt": slvt_tile,
+    "targets-walker": missing_walker,
 }
 
 

@@ -20,10 +20,10 @@ CHANNEL_MAX_UM = 10.0
 CHAIN_MAX = 300
 SCAN_TWIN = re.compile(r"^DFFHQNx\d_ASAP7_75t_(R|L|SL)$")
 TILE_ROWS = 2
-TILES_PER_ROW = 6
 SRAM_ORIENTATIONS = {"N", "S", "FN", "FS"}
 
 # pin sides of the top, first match wins
+# The tiles' own chain ports are not listed: each stands beside its tile, on the edge of its row.
 TOP_PIN_SIDES = [
     (r"(tri[01]|ovs)_.*", "north"),
     (r"stamp\d_.*", "south"),
@@ -31,6 +31,7 @@ TOP_PIN_SIDES = [
     (r"tex_out_.*", "east"),
     (r"ring_.*|gclk|rclk|grst_n|rrst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]", "west"),
 ]
+SCAN_PORT = re.compile(r"scan_(in|out)\[(\d+)\]")
 
 
 class Report:
@@ -124,7 +125,7 @@ def check_routing_layers(report, design, settings, top_layer, top_supply_layer):
                + (f" ({', '.join(plain(net) for net in above[:5])})" if above else ""))
     supply_high = max((layer_number(layer) for layers in design.special_layers.values() for layer in layers),
                       default=0)
-    report.add("supply layers", supply_high <= top_supply_layer,
+    report.add("supply layers", 0 < supply_high <= top_supply_layer,
                f"supply wiring up to M{supply_high}, limit M{top_supply_layer}")
 
 
@@ -257,33 +258,42 @@ def check_top(report, args, settings, limits, platform_dir):
             if not match:
                 raise CheckError(f"tile instance {plain(name)} has no index")
             tiles[int(match.group(1))] = component
-    expected = TILE_ROWS * TILES_PER_ROW
-    south = [tiles[i] for i in range(TILES_PER_ROW) if i in tiles]
-    north = [tiles[i] for i in range(TILES_PER_ROW, expected) if i in tiles]
-    rows_ok = (len(tiles) == expected and len(south) == len(north) == TILES_PER_ROW
+    count = len(tiles)
+    per_row = count // TILE_ROWS
+    south = [tiles[i] for i in range(per_row) if i in tiles]
+    north = [tiles[i] for i in range(per_row, count) if i in tiles]
+    rows_ok = (count > 0 and count % TILE_ROWS == 0 and sorted(tiles) == list(range(count))
                and len({t.y for t in south}) == 1 and len({t.y for t in north}) == 1
                and north[0].y > south[0].y
                and all(t.status in ("FIXED", "COVER") for t in south + north))
-    order_ok = rows_ok and all(south[i].x < south[i + 1].x for i in range(TILES_PER_ROW - 1)) \
-        and all(north[i].x > north[i + 1].x for i in range(TILES_PER_ROW - 1))
+    order_ok = rows_ok and all(south[i].x < south[i + 1].x for i in range(per_row - 1)) \
+        and all(north[i].x > north[i + 1].x for i in range(per_row - 1))
+    die_width = design.microns(die[2] - die[0])
+    die_height = design.microns(die[3] - die[1])
     if rows_ok and order_ok:
-        text = (f"{len(tiles)} tiles, {TILES_PER_ROW} south at y {design.microns(south[0].y):.2f} um west to east, "
-                f"{TILES_PER_ROW} north at y {design.microns(north[0].y):.2f} um east to west, all fixed")
+        text = (f"{count} tiles, {per_row} south at y {design.microns(south[0].y):.2f} um west to east, "
+                f"{per_row} north at y {design.microns(north[0].y):.2f} um east to west, all fixed; die "
+                f"{die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.2f}:1)")
     else:
-        text = f"{len(tiles)} tiles, not two ordered rows of {TILES_PER_ROW}"
+        text = (f"{count} tiles (g_tile[{', '.join(str(i) for i in sorted(tiles))}]), not two ordered rows "
+                f"of {per_row} numbered from 0")
     report.add("tile rows", rows_ok and order_ok, text)
-    orientations = [(plain(t_name), c.orient) for t_name, c in design.components.items() if c.master == tile_master]
-    wrong = [f"{name} {orient}" for name, orient in orientations
-             if orient != ("N" if int(re.search(r"\[(\d+)\]", name).group(1)) < TILES_PER_ROW else "FS")]
+    wrong = [f"{plain(c.name)} {c.orient}" for index, c in sorted(tiles.items())
+             if c.orient != ("N" if index < per_row else "FS")]
     report.add("tile orientation", not wrong,
                "south row R0, north row MX" if not wrong else f"{len(wrong)} wrong: {', '.join(wrong[:4])}")
 
     # channels
     tile_boxes = [instance_box(design, macros, t) for t in tiles.values()]
     gaps = []
-    for row in (south, north):
-        boxes = sorted(instance_box(design, macros, t) for t in row)
+    beside = {}
+    for side, indices in (("south", range(per_row)), ("north", range(per_row, count))):
+        row = {index: instance_box(design, macros, tiles[index]) for index in indices if index in tiles}
+        boxes = sorted(row.values())
         gaps += [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
+        for index, box in row.items():
+            following = [other[0] for other in boxes if other[0] > box[0]]
+            beside[index] = (side, box[0], min(following) if following else die[2])
     widest = design.microns(max(gaps)) if gaps else float("inf")
     narrowest = design.microns(min(gaps)) if gaps else 0
     report.add("channels", bool(gaps) and widest <= CHANNEL_MAX_UM and narrowest >= 0,
@@ -356,18 +366,46 @@ def check_top(report, args, settings, limits, platform_dir):
                    f"group, {len(ungrouped)} outside the group, {len(escaped)} outside the region")
 
     # pins
+    # Tile t's chains are the scan bits from t x C on, C being the tile's own chain count. Their ports stand on
+    # the edge of the tile's row, between its west edge and the west edge of the next tile east (or the die's
+    # east edge), so that their wires reach the tile over it or down the channel beside it.
+    tile_chain_count = len([name for name in tile_design.pins if SCAN_PORT.fullmatch(name)]) // 2
+    if tile_chain_count == 0:
+        raise CheckError(f"the tile's DEF {args.tile_def} has no scan ports")
+    tile_bits = count * tile_chain_count
     wrong_side = []
     wrong_layer = []
+    tile_ports = []
+    astray = []
+    wrong_names = set()
+    astray_names = set()
     signals = [pin for pin in design.pins.values() if pin.use not in ("POWER", "GROUND")]
     for pin in signals:
-        side = next((side for pattern, side in TOP_PIN_SIDES if re.fullmatch(pattern, pin.name)), None)
+        scan = SCAN_PORT.fullmatch(pin.name)
+        place = None
+        if scan and int(scan.group(2)) < tile_bits:
+            tile_ports.append(pin.name)
+            place = beside.get(int(scan.group(2)) // tile_chain_count)
+            side = place[0] if place else None
+        else:
+            side = next((side for pattern, side in TOP_PIN_SIDES if re.fullmatch(pattern, pin.name)), None)
         if side is None or not pin.shapes or pin_edge(design, pin) != side:
             wrong_side.append(f"{pin.name} {pin_edge(design, pin) if pin.shapes else 'unplaced'}")
+            wrong_names.add(pin.name)
+        elif place and not all(place[1] <= box[0] and box[2] <= place[2] for _, box in pin.shapes):
+            astray_names.add(pin.name)
+            astray.append(f"{pin.name} at x {design.microns(pin.x):.2f} um, tile "
+                          f"{int(scan.group(2)) // tile_chain_count} spans {design.microns(place[1]):.2f} to "
+                          f"{design.microns(place[2]):.2f} um")
         if any(not 1 <= layer_number(layer) <= top_layer for layer, _ in pin.shapes):
             wrong_layer.append(pin.name)
     report.add("pin sides", not wrong_side,
                f"{len(signals) - len(wrong_side)} of {len(signals)} on their side"
                + (f" ({', '.join(wrong_side[:5])})" if wrong_side else ""))
+    beside_count = len([name for name in tile_ports if name not in wrong_names and name not in astray_names])
+    report.add("tile scan pins", beside_count == 2 * tile_bits,
+               f"{beside_count} of {2 * tile_bits} ports of {count} x {tile_chain_count} tile chains beside their "
+               "own tile" + (f" ({'; '.join(astray[:3])})" if astray else ""))
     report.add("pin layers", not wrong_layer,
                f"{len(signals) - len(wrong_layer)} of {len(signals)} on M1 to M{top_layer}"
                + (f" ({', '.join(wrong_layer[:5])})" if wrong_layer else ""))
@@ -412,7 +450,25 @@ def check_top(report, args, settings, limits, platform_dir):
     if args.scan_report and not chain_report:
         report.add("scan report", False, f"missing {args.scan_report}")
     chains = check_scan(report, conn, CHAIN_MAX, chain_report, block_chains={tile_master: tile_chains}, label="scan")
-    return f"channels up to {widest:.2f} um, longest chain {max((c.length for c in chains), default=0)}"
+
+    # scan port order
+    misplaced = []
+    for chain in chains:
+        expected = []
+        if chain.index < tile_bits:
+            expected = [(f"g_tile[{chain.index // tile_chain_count}].u_tile", chain.index % tile_chain_count)]
+        found = [(plain(instance), inner) for instance, inner in chain.blocks]
+        if found != expected:
+            through = ", ".join(f"{name} chain {inner}" for name, inner in found) or "no tile"
+            misplaced.append(f"bit {chain.index} through {through}")
+    scan_bits = len([name for name in design.pins if name.startswith("scan_out[")])
+    top_chains = scan_bits - tile_bits
+    report.add("scan port order", bool(chains) and top_chains > 0 and not misplaced,
+               f"{scan_bits} bits, 0 to {tile_bits - 1} through chain k mod {tile_chain_count} of tile k div "
+               f"{tile_chain_count}, {tile_bits} to {scan_bits - 1} the top's own; {len(misplaced)} of "
+               f"{len(chains)} traced differ" + (f" ({misplaced[0]})" if misplaced else ""))
+    return (f"{count} tiles, channels up to {widest:.2f} um, longest chain "
+            f"{max((c.length for c in chains), default=0)}")
 
 
 def main():

@@ -13,6 +13,7 @@ from layout_db import (PHYSICAL_MASTER, CheckError, Connectivity, add_block_dire
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SLVT_MAX = 0.25
 INSERTION_MAX_PS = 595.0
+SKEW_MAX_PS = 100.0
 TEXTURE_STAGES = 2
 TEXTURE_BUSES = (("tex_in_valid", "tex_out_valid"), ("tex_in_tag", "tex_out_tag"), ("tex_in_data", "tex_out_data"))
 
@@ -112,21 +113,27 @@ def check_texture_bus(report, conn):
     return bits
 
 
-def read_insertion(path):
+def read_flat_timing(path):
+    """gclk insertion and skew, the walker loop slack of each tile index and the verdict of one report."""
     if not os.path.isfile(path):
         raise CheckError(f"missing flat timing report {path}")
-    insertion = None
+    clock = None
+    walker = {}
     verdict = None
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"gclk at \d+ flops without OCV derates: insertion ([-\d.]+) ps", line)
+            match = re.match(r"gclk at \d+ flops without OCV derates: insertion ([-\d.]+) ps, earliest [-\d.]+ ps, "
+                             r"skew ([-\d.]+) ps", line)
             if match:
-                insertion = float(match.group(1))
+                clock = (float(match.group(1)), float(match.group(2)))
+            match = re.match(r"walker loop tile\s+(\d+): .*slack\s+([-\d.]+) ps", line)
+            if match:
+                walker[int(match.group(1))] = float(match.group(2))
             if line.startswith(("PASS flat timing", "FAIL flat timing")):
                 verdict = line.split(":")[0]
-    if insertion is None:
-        raise CheckError(f"no gclk insertion in {path}")
-    return insertion, verdict
+    if clock is None:
+        raise CheckError(f"no gclk insertion and skew in {path}")
+    return clock, walker, verdict
 
 
 def main():
@@ -160,6 +167,12 @@ def main():
                                                                     "1_floorplan.def"), want=("COMPONENTS",))
         add_block_directions(macros, tile_master, tile)
         tiles = [c for c in top.components.values() if c.master == tile_master]
+        tile_indices = set()
+        for component in tiles:
+            match = re.fullmatch(r"g_tile\[(\d+)\]\.u_tile", plain(component.name))
+            if not match:
+                raise CheckError(f"tile instance {plain(component.name)} has no index")
+            tile_indices.add(int(match.group(1)))
 
         # threshold flavors
         tile_counts = threshold_counts(tile, macros)
@@ -206,17 +219,28 @@ def main():
         conn = Connectivity(top, macros)
         check_texture_bus(report, conn)
 
-        # gclk insertion
+        # flat timing: gclk through both levels, and the walker loop of every tile instance of the layout
         if not args.flat_timing:
-            report.add("gclk insertion", False, "no flat timing report given")
+            report.add("flat timing", False, "no flat timing report given")
         for path in args.flat_timing:
+            name = os.path.basename(path)
             try:
-                insertion, verdict = read_insertion(path)
-                report.add(f"gclk insertion {os.path.basename(path)}", insertion <= INSERTION_MAX_PS,
-                           f"{insertion:.1f} ps, limit {INSERTION_MAX_PS:.0f} ps (flat timing says "
-                           f"{verdict or 'nothing'})")
+                (insertion, skew), walker, verdict = read_flat_timing(path)
             except CheckError as error:
-                report.add(f"gclk insertion {os.path.basename(path)}", False, str(error))
+                report.add(f"gclk insertion and skew {name}", False, str(error))
+                continue
+            report.add(f"gclk insertion and skew {name}", insertion <= INSERTION_MAX_PS and skew <= SKEW_MAX_PS,
+                       f"insertion {insertion:.1f} ps, limit {INSERTION_MAX_PS:.0f} ps, skew {skew:.1f} ps, limit "
+                       f"{SKEW_MAX_PS:.0f} ps (flat timing says {verdict or 'nothing'})")
+            missing = sorted(tile_indices - set(walker))
+            extra = sorted(set(walker) - tile_indices)
+            negative = sorted(index for index, slack in walker.items() if slack <= 0)
+            report.add(f"walker loop {name}", bool(tile_indices) and not missing and not extra and not negative,
+                       f"{len(walker)} tiles timed of {len(tile_indices)} in the layout, worst "
+                       f"{min(walker.values(), default=float('nan')):.1f} ps"
+                       + (f", none for tile {', '.join(map(str, missing))}" if missing else "")
+                       + (f", tile {', '.join(map(str, extra))} not in the layout" if extra else "")
+                       + (f", not positive in tile {', '.join(map(str, negative))}" if negative else ""))
         figure = (f"SLVT {100 * share(block_counts):.1f}% of the block, utilization tile {100 * tile_util:.1f}% and "
                   f"spine {100 * top_util:.1f}%, channels up to {widest:.2f} um")
     except Exception as error:

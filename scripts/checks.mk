@@ -33,17 +33,16 @@ floorplan-check: floorplan-check-tile floorplan-check-top
 
 # The placed stages are not prerequisites, so that a check never starts the layout. Run them after tile-place
 # and top-place; a missing stage fails the check.
+TILE_PLACED_DEF ?= $(TILE_PNR)/4_place.def
+TOP_PLACED_DEF ?= $(TOP_PNR)/4_place.def
+
 floorplan-check-tile:
-	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PNR)/4_place.def \
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED_DEF) \
 	  --scan-report $(TILE_PNR)/scan_chains.txt
 
-# The top is checked once it has been placed; before that the check says so and passes nothing.
 floorplan-check-top:
-	@if [ -f $(TOP_PNR)/4_place.def ]; then \
-	  echo $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PNR)/4_place.def; \
-	  $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PNR)/4_place.def --tile-def $(TILE_CHECK_DEF) \
-	    --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --scan-report $(TOP_PNR)/scan_chains.txt; \
-	else echo "floorplan mtb: not run, $(TOP_PNR)/4_place.def does not exist yet"; fi
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PLACED_DEF) --tile-def $(TILE_CHECK_DEF) \
+	  --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --scan-report $(TOP_PNR)/scan_chains.txt
 
 scan-sim-tile:
 	$(PYTHON) scripts/scan_shift_sim.py --level tile --def $(TILE_CHECK_DEF) --out $(CHECKS_DIR)/scan_tile \
@@ -80,10 +79,11 @@ targets-check:
 	  --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --flat-timing $(FLAT_REPORTS)
 
 # Each case writes a bad input into its own folder under build/checks/faults from the inputs above and passes
-# only when its check fails with the expected message.
+# only when its check fails with the expected message. FAULT_CASES picks some of the cases, and all run without it.
+FAULT_CASES ?=
 checks-faults:
 	@echo $(PYTHON) scripts/check_faults.py --out $(CHECKS_DIR)/faults
 	@$(call flat_env,$(SS_LIB_FILES),ss) $(PYTHON) scripts/check_faults.py --out $(CHECKS_DIR)/faults \
 	  --tile-def $(TILE_CHECK_DEF) --top-def $(TOP_CHECK_DEF) --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) \
 	  --top-sdc $(TOP_SDC) --flat-timing $(FLAT_REPORTS) --four-state-sim '$(FOUR_STATE_SIM)' \
-	  --timing-tool '$(TIMING_TOOL)' --threads $(THREADS)
+	  --timing-tool '$(TIMING_TOOL)' --threads $(THREADS) $(FAULT_CASES)
