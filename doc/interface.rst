@@ -93,11 +93,12 @@ Block ports
      -
      - west
      - Scan shift enable and test mode. Both are 0 in functional operation.
-   * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+   * - ``scan_in[385:0]``, ``scan_out[385:0]``
      - in, out
      - both
-     - west
-     - Scan chains, N = NUM_TILES x TILE_CHAINS + TOP_CHAINS. Tile t owns bits t x TILE_CHAINS and up.
+     - north, south, west
+     - Scan chains, 10 x ``TILE_CHAINS`` + ``TOP_CHAINS`` = 10 x 32 + 66 = 386. Tile t owns bits 32t to 32t + 31,
+       on the north or south edge beside that tile. The top owns bits 320 to 385, on the west edge.
 
 The ``ring_ready`` port is an addition to the port list of the first plan (see the design review, case S4).
 
@@ -184,10 +185,25 @@ a triangle depends only on its word and the configuration that it sees (plan, co
 Output ports
 ------------
 
-Stamp port K carries the stamps of tiles 3K, 3K + 1 and 3K + 2. The stamps of one triangle all leave on one port, in
-walker order. Stamps of different triangles may interleave on a port and their order is free. The oversize port
-carries finished words of all four groups, in an order that is free. A culled triangle and a dropped triangle produce
-nothing on any port.
+Each stamp port carries the stamps of one group of neighbouring tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Tiles
+   * - ``stamp0``
+     - 0, 1, 2 (south row, west)
+   * - ``stamp1``
+     - 3, 4 (south row, east)
+   * - ``stamp2``
+     - 5, 6, 7 (north row, east)
+   * - ``stamp3``
+     - 8, 9 (north row, west)
+
+The stamps of one triangle all leave on one port, in walker order. Stamps of different triangles may interleave on a
+port and their order is free. The oversize port carries finished words of all four groups, in an order that is free. A
+culled triangle and a dropped triangle produce nothing on any port.
 
 The block never sends on a port without a credit. A credit returned in the same cycle as a send is counted, so the
 count after that edge is unchanged. A stamp port whose queue holds stamps sends one in every cycle in which it holds a
@@ -220,12 +236,12 @@ packet is taken whatever ``ring_ready`` does.
    * - 2 to 5
      - data bits 7:0, 15:8, 23:16, 31:24
 
-Node 0 is the top node. Node n from 1 to 12 is the tile at ring position n, which is tile n - 1 (tiles 0 to 5 are the
-south row from west to east, tiles 6 to 11 the north row from east to west). Node 15 is a broadcast to every tile.
+Node 0 is the top node. Node n from 1 to 10 is the tile at ring position n, which is tile n - 1 (tiles 0 to 4 are the
+south row from west to east, tiles 5 to 9 the north row from east to west). Node 15 is a broadcast to every tile.
 A tile node acts on a header whose node is 1 and forwards it with node 0, decrements a node from 2 to 14, and forwards
 0 and 15 unchanged, so one tile netlist serves every position. A packet comes back to the host with node 0 when it was
-taken by its node, and with node n - NUM_TILES when n named no tile. Broadcast, commit and top packets come back
-unchanged. The commit that the top sends after power-on does not leave on ``ring_out``.
+taken by its node, and with node n - 10 when n named no tile. Broadcast, commit and top packets come back unchanged.
+The commit that the top sends after power-on does not leave on ``ring_out``.
 
 .. list-table::
    :header-rows: 1
@@ -248,12 +264,12 @@ unchanged. The commit that the top sends after power-on does not leave on ``ring
      - none
      - Forwarded unchanged.
 
-Each node adds one ``rclk`` cycle, so a byte leaves ``ring_out`` NUM_TILES + 2 cycles after it entered.
+Each node adds one ``rclk`` cycle, so a byte leaves ``ring_out`` 12 cycles (NUM_TILES + 2) after it entered.
 
 ``ring_ready`` is low while the ring is in reset, and from the cycle after a commit header is taken until the apply of
 that commit has finished in the gclk domain. A second commit therefore cannot reach the tiles while one is pending.
 
-Tile registers (node 1 to 12, 15)
+Tile registers (node 1 to 10, 15)
 ---------------------------------
 
 .. list-table::
@@ -354,10 +370,12 @@ Requests that meet
      - Never happens. An entry is read at the earliest one cycle after it was written, and never written while unread.
    * - Credit returned in the cycle of a send, on any link
      - Both count. The count never exceeds the receiver's depth.
-   * - Apply requested while triangles are queued or in tiles
+   * - Apply requested while triangles are queued, on a lane or in tiles
      - Both ``triK_ready`` fall. Every triangle already taken is processed with the old configuration. ``cfg_apply``
-       pulses once both queues are empty and every tile has returned all its credits and reports ``cfg_idle``. The
-       first triangle taken after that uses the new configuration.
+       pulses only after both queues and both lanes are empty and every tile has returned all its input credits, and
+       then only if every tile reports ``cfg_idle``. A triangle sent to a tile in the last cycle before the queues
+       run empty therefore finishes before the apply. The first triangle taken after the apply uses the new
+       configuration.
    * - Ring access during a commit
      - Reads and writes of staging registers taken before the commit are done before it reaches the node. A new
        packet cannot start until the apply has finished (``ring_ready``).

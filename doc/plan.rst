@@ -241,15 +241,18 @@ Top
    * - triangle queues
      - one per port, 128 entries of 320 bits in five 128x64 two-port SRAMs, with a registered ready
    * - distributor
-     - two lanes, lane 0 along the south row (tiles 0 to 5) and lane 1 along the north row (tiles 6 to 11). Each cycle
-       each lane may send one queue head to the next tile of its row, in round-robin order, that holds a credit.
-       Either queue can feed either lane.
-   * - collector
-     - stamp port K serves tiles 3K to 3K + 2 through a staging buffer of ``OUT_DEPTH`` entries per tile. A
-       round-robin arbiter moves one item a cycle into the port's stamp queue or oversize assembler, and holds its
-       grant on one tile from the first beat of an oversize word to its last.
+     - two lanes, lane 0 along the south row (tiles 0 to 4) and lane 1 along the north row (tiles 5 to 9). Each cycle
+       each lane may send one queue head to the next tile of its row, in round-robin order over the row's five tiles,
+       that holds a credit. Either queue can feed either lane.
+   * - lane segments
+     - one per group, with one register for each of the group's tiles beside that tile's pins, and the first return
+       stage of its credits and ``cfg_idle``
+   * - collectors
+     - one per group, with a staging buffer of ``OUT_DEPTH`` entries for each of the group's tiles. A round-robin
+       arbiter moves one item a cycle into the group's stamp queue or oversize assembler, and holds its grant on one
+       tile from the first beat of an oversize word to its last.
    * - stamp queues
-     - one per stamp port, 128 entries of 128 bits in two 128x64 two-port SRAMs
+     - one per group and stamp port, 128 entries of 128 bits in two 128x64 two-port SRAMs
    * - oversize assemblers
      - one per group, each collecting the three beats of one word. The oversize port takes finished words in
        round-robin order over the four groups.
@@ -261,32 +264,127 @@ Top
    * - reset synchronizers
      - one per domain and one for power-on, then equal register stages to every tile
 
+Each row of five tiles is split into a group of three and a group of two neighbouring tiles, and each group has its
+own stamp port. The tile count is fixed at ten in the RTL, and another count stops elaboration.
+
+.. list-table:: Groups
+   :header-rows: 1
+
+   * - Group and stamp port
+     - Tiles
+     - Row and lane
+     - Positions on the lane
+   * - 0
+     - 0, 1, 2
+     - south, lane 0
+     - 0 to 2 (west)
+   * - 1
+     - 3, 4
+     - south, lane 0
+     - 3 and 4 (east)
+   * - 2
+     - 5, 6, 7
+     - north, lane 1
+     - 0 to 2 (east)
+   * - 3
+     - 8, 9
+     - north, lane 1
+     - 3 and 4 (west)
+
+The block has 10 x ``TILE_CHAINS`` + ``TOP_CHAINS`` = 10 x 32 + 66 = 386 scan chains. Synthesis of the top at commit
+609b8f7 (``make synth-top``) gives 33,185 cells and 17,389 flops besides its 18 SRAMs and ten tile instances, which is
+264 flops a chain over the 66 chains of the top before scan growth. At twelve tiles the top had 36,974 cells and
+19,111 flops.
+
 Rate
 ~~~~
 
-The block takes two triangles a cycle, one on each port, which is 12 tiles / 6. Each group of three tiles moves one
-item a cycle into its stamp port, so the rate holds while the triangles of a group average fewer than two items
-(stamps, or three beats for an oversize word), and while the oversize port, which sends one word a cycle, keeps up with
-the four groups. The sustained workload uses a mix of one quarter each of one-stamp, two-stamp and four-stamp
-triangles and culled triangles (1.75 items on average). The testbench first holds every output credit until both
-triangle queues are full, so that the measuring window sees the block's own rate rather than its buffers, and then
-returns every credit in the cycle after its item. The measured rate is 1980.2 triangles per 1000 cycles, 99.0% of
-the peak of 2000 and 0.2 above the goal. Where the last 1% goes has not been traced yet. A group's collector is
-87.5% busy under this mix, which makes its output bursts the first suspect.
+The block takes ten triangles every six cycles, 1,667 per 1000 cycles, since each tile takes one every six cycles. The
+specification's limit for the sustained workload is 1,650 (99%). Each lane sends at most one triangle a cycle into a
+row that takes 5 / 6. Each group moves one item a cycle into its stamp port, so the rate holds while the triangles of
+a three-tile group average at most two items (stamps, or three beats for an oversize word), and those of a two-tile
+group at most three. The oversize port sends one word a cycle for all four groups.
+
+The sustained workload uses a mix of one quarter each of one-stamp, two-stamp and four-stamp triangles and culled
+triangles (1.75 items on average). The testbench first holds every output credit until both triangle queues are full,
+so that the measuring window sees the block's own rate rather than its buffers, and then returns every credit in the
+cycle after its item. At commit 609b8f7 the workload run of ``signoff run signoff/mtb.toml --only lock,design,bench``
+measures 1659.0 triangles per 1000 cycles over a window of 4000 cycles, 99.5% of the peak and 9.0 above the limit.
+
+The 0.5% that is lost was traced by counting, in a simulation of the same workload run, the cycles in which each
+tile's sequencer could start a triangle and found none, the cycles in which each walker had no output credit, and each
+collector's grants (a probe bench outside the repository, not part of the testbench).
+
+.. list-table:: Workload window of 4000 cycles, commit 609b8f7
+   :header-rows: 1
+
+   * - Tiles
+     - Group size
+     - Collector busy
+     - Walker without output credit, cycles a tile
+     - Start cycles lost, a tile
+     - Triangles started, a tile (peak 666.7)
+   * - 0, 1, 2
+     - 3
+     - 88.1%
+     - 408 to 516
+     - 13 to 34
+     - 661 to 665
+   * - 3, 4
+     - 2
+     - 57.7%
+     - 15 and 17
+     - 0
+     - 667
+   * - 5, 6, 7
+     - 3
+     - 86.6%
+     - 425 to 506
+     - 33 to 48
+     - 659 to 661
+   * - 8, 9
+     - 2
+     - 58.5%
+     - 11 and 24
+     - 0
+     - 666 and 667
+
+The whole loss, 7.7 triangles per 1000 cycles, falls in the six tiles of the three-tile groups. Under the workload's
+mix a three-tile group offers its collector 0.875 items a cycle. When its tiles emit their items in the same cycles,
+items wait in the staging buffers, a walker runs out of its ``OUT_DEPTH`` = 4 output credits, and the entry stays in
+the tile until its last item has left. The round trip of an entry then reaches 65 to 73 cycles, against the 48 cycles
+that eight entries cover at one triangle every six cycles (51 to 54 at most in the two-tile groups), and the sequencer
+waits for its next entry to be refilled. The collectors never idle while an item waits, and the stamp queues never
+refuse one, so the cause is the collector's occupancy under bursts, not its arbitration.
+
+The same counts on the twelve-tile RTL of commit d08b97a reproduce its 1980.2 and show the same cause in every tile:
+all four collectors were 84% to 89% busy and each tile lost 21 to 73 start cycles. There each lane was also 99% busy,
+since a row of six tiles takes one triangle a cycle, so a late credit could not be made up on the lane.
 
 Configuration
 -------------
 
 The host writes the staging registers of one tile node, or of all of them by broadcast, and then sends a commit. The
 commit copies staging to committed in every tile node as it passes. When it has returned to the top, the top raises an
-apply request into gclk through a four-phase handshake. The gclk side lowers both ``triK_ready``, lets the distributor
-empty both queues, waits until every tile has returned all its credits and reports ``cfg_idle``, and then pulses
-``cfg_apply`` to every tile in the same cycle, through equal register stages. Each tile loads its shadow from the
-committed registers, which cannot change at that time because no new commit can start before the apply has finished.
-The apply count in ``status`` then increments and ``ring_ready`` and ``triK_ready`` rise again.
+apply request into gclk through a four-phase handshake. The gclk side lowers both ``triK_ready`` and lets the
+distributor empty both queues. The apply must then wait until both lanes are empty and every tile's input credits have
+all returned before it samples ``cfg_idle`` and pulses ``cfg_apply`` to every tile in the same cycle, through equal
+register stages. Each tile loads its shadow from the committed registers, which cannot change at that time because no
+new commit can start before the apply has finished. The apply count in ``status`` then increments and ``ring_ready``
+and ``triK_ready`` rise again.
 
 So every triangle taken before the apply request uses the old configuration and every triangle taken after the apply
 uses the new one, whatever queue, lane or tile it passes.
+
+The drained flags that the apply control waits for enforce this order. The distributor's flag requires both lane
+launch registers to be empty and its credit count for every tile to be back at ``TILE_DEPTH``, together with
+``cfg_idle`` of every tile, and each lane segment's flag requires its tile registers to be empty. A credit returns
+only when the tile frees the entry, so a triangle still on a lane or in a tile keeps its credit away and the flag low,
+even while its tile's ``cfg_idle`` is still high (its fall reaches the distributor four cycles after the send). Every
+flag is registered once at its unit and once in the apply control, so that they describe one cycle in which the queues
+are empty and ready is low, and no triangle can be sent after it. The top asserts in simulation that, in every cycle
+of ``cfg_apply``, no queue head is taken, both lanes and every tile input are empty, and every tile reports
+``cfg_idle``.
 
 Resets
 ------
