@@ -134,42 +134,44 @@ $(TOP_HANDOFF)/mtb_walker_loop.rpt: $(LOOP_WORK)/inputs.sha $(TOP_HANDOFF)/mtb.v
 	if [ $$rc = 0 ]; then cat $(foreach corner,$(LOOP_CORNERS),$(LOOP_WORK)/loop_$(corner).txt) > $@; fi; exit $$rc
 
 # models against flat timing
-# A few port paths of each level are timed at SS through its own Liberty model in a wrapper and through the flat
-# netlists with their parasitics, with the same clocks, derates, drivers and loads. The model's report sets its
-# slack beside the flat one. These figures are for the integration notes and judge nothing.
+# A few port paths of each level are timed at SS and FF through its own Liberty model in a wrapper and through the
+# flat netlists with their parasitics, with the same clocks, derates, drivers and loads. The model's report sets its
+# setup and hold slack beside the flat ones. These figures are for the integration notes and judge nothing.
 COMPARE_WORK := $(HANDOFF_WORK)/compare
+COMPARE_CORNERS := ss ff
 TILE_COMPARE_PORTS := tin_data[0] tin_valid tout_credit tout_valid tout_data[0] tin_credit cfg_idle
 TOP_COMPARE_PORTS := tri0_data[0] tri0_valid stamp0_credit tex_in_data[0] tri0_ready stamp0_valid stamp0_data[0] \
 	ovs_valid tex_out_data[0]
+compare_libs = $(if $(filter ss,$(1)),$(SS_LIB_FILES),$(FF_LIB_FILES)) $(SRAM_LIB_FILE)
 
 .PHONY: liberty-compare liberty-compare-tile
 
-liberty-compare: liberty-compare-tile $(COMPARE_WORK)/mtb_model.txt
-liberty-compare-tile: $(COMPARE_WORK)/mtb_tile_model.txt
+liberty-compare: liberty-compare-tile $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_WORK)/mtb_model_$(corner).txt)
+liberty-compare-tile: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_WORK)/mtb_tile_model_$(corner).txt)
 
 define port_paths
 	@mkdir -p $(@D)
-	DESIGN=$(1) LIB_FILES="$(SS_LIB_FILES) $(SRAM_LIB_FILE)" NETLISTS="$(2)" SPEFS="$(3)" PORTS="$(4)" $(5) \
-	  THREADS=$(HANDOFF_THREADS) REPORT=$(basename $@).part $(TIMING_TOOL) scripts/port_paths.tcl > $(basename $@).log 2>&1 \
-	  || { tail -5 $(basename $@).log; exit 1; }
+	DESIGN=$(1) LIB_FILES="$(call compare_libs,$*)" NETLISTS="$(2)" SPEFS="$(3)" PORTS="$(4)" CORNER=$* $(5) \
+	  THREADS=$(HANDOFF_THREADS) REPORT=$(basename $@).part $(TIMING_TOOL) scripts/port_paths.tcl \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	mv $(basename $@).part $@
 	tail -1 $@
 endef
 
-$(COMPARE_WORK)/mtb_tile_flat.txt: $(TILE_HANDOFF)/mtb_tile.v $(TILE_HANDOFF)/mtb_tile_ss.spef scripts/port_paths.tcl
-	$(call port_paths,mtb_tile,$(TILE_HANDOFF)/mtb_tile.v,. $(TILE_HANDOFF)/mtb_tile_ss.spef,$(TILE_COMPARE_PORTS))
+$(COMPARE_WORK)/mtb_tile_flat_%.txt: $(TILE_HANDOFF)/mtb_tile.v $(TILE_HANDOFF)/mtb_tile_%.spef scripts/port_paths.tcl
+	$(call port_paths,mtb_tile,$(TILE_HANDOFF)/mtb_tile.v,. $(TILE_HANDOFF)/mtb_tile_$*.spef,$(TILE_COMPARE_PORTS))
 
-$(COMPARE_WORK)/mtb_tile_model.txt: $(COMPARE_WORK)/mtb_tile_flat.txt $(TILE_HANDOFF)/mtb_tile_ss.lib
+$(COMPARE_WORK)/mtb_tile_model_%.txt: $(COMPARE_WORK)/mtb_tile_flat_%.txt $(TILE_HANDOFF)/mtb_tile_%.lib
 	$(call port_paths,mtb_tile,$(TILE_HANDOFF)/mtb_tile.v,,$(TILE_COMPARE_PORTS),\
-	  MODEL=$(TILE_HANDOFF)/mtb_tile_ss.lib FLAT_REPORT=$<)
+	  MODEL=$(TILE_HANDOFF)/mtb_tile_$*.lib FLAT_REPORT=$<)
 
-$(COMPARE_WORK)/mtb_flat.txt: $(TOP_HANDOFF)/mtb.v $(TOP_HANDOFF)/mtb_ss.spef $(TILE_HANDOFF)/mtb_tile.v \
-		$(TILE_HANDOFF)/mtb_tile_ss.spef scripts/port_paths.tcl
+$(COMPARE_WORK)/mtb_flat_%.txt: $(TOP_HANDOFF)/mtb.v $(TOP_HANDOFF)/mtb_%.spef $(TILE_HANDOFF)/mtb_tile.v \
+		$(TILE_HANDOFF)/mtb_tile_%.spef scripts/port_paths.tcl
 	$(call port_paths,mtb,$(TILE_HANDOFF)/mtb_tile.v $(TOP_HANDOFF)/mtb.v,\
-	  . $(TOP_HANDOFF)/mtb_ss.spef g_tile* $(TILE_HANDOFF)/mtb_tile_ss.spef,$(TOP_COMPARE_PORTS))
+	  . $(TOP_HANDOFF)/mtb_$*.spef g_tile* $(TILE_HANDOFF)/mtb_tile_$*.spef,$(TOP_COMPARE_PORTS))
 
-$(COMPARE_WORK)/mtb_model.txt: $(COMPARE_WORK)/mtb_flat.txt $(TOP_HANDOFF)/mtb_ss.lib
-	$(call port_paths,mtb,$(TOP_HANDOFF)/mtb.v,,$(TOP_COMPARE_PORTS),MODEL=$(TOP_HANDOFF)/mtb_ss.lib FLAT_REPORT=$<)
+$(COMPARE_WORK)/mtb_model_%.txt: $(COMPARE_WORK)/mtb_flat_%.txt $(TOP_HANDOFF)/mtb_%.lib
+	$(call port_paths,mtb,$(TOP_HANDOFF)/mtb.v,,$(TOP_COMPARE_PORTS),MODEL=$(TOP_HANDOFF)/mtb_$*.lib FLAT_REPORT=$<)
 
 # bad inputs
 # Each case passes only when the step fails on its bad input: the manifest with a view missing, constraints that

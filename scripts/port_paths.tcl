@@ -90,7 +90,9 @@ if {$model eq ""} {
 
 # constraints
 # Both views get the same clocks, derates, drivers and loads, and a delay of 0 outside on every port timed, so the
-# difference between their slacks is the model's own.
+# difference between their slacks is the model's own. The SRAM's derates are those of the corner, as in the
+# block's constraints.
+set corner $::env(CORNER)
 create_clock -name gclk -period 889 [get_ports gclk]
 create_clock -name rclk -period 10000 [get_ports rclk]
 set_propagated_clock [all_clocks]
@@ -102,8 +104,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set sram [get_lib_cells -quiet */fakeregfile_128x64]
 if {[llength $sram]} {
-    set_timing_derate -cell_delay -late 1.5 $sram
-    set_timing_derate -cell_delay -early 0.9 $sram
+    lassign [dict get {ss {1.5 0.9} tt {1.1 0.9} ff {1.1 0.7}} $corner] late early
+    set_timing_derate -cell_delay -late $late $sram
+    set_timing_derate -cell_delay -early $early $sram
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -116,8 +119,8 @@ if {$model ne "" && [info exists ::env(FLAT_REPORT)]} {
     set text [string trim [read $file]]
     close $file
     foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\S+$} $line -> name slack]} {
-            dict set flat $name $slack
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\S+$} $line -> name setup hold]} {
+            dict set flat $name [list $setup $hold]
         }
     }
     if {![string match "PASS *" [lindex [split $text \n] end]]} {
@@ -128,7 +131,8 @@ if {$model ne "" && [info exists ::env(FLAT_REPORT)]} {
 # paths
 # The model holds one check or arc at each port, the worst over the registers behind it, so the flat view is timed
 # to or from the port alone as well.
-note [format "%-20s %9s %9s %9s  %s" port "slack ps" "arrival" "required" "register"]
+note "port paths at $corner, [expr {$model eq "" ? "flat" : "through $model"}], written by scripts/port_paths.tcl"
+note [format "%-20s %9s %9s  %s" port "setup ps" "hold ps" "register"]
 set ports {}
 foreach name $::env(PORTS) {
     set port [get_ports -quiet $name]
@@ -146,28 +150,36 @@ foreach name $::env(PORTS) {
 foreach port $ports {
     set name [get_full_name $port]
     set input [expr {[get_property $port direction] eq "input"}]
-    set paths [find_timing_paths {*}[expr {$input ? [list -from $port] : [list -to $port]}] -path_delay max \
-        -group_path_count 1]
-    if {![llength $paths]} {
-        fault "no timed path at $name"
-        continue
+    set slacks {}
+    foreach delay {max min} {
+        set paths [find_timing_paths {*}[expr {$input ? [list -from $port] : [list -to $port]}] -path_delay $delay \
+            -group_path_count 1]
+        if {![llength $paths]} {
+            fault "no timed $delay path at $name"
+            break
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            fault "$name has no finite $delay slack ($slack)"
+            break
+        }
+        lappend slacks $slack
+        if {$delay eq "max"} {
+            set register [get_full_name [get_property $path [expr {$input ? "endpoint" : "startpoint"}]]]
+        }
     }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        fault "$name has no finite slack ($slack)"
-        continue
-    }
-    set register [get_full_name [get_property $path [expr {$input ? "endpoint" : "startpoint"}]]]
-    set text [format "%-20s %9.1f %9.1f %9.1f  %s" $name $slack [get_property $path arrival] \
-        [get_property $path required] $register]
-    if {[dict size $flat]} {
+    if {[llength $slacks] != 2} continue
+    lassign $slacks setup hold
+    set text [format "%-20s %9.1f %9.1f  %s" $name $setup $hold $register]
+    if {$model ne "" && [info exists ::env(FLAT_REPORT)]} {
         if {![dict exists $flat $name]} {
             fault "$name is not in the flat report"
             continue
         }
-        append text [format "  flat %.1f, model - flat %+.1f ps" [dict get $flat $name] \
-            [expr {$slack - [dict get $flat $name]}]]
+        lassign [dict get $flat $name] flat_setup flat_hold
+        append text [format "  flat %.1f %.1f, model - flat %+.1f %+.1f" $flat_setup $flat_hold \
+            [expr {$setup - $flat_setup}] [expr {$hold - $flat_hold}]]
     }
     note $text
 }
