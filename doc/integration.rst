@@ -18,7 +18,7 @@ Outline and pins
    * - Item
      - Value
    * - block outline
-     - 386.8 x 339.1 um (131,200 um2), aspect 1.14:1
+     - 386.86 um wide, and 280.8 um plus the spine tall
    * - tile outline
      - 68.58 x 137.16 um, five tiles and four channels of 9.9 um in a row
    * - south row
@@ -26,18 +26,22 @@ Outline and pins
    * - north row
      - tiles 5 to 9 from east to west, placed MX, pins facing the spine
    * - spine
-     - 58.32 um tall, from 140.4 to 198.7 um above the south edge
+     - from 140.4 um above the south edge, about 58 to 67 um tall
    * - layers used
      - signals on M1 to M7 (M1 to M5 inside the tiles), supply on M8 and M9
    * - abstract
      - every layer from M1 to M9 is blocked over the whole outline, with the signal pins and the M9 supply straps open
 
-The plan's floorplan section derives these sizes. The outline and spine figures are those of the planned floorplan,
-and the floorplan stage prints the values that a run used. The block is about 1.14:1 rather than the 3:2 of the
-requirements, because the requirements accept ten tiles and ten 1:2 tiles in two rows of five are 1.41:1 before the
-spine is added. A 3:2 block at this height would be 508 um wide, above the die area ceiling of 135,000 um2 in the
-specification's limits. The short spine also places the texture bus ports lower on the west and east edges than in a
-block with rows of six, since they are spread over the spine's stretch of each edge.
+The plan's floorplan section derives these sizes. The spine's height is the larger of its area and its track
+budget across the SRAM row, and the floorplan stage prints the figure that a run took. The plan's budget gives
+58.32 um (a block of 386.86 x 339.12 um), and the floorplan of the block's current layout took 66.96 um from the
+tracks that its global route counted (386.86 x 347.76 um, 134,533 um2 against the ceiling of 135,000 um2). The LEF
+abstract in the hand-off carries the outline that was handed off.
+
+The block is about 1.1:1 rather than the 3:2 of the requirements, because the requirements accept ten tiles and ten
+1:2 tiles in two rows of five are 1.41:1 before the spine is added. A 3:2 block at this height would be over 500 um
+wide, above the specification's die area ceiling. The short spine also places the texture bus ports lower on the
+west and east edges than in a block with rows of six, since they are spread over the spine's stretch of each edge.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -57,11 +61,11 @@ block with rows of six, since they are spread over the spine's stretch of each e
    * - ``tex_in_*``
      - west
      - M4, M6
-     - the spine's stretch, 140.9 to 198.2 um
+     - the spine's stretch, from 140.9 um to 0.5 um below the spine's top
    * - ``tex_out_*``
      - east
      - M4, M6
-     - the spine's stretch, 140.9 to 198.2 um
+     - the spine's stretch, as ``tex_in_*``
    * - ``gclk``, ``rclk``, ``grst_n``, ``rrst_n``, ``ring_*``
      - west
      - M4, M6
@@ -392,12 +396,17 @@ Walker loop report
 
 The walker loop sets the clock. The requirements ask for its worst setup slack in each tile instance from flat timing,
 positive in every instance, with no exception on the loop. ``mtb_walker_loop.rpt`` holds it at SS and at FF, one
-session a corner: the block's netlist with each of the ten instances linked to the tile's routed netlist and annotated
-with the tile's SPEF, the block's own SPEF, and ``constraints/mtb.sdc`` in mode ``func``. For each instance it gives
-the worst path from any walker register to any walker register of the same instance, with its slack, arrival,
-required time, startpoint and endpoint. The report is written only when all ten instances are positive at both
-corners. A missing input, an instance missing or added, an instance without walker registers or without a timed path
-fails the target, and the reasons stand in ``build/h_handoff/loop/``.
+session a corner, from the handed-off netlists and parasitics. The block's netlist is linked with each of the ten
+instances bound to the tile's routed netlist, the block's SPEF is read at the top and the tile's SPEF at each
+instance, and ``constraints/mtb.sdc`` is applied in mode ``func``. For each instance the report gives the worst path
+from any walker register to any walker register of the same instance, with its slack, arrival, required time,
+startpoint and endpoint. The report is written only when all ten instances are positive at both corners. A missing
+input, an instance missing or added, or an instance without walker registers or without a timed path also fails the
+target, and the reasons stand in ``build/h_handoff/loop/``.
+
+Each level's parasitics are extracted alone, so the coupling between the top's wires over a tile (lanes, triangle,
+oversize and stamp wires, scan wires) and the tile's own nets is in neither SPEF and not in this report. The
+design review's case V2 covers that margin.
 
 .. list-table:: Walker loop, worst setup slack, ps
    :header-rows: 1
@@ -412,14 +421,75 @@ fails the target, and the reasons stand in ``build/h_handoff/loop/``.
      - not yet measured
      - not yet measured
 
-Block Liberty against flat timing
----------------------------------
+Liberty models against flat timing
+----------------------------------
 
-The block's Liberty is compared with flat timing at SS on a few port paths: a triangle input to its first register,
-the last register to a stamp port output, and the texture bus from ``tex_in_data`` into the first stage and from the
-second stage out to ``tex_out_data``. Each path is timed twice with the same clock definition (gclk propagated from
-its port, input and output delays of 0 against the clock port, and the uncertainty, OCV derates and SRAM derates of
-``constraints/mtb.sdc`` at SS). Once through the block's SS model linked as a single cell, and once through the
-block's and the tiles' netlists with their SPEF. The difference for each path is the error that the model brings to
-chip timing. Neither run has been made, because the ten-tile block has no final database yet, so the differences are
-not yet measured. Figures that pass an SRAM will be marked as estimates.
+``make liberty-compare`` times a few port paths of each level twice at SS and at FF, once through the level's
+Liberty model in a wrapper of its ports and once through the flat netlists with their SPEF (``scripts/port_paths.tcl``).
+Both sessions get the same clocks, propagated from the clock port, the same OCV, uncertainty, SRAM derates of the
+corner, drivers and loads, and an input or output delay of 0 against the clock port on each port timed. The slacks
+are therefore not those of the port budgets, which count from the mean arrival at the port registers, and only the
+difference between the two views means anything. That difference is the error that the model brings into chip
+timing.
+
+At the block the ports are a triangle input to its first register (``tri0_data[0]``, ``tri0_valid``), a credit input
+(``stamp0_credit``), registers to outputs (``tri0_ready``, ``stamp0_valid``, ``stamp0_data[0]``, ``ovs_valid``), and
+the texture bus into its first stage (``tex_in_data[0]``) and out of its second (``tex_out_data[0]``). The block's
+figures are not yet measured, because the ten-tile block has no final database yet. A path that passes an SRAM will
+be marked as an estimate.
+
+.. list-table:: Tile model minus flat timing, slack in ps (``make liberty-compare-tile`` at commit dbf37c4)
+   :header-rows: 1
+
+   * - Port
+     - Path
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``tin_data[0]``
+     - input to input buffer entry
+     - +0.1
+     - -0.2
+     - +0.1
+     - -0.1
+   * - ``tin_valid``
+     - input to clock gate enable
+     - +0.1
+     - -0.2
+     - +0.1
+     - -0.2
+   * - ``tout_credit``
+     - input to walker credit count
+     - +0.1
+     - -0.2
+     - +0.1
+     - 0.0
+   * - ``tout_valid``
+     - walker register to output
+     - -0.3
+     - -0.1
+     - -0.2
+     - +0.1
+   * - ``tout_data[0]``
+     - walker register to output
+     - -0.3
+     - -0.1
+     - -0.2
+     - 0.0
+   * - ``tin_credit``
+     - input buffer register to output
+     - -0.3
+     - +0.1
+     - -0.1
+     - +0.1
+   * - ``cfg_idle``
+     - input buffer register to output
+     - -0.4
+     - +0.1
+     - -0.2
+     - +0.1
+
+The tile's models agree with flat timing within 0.4 ps on every path at both corners. The FF model's clock to output
+is that of the fast corner (the register-to-output setup slack is some 220 ps larger than at SS), which shows that
+each model was written with its corner alone.
