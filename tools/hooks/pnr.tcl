@@ -34,8 +34,8 @@ proc check_routes {report} {
 }
 
 # repair of slew, load and fanout, including ports that case analysis holds, such as scan_en
-proc repair_design_all_ports {} {
-    repair_design -case_ports
+proc repair_design_all_ports {args} {
+    repair_design -case_ports {*}$args
 }
 
 # port buffers stay through repair
