@@ -96,13 +96,15 @@ set bus_outputs [get_ports {tex_out_valid tex_out_tag[*] tex_out_data[*]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] ring_ready}]
 
-# Each tile stitches its chains 29 to 31 from its rclk flops, and the top stitches its last chain (449) from its
-# own, a numbering that both layouts fix. Each chain's ports are timed on the clock of its flops, with the budgets
-# of the other test ports.
+# Each tile stitches its chains 29 to 31 from its rclk flops, and the top stitches its last chain from its own,
+# a numbering that both layouts fix. The top's 66 chains follow the tiles' on the scan ports. Each chain's ports
+# are timed on the clock of its flops, with the budgets of the other test ports.
 set tile_chains 32
 set tile_rclk_chains {29 30 31}
-set top_first_chain 384
-set top_rclk_chains {449}
+set top_chains 66
+set scan_ports [llength [get_ports {scan_in[*]}]]
+set top_first_chain [expr {$scan_ports - $top_chains}]
+set top_rclk_chains [list [expr {$scan_ports - 1}]]
 set scan_inputs {gclk {} rclk {}}
 set scan_outputs {gclk {} rclk {}}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
@@ -154,8 +156,8 @@ set_output_delay {*}$rclk_edge -min 0 $ring_outputs
 # With scan_en held at 0 every scan flop takes D, so nothing that enters on scan_in reaches a register, and
 # scan_out carries no data that anything outside uses. These ports serve only while the chains shift, and the
 # shift mode times them there, so the functional mode drops their setup check and keeps hold, as for any clocked
-# port. The wires of the tiles' chains run up to 420 um from the west edge to the far tiles. The equivalence of the
-# final netlist with the RTL, proved with scan_en at 0 and scan_in free, shows that no register depends on scan_in.
+# port. The equivalence of the final netlist with the RTL, proved with scan_en at 0 and scan_in free, shows that
+# no register depends on scan_in.
 if {$mode eq "func"} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -setup -to [get_ports {scan_out[*]}]
