@@ -619,8 +619,71 @@ def scissor_edge_triangle(config, edge, style, rng):
     return exact_triangle(config, points, random_ws(rng))
 
 
+# per-tile configurations: scissor windows and shifted viewports
+
+TILE_FAMILY = 12
+WINDOW_WIDTH = 160
+TILE_SHIFT = 64
+
+
+def window_config(tile):
+    return screen_config(1920, 1080, 4, scissor=(WINDOW_WIDTH * tile, WINDOW_WIDTH * tile + WINDOW_WIDTH - 1, 0, 1079))
+
+
+# offset_x alone differs between tiles, and it is the same before and after the switch
+def shifted_config(tile, switched):
+    offset_x = 960 + TILE_SHIFT * tile
+    if switched:
+        return make_config(scale_x=1000, scale_y=-540, offset_x=offset_x, offset_y=560, scissor=(2, 1917, 1, 1078),
+                           samples=8)
+    return make_config(scale_x=960, scale_y=540, offset_x=offset_x, offset_y=540, scissor=(0, 1919, 0, 1079), samples=4)
+
+
+def tiles_set():
+    rng = random.Random(7007)
+    vectors = VectorSet("tiles")
+    windows = [window_config(tile) for tile in range(TILE_FAMILY)]
+    before = [shifted_config(tile, False) for tile in range(TILE_FAMILY)]
+    after = [shifted_config(tile, True) for tile in range(TILE_FAMILY)]
+    vectors.configs = windows + before + after
+    shifted = before + after
+
+    # every shifted configuration gives stamps, and no two give the same
+    added = 0
+    while added < 64:
+        centre = (Fraction(rng.randint(200 * 64, 1100 * 64), 64), Fraction(rng.randint(100 * 64, 980 * 64), 64))
+        points = [(centre[0] + Fraction(rng.randint(-96, 96), 64), centre[1] + Fraction(rng.randint(-96, 96), 64))
+                  for _ in range(3)]
+        ws = [Fraction(rng.randint(1024, 8192), 1024) for _ in range(3)]
+        triangle = triangle_from_screen(before[0], points, ws)
+        outcomes = [evaluate(triangle, config) for config in shifted]
+        words = {model.expect_word(outcome) for outcome in outcomes}
+        if all(outcome.kind == model.STAMPS for outcome in outcomes) and len(words) == len(shifted):
+            vectors.add(triangle, "shifted")
+            added += 1
+
+    # aimed at one window: stamps or oversize there, culled in every other
+    for tile in range(TILE_FAMILY):
+        for kind in (model.STAMPS, model.OVERSIZE) * 4:
+            while True:
+                left = WINDOW_WIDTH * tile + 24
+                centre = (Fraction(rng.randint(left * 64, (left + WINDOW_WIDTH - 48) * 64), 64),
+                          Fraction(rng.randint(40 * 64, 1040 * 64), 64))
+                reach = 96 if kind == model.STAMPS else rng.choice([640, 1280])
+                points = [(centre[0] + Fraction(rng.randint(-reach, reach), 64),
+                           centre[1] + Fraction(rng.randint(-reach, reach), 64)) for _ in range(3)]
+                ws = [Fraction(rng.randint(1024, 8192), 1024) for _ in range(3)]
+                triangle = triangle_from_screen(windows[tile], points, ws)
+                kinds = [evaluate(triangle, config).kind for config in windows]
+                visible = [index for index, value in enumerate(kinds) if value != model.CULLED]
+                if visible == [tile] and kinds[tile] == kind:
+                    vectors.add(triangle, "window %s" % model.KIND_NAMES[kind])
+                    break
+    return vectors
+
+
 def main():
-    builders = [workload_set, random_set, oversize_set, corners_set, msaa_set, config_set]
+    builders = [workload_set, random_set, oversize_set, corners_set, msaa_set, config_set, tiles_set]
     for builder in builders:
         vectors = builder()
         kinds, _ = vectors.write()

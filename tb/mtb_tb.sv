@@ -9,9 +9,15 @@ module mtb_tb;
   localparam int STAMP_DEPTH = 8;
   localparam int OVS_DEPTH = 4;
   localparam int OVS_PORT = 4;
-  localparam int MAX_WIN = 8;
+  localparam int MAX_WIN = 64;
   localparam int MAX_REQ = 8192;
   localparam int STAMP_BURST = 64;
+  localparam int MAX_TILES = 12;
+
+  // configuration families of the tiles set, one configuration a tile
+  localparam int WINDOWS = 0;
+  localparam int SHIFTED = 12;
+  localparam int SWITCHED = 24;
 
   // scoreboard states
   localparam byte FREE = 0;
@@ -175,6 +181,10 @@ module mtb_tb;
   bit sb_ovs_bad [65536];
   bit sb_complete [65536];
   logic [127:0] sb_rx [65536][4];
+  int sb_family [65536];
+  int sb_family_new [65536];
+  byte sb_tile [65536];
+  int line_of [65536];
   logic [15:0] accept_list [65536];
   int accept_count = 0;
   int eval_pos = 0;
@@ -184,6 +194,9 @@ module mtb_tb;
   // commit switch windows
   logic [MAX_CFG-1:0] accept_mask = '0;
   byte accept_win = 0;
+  int accept_family = -1;
+  int accept_family_new = -1;
+  bit commit_families = 0;
   int win_old [MAX_WIN];
   int win_new [MAX_WIN];
   realtime win_return_time [MAX_WIN];
@@ -193,6 +206,26 @@ module mtb_tb;
   int win_count_new [MAX_WIN];
   int win_count_both [MAX_WIN];
   int win_used = 0;
+  int windows_reported = 0;
+  longint win_stop [MAX_WIN];
+  longint win_restart [MAX_WIN];
+
+  // both triangle ports low, the longest such gap while a commit is watched
+  bit ready_low = 0;
+  longint low_start = 0;
+  bit gap_watch = 0;
+  longint gap_start = -1;
+  longint gap_end = -1;
+
+  // outputs by tile
+  int aim_tile [MAX_TRI];
+  int aim_kind [MAX_TRI];
+  int pick_list [MAX_TRI];
+  int pick_count = 0;
+  int stamp_cover [4][MAX_TILES];
+  int ovs_cover [MAX_TILES];
+  int last_tile [MAX_WIN][2];
+  longint last_cycle [MAX_WIN][2];
 
   // offered triangle stream
   int stream_pos = 0;
@@ -404,15 +437,24 @@ module mtb_tb;
     return 16'(pos);
   endfunction
 
+  // The stream runs through the set in order, or draws from the pick list while one is set.
+  function automatic void choose_line(int pos);
+    if (pick_count > 0) begin
+      line_of[pos[15:0]] = pick_list[rand_engine() % pick_count];
+    end else begin
+      line_of[pos[15:0]] = pos % set_t;
+    end
+  endfunction
+
   function automatic logic [319:0] word_at(int pos);
     logic [319:0] word;
-    word = tri_mem[pos % set_t];
+    word = tri_mem[line_of[pos[15:0]]];
     word[303:288] = seq_at(pos);
     return word;
   endfunction
 
   function automatic logic [519:0] expect_of(logic [15:0] seq, int c);
-    return exp_mem[c * set_t + sb_pos[seq] % set_t];
+    return exp_mem[c * set_t + line_of[sb_pos[seq][15:0]]];
   endfunction
 
   function automatic int outcome_of(logic [15:0] seq, int c);
@@ -486,6 +528,9 @@ module mtb_tb;
     sb_ovs_count[seq] = 0;
     sb_ovs_bad[seq] = 0;
     sb_complete[seq] = 0;
+    sb_family[seq] = accept_family;
+    sb_family_new[seq] = accept_family_new;
+    sb_tile[seq] = -1;
     accept_list[accept_count[15:0]] = seq;
     accept_count++;
     accepted_total++;
@@ -499,9 +544,78 @@ module mtb_tb;
     if (outcome_of(seq, c) == 1) begin
       expected_drops++;
     end
-    if (single_config(accept_mask) >= 0 && outcome_of(seq, c) >= 2) begin
+    if (accept_family < 0 && single_config(accept_mask) >= 0 && outcome_of(seq, c) >= 2) begin
       pending_visible++;
     end
+  endfunction
+
+  // tiles and ports
+  function automatic int row_size();
+    return num_tiles / 2;
+  endfunction
+
+  // Each row splits into a group of three tiles and a group of the rest, west to east in tile numbers.
+  function automatic int group_of(int tile);
+    int row;
+    row = tile / row_size();
+    return 2 * row + (tile % row_size() >= 3 ? 1 : 0);
+  endfunction
+
+  function automatic string group_text(int port);
+    string text;
+    text = "";
+    for (int t = 0; t < num_tiles; t++) begin
+      if (group_of(t) == port) begin
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", t)};
+      end
+    end
+    return text;
+  endfunction
+
+  // The tile whose configuration in the family explains the first output, -1 when none does and -2 when several do.
+  function automatic int tile_of_item(logic [15:0] seq, int family, bit oversize, logic [127:0] stamp);
+    int found;
+    found = -1;
+    if (family < 0) begin
+      return -1;
+    end
+    for (int t = 0; t < num_tiles; t++) begin
+      int c;
+      bit match;
+      c = family + t;
+      match = oversize ? outcome_of(seq, c) == 2 : outcome_of(seq, c) == 3 && stamp_of(seq, c, 0) === stamp;
+      if (match) begin
+        if (found >= 0) begin
+          return -2;
+        end
+        found = t;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void attribute(logic [15:0] seq, int port, bit oversize, logic [127:0] stamp);
+    int old_tile;
+    int new_tile;
+    int tile;
+    old_tile = tile_of_item(seq, sb_family[seq], oversize, stamp);
+    new_tile = tile_of_item(seq, sb_family_new[seq], oversize, stamp);
+    tile = old_tile >= 0 ? old_tile : new_tile;
+    if (old_tile >= 0 && new_tile >= 0 && old_tile != new_tile) begin
+      tile = -1;
+    end
+    if (tile < 0) begin
+      return;
+    end
+    sb_tile[seq] = byte'(tile);
+    if (oversize) begin
+      ovs_cover[tile]++;
+      return;
+    end
+    assert (group_of(tile) == port)
+    else fail($sformatf("seq %0d: stamps of tile %0d on stamp%0d, which serves tiles %s", seq, tile, port,
+                        group_text(port)));
+    stamp_cover[port][tile]++;
   endfunction
 
   function automatic bit entry_live(logic [15:0] seq, string what, int port);
@@ -550,6 +664,12 @@ module mtb_tb;
     if (sb_ovs_count[seq] != 0) begin
       fail($sformatf("seq %0d: stamp on port %0d after an oversize word", seq, k));
     end
+    if (sb_family[seq] >= 0) begin
+      if (n == 0) begin
+        attribute(seq, k, 0, data);
+      end
+      return;
+    end
     c = single_config(sb_mask[seq]);
     if (c < 0) begin
       return;
@@ -592,6 +712,12 @@ module mtb_tb;
     end
     if (sb_rx_count[seq] != 0) begin
       fail($sformatf("seq %0d: oversize word after %0d stamps", seq, sb_rx_count[seq]));
+    end
+    if (sb_family[seq] >= 0) begin
+      if (sb_ovs_count[seq] == 1) begin
+        attribute(seq, OVS_PORT, 1, '0);
+      end
+      return;
     end
     c = single_config(sb_mask[seq]);
     if (c < 0) begin
@@ -658,6 +784,10 @@ module mtb_tb;
       end
       sb_state[seq] = CLOSED;
       triangles_judged++;
+      if (sb_family[seq] >= 0) begin
+        judge_tiled(seq);
+        continue;
+      end
       c = single_config(sb_mask[seq]);
       if (c >= 0) begin
         if (!fits(seq, c)) begin
@@ -676,7 +806,10 @@ module mtb_tb;
           fail($sformatf("seq %0d accepted during commit %0d fits neither config %0d nor %0d: seen %s, old %s, new %s",
                          seq, w, win_old[w], win_new[w], seen_text(seq),
                          expected_text(seq, win_old[w]), expected_text(seq, win_new[w])));
-        end else if (old_fits && !new_fits) begin
+        end else begin
+          check_switch(seq, w, new_fits && !old_fits, old_fits && !new_fits, win_new[w]);
+        end
+        if (old_fits && !new_fits) begin
           win_count_old[w]++;
           if (sb_cycle[seq] > win_max_old[w]) begin
             win_max_old[w] = sb_cycle[seq];
@@ -690,7 +823,7 @@ module mtb_tb;
             fail($sformatf("seq %0d accepted at %0.1f ns used config %0d, but commit %0d returned only at %0.1f ns",
                            seq, sb_time[seq], win_new[w], w, win_return_time[w]));
           end
-        end else begin
+        end else if (old_fits) begin
           win_count_both[w]++;
         end
       end
@@ -698,15 +831,88 @@ module mtb_tb;
     eval_pos = accept_count;
   endfunction
 
+  // Triangles taken before both ports fell for the apply must see the old configuration, and those taken after they
+  // rose the new one.
+  function automatic void check_switch(logic [15:0] seq, int w, bit only_new, bit only_old, int config_new);
+    if (win_stop[w] < 0) begin
+      return;
+    end
+    if (only_new && sb_cycle[seq] < win_stop[w]) begin
+      fail($sformatf("seq %0d taken in cycle %0d used config %0d of commit %0d, whose apply stopped the ports only in %s %0d",
+                     seq, sb_cycle[seq], config_new, w, "cycle", win_stop[w]));
+    end
+    if (only_old && sb_cycle[seq] >= win_restart[w]) begin
+      fail($sformatf("seq %0d taken in cycle %0d used the old config of commit %0d, applied by cycle %0d", seq,
+                     sb_cycle[seq], w, win_restart[w]));
+    end
+  endfunction
+
+  // outcome against every tile's configuration in its families
+  function automatic void judge_tiled(logic [15:0] seq);
+    int fitting;
+    int tile;
+    bit old_fits;
+    bit new_fits;
+    int w;
+    fitting = 0;
+    tile = -1;
+    old_fits = 0;
+    new_fits = 0;
+    for (int t = 0; t < num_tiles; t++) begin
+      bit this_old;
+      bit this_new;
+      this_old = fits(seq, sb_family[seq] + t);
+      this_new = sb_family_new[seq] >= 0 && fits(seq, sb_family_new[seq] + t);
+      if (this_old || this_new) begin
+        fitting++;
+        tile = t;
+        old_fits |= this_old;
+        new_fits |= this_new;
+      end
+    end
+    if (fitting == 0) begin
+      fail($sformatf("seq %0d fits the configuration of no tile: seen %s, tile 0 expects %s", seq, seen_text(seq),
+                     expected_text(seq, sb_family[seq])));
+      return;
+    end
+    if (sb_rx_count[seq] == 0 && sb_ovs_count[seq] == 0) begin
+      return;
+    end
+    if (fitting > 1) begin
+      fail($sformatf("bench: seq %0d of set %s fits %0d tiles' configurations", seq, set_name, fitting));
+    end else if (sb_tile[seq] >= 0 && sb_tile[seq] != tile) begin
+      fail($sformatf("seq %0d: whole outputs fit tile %0d, the first one tile %0d", seq, tile, sb_tile[seq]));
+    end
+    w = sb_win[seq];
+    if (sb_family_new[seq] >= 0 && w > 0) begin
+      check_switch(seq, w, new_fits && !old_fits, old_fits && !new_fits, sb_family_new[seq] + tile);
+      if (old_fits && !new_fits) begin
+        win_count_old[w]++;
+        if (sb_cycle[seq] > win_max_old[w]) begin
+          win_max_old[w] = sb_cycle[seq];
+        end
+      end else if (new_fits && !old_fits) begin
+        win_count_new[w]++;
+        if (sb_cycle[seq] < win_min_new[w]) begin
+          win_min_new[w] = sb_cycle[seq];
+        end
+      end else begin
+        win_count_both[w]++;
+      end
+    end
+  endfunction
+
   task automatic report_windows();
-    for (int w = 1; w <= win_used; w++) begin
-      $display("commit %0d: config %0d to %0d, in the switch window %0d old, %0d new, %0d alike",
-               w, win_old[w], win_new[w], win_count_old[w], win_count_new[w], win_count_both[w]);
+    for (int w = windows_reported + 1; w <= win_used; w++) begin
+      $display("commit %0d: config %0d to %0d, in the switch window %0d old, %0d new, %0d alike, ports stopped %0d cycles",
+               w, win_old[w], win_new[w], win_count_old[w], win_count_new[w], win_count_both[w],
+               win_restart[w] - win_stop[w]);
       if (win_count_old[w] > 0 && win_count_new[w] > 0 && win_max_old[w] >= win_min_new[w]) begin
         fail($sformatf("commit %0d: switch not monotonic, old config accepted at cycle %0d, new already at cycle %0d",
                        w, win_max_old[w], win_min_new[w]));
       end
     end
+    windows_reported = win_used;
   endtask
 
   // gclk engine
@@ -728,6 +934,20 @@ module mtb_tb;
       close_lost_entries();
     end
 
+    // both triangle ports stopped
+    if (judge && !in_reset && tri_ready === 2'b00) begin
+      if (!ready_low) begin
+        ready_low = 1;
+        low_start = gcycle;
+      end
+    end else if (ready_low) begin
+      ready_low = 0;
+      if (gap_watch && (gap_start < 0 || gcycle - low_start > gap_end - gap_start)) begin
+        gap_start = low_start;
+        gap_end = gcycle;
+      end
+    end
+
     // triangle ports
     for (int k = 0; k < 2; k++) begin
       took = 0;
@@ -745,6 +965,7 @@ module mtb_tb;
       if (took || !tri_valid[k]) begin
         if (stream_pos < stream_end && int'(rand_engine() % 100) < offer_pct) begin
           tri_pos[k] = stream_pos;
+          choose_line(stream_pos);
           stream_pos++;
           tri_valid[k] <= 1'b1;
           tri_data[k] <= word_at(tri_pos[k]);
@@ -1126,6 +1347,8 @@ module mtb_tb;
     logic [31:0] status_after;
     logic [31:0] back;
     int waited;
+    bit families;
+    families = commit_families;
     read_status(status_before);
     if (status_before[0] !== 1'b0) begin
       fail($sformatf("status %h shows a commit pending before the commit", status_before));
@@ -1140,12 +1363,22 @@ module mtb_tb;
       win_count_old[win] = 0;
       win_count_new[win] = 0;
       win_count_both[win] = 0;
+      win_stop[win] = -1;
+      win_restart[win] = -1;
       if (win > win_used) begin
         win_used = win;
       end
-      accept_mask = (MAX_CFG'(1) << old_config) | (MAX_CFG'(1) << new_config);
+      if (families) begin
+        accept_family_new = new_config;
+      end else begin
+        accept_mask = (MAX_CFG'(1) << old_config) | (MAX_CFG'(1) << new_config);
+      end
       accept_win = byte'(win);
     end
+    @(negedge gclk);
+    gap_watch = 1;
+    gap_start = -1;
+    gap_end = -1;
     id = ring_post(8'h02, 8'h00, 32'h0);
     wait (ring_started > id);
     if (ring_ready !== 1'b0) begin
@@ -1168,9 +1401,23 @@ module mtb_tb;
       end
       ring_next_cycle();
     end
+    waited = 0;
+    while (ready_low && waited < 4000) begin
+      @(negedge gclk);
+      waited++;
+    end
     @(negedge gclk);
+    gap_watch = 0;
+    if (gap_start < 0) begin
+      fail($sformatf("commit %0d: both triangle ports never stopped between the commit and ring_ready rising", win));
+    end else if (win > 0) begin
+      win_stop[win] = gap_start;
+      win_restart[win] = gap_end;
+    end
     accept_mask = MAX_CFG'(1) << new_config;
     accept_win = 0;
+    accept_family = families ? new_config : -1;
+    accept_family_new = -1;
     read_status(status_after);
     if (status_after[0] !== 1'b0 || status_after[15:8] !== 8'(status_before[15:8] + 1)) begin
       fail($sformatf("status after a commit: expected apply count %0d and nothing pending, read %h",
@@ -1181,6 +1428,46 @@ module mtb_tb;
   task automatic do_program(input int c);
     do_stage(c, 15);
     do_commit(c, c, 0);
+  endtask
+
+  // A register that every tile holds alike is broadcast, any other is written to each tile node. Registers that
+  // already hold the previous family's value are left alone.
+  task automatic do_stage_family(input int family, input int previous);
+    int first;
+    int id;
+    int count;
+    logic [31:0] back;
+    first = ring_posted;
+    for (int r = 0; r < config_regs; r++) begin
+      bit alike;
+      bit changed;
+      alike = 1;
+      changed = previous < 0;
+      for (int t = 0; t < num_tiles; t++) begin
+        alike &= cfg_mem[family + t][32 * r +: 32] == cfg_mem[family][32 * r +: 32];
+        if (previous >= 0) begin
+          changed |= cfg_mem[family + t][32 * r +: 32] != cfg_mem[previous + t][32 * r +: 32];
+        end
+      end
+      if (alike && changed) begin
+        id = ring_post({4'd15, 4'd0}, 8'(r), cfg_mem[family][32 * r +: 32]);
+      end else if (changed) begin
+        for (int t = 0; t < num_tiles; t++) begin
+          if (previous < 0 || cfg_mem[family + t][32 * r +: 32] != cfg_mem[previous + t][32 * r +: 32]) begin
+            id = ring_post({4'(t + 1), 4'd0}, 8'(r), cfg_mem[family + t][32 * r +: 32]);
+          end
+        end
+      end
+    end
+    count = ring_posted - first;
+    for (int k = 0; k < count; k++) begin
+      ring_wait(first + k);
+      back = ring_result(first + k, returned_header(req_header[first + k]));
+      if (back !== req_data[first + k]) begin
+        fail($sformatf("staging write %h to node %0d came back as %h", req_data[first + k], req_header[first + k][7:4],
+                       back));
+      end
+    end
   endtask
 
   // Every compound step runs in this process, from a single call site. The simulator inlines each task call, and a
@@ -1194,6 +1481,7 @@ module mtb_tb;
   localparam int JOB_STAGING = 7;
   localparam int JOB_PROBE = 8;
   localparam int JOB_WINDOWS = 9;
+  localparam int JOB_FAMILY = 10;
 
   int job_posted = 0;
   int job_done = 0;
@@ -1229,6 +1517,7 @@ module mtb_tb;
         JOB_STAGING: do_staging(job_values, job_label);
         JOB_PROBE: do_probe(job_label);
         JOB_WINDOWS: report_windows();
+        JOB_FAMILY: do_stage_family(job_a, job_b);
         default: fail("bench: unknown job");
       endcase
       job_done++;
@@ -1269,6 +1558,16 @@ module mtb_tb;
 
   task automatic check_windows();
     run_job(JOB_WINDOWS, "", 0, 0, 0, '0);
+  endtask
+
+  task automatic stage_family(input int family, input int previous);
+    run_job(JOB_FAMILY, "", family, previous, 0, '0);
+  endtask
+
+  task automatic commit_family(input int old_family, input int new_family, input int win);
+    commit_families = 1;
+    commit(old_family, new_family, win);
+    commit_families = 0;
   endtask
 
   // Traffic controls change only at the falling gclk edge, away from the engine.
@@ -1581,6 +1880,7 @@ module mtb_tb;
     real start_ns;
     real end_ns;
     real rate;
+    real goal;
     program_config(0);
     report_mix(0);
 
@@ -1616,9 +1916,11 @@ module mtb_tb;
     $display("FIGURE tri_per_kcycle %0.1f", rate);
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", end_ns);
-    if (rate < 1980.0) begin
-      $display("workload: %0.1f triangles per 1000 cycles is below the goal of 1980", rate);
-    end
+    goal = 0.99 * real'(num_tiles) * 1000.0 / 6.0;
+    $display("workload: the goal is %0.1f, 99%% of %0d tiles / 6", goal, num_tiles);
+    assert (rate >= goal)
+    else fail($sformatf("workload: %0.1f triangles per 1000 cycles is below 99%% of %0d tiles / 6, %0.1f", rate,
+                        num_tiles, goal));
     stop_offer();
     drain("workload");
     check_drops("workload");
@@ -1860,6 +2162,210 @@ module mtb_tb;
     check_windows();
     expect_committed(cfg_mem[0], "after the commits");
     check_drops("ring");
+
+    // each tile on its own configuration
+    load_set("tiles");
+    if (set_c != 3 * MAX_TILES) begin
+      fail($sformatf("bench: set tiles has %0d configurations, expected %0d", set_c, 3 * MAX_TILES));
+      finish_run();
+    end
+    classify_lines();
+    run_tile_ports();
+    run_switch_sweep();
+  endtask
+
+  // A line aimed at a tile gives outputs under that tile's window alone.
+  bit shifted_line [MAX_TRI];
+
+  function automatic void classify_lines();
+    for (int line = 0; line < set_t; line++) begin
+      int visible;
+      visible = 0;
+      aim_tile[line] = -1;
+      aim_kind[line] = 0;
+      shifted_line[line] = 1;
+      for (int t = 0; t < MAX_TILES; t++) begin
+        logic [519:0] e;
+        e = exp_mem[(WINDOWS + t) * set_t + line];
+        if (e[519:516] >= 2) begin
+          visible++;
+          aim_tile[line] = t;
+          aim_kind[line] = int'(e[519:516]);
+        end
+        e = exp_mem[(SHIFTED + t) * set_t + line];
+        shifted_line[line] &= e[519:516] == 3;
+        e = exp_mem[(SWITCHED + t) * set_t + line];
+        shifted_line[line] &= e[519:516] == 3;
+      end
+      if (visible != 1) begin
+        aim_tile[line] = -1;
+      end
+    end
+  endfunction
+
+  function automatic int pick_missing();
+    int missing;
+    missing = 0;
+    pick_count = 0;
+    for (int t = 0; t < num_tiles; t++) begin
+      bit need_stamps;
+      bit need_oversize;
+      need_stamps = stamp_cover[group_of(t)][t] == 0;
+      need_oversize = ovs_cover[t] == 0;
+      missing += int'(need_stamps) + int'(need_oversize);
+      for (int line = 0; line < set_t; line++) begin
+        if (aim_tile[line] == t && (need_stamps && aim_kind[line] == 3 || need_oversize && aim_kind[line] == 2)) begin
+          pick_list[pick_count] = line;
+          pick_count++;
+        end
+      end
+    end
+    return missing;
+  endfunction
+
+  // Triangles are drawn from those aimed at a tile and kind not yet seen, so the rounds end once every stamp port
+  // has carried stamps of each tile of its group and the oversize port words of every tile.
+  task automatic run_tile_ports();
+    int rounds;
+    int missing;
+    stage_family(WINDOWS, -1);
+    commit_family(WINDOWS, WINDOWS, 0);
+    set_credits(RANDOM, 80);
+    rounds = 0;
+    missing = pick_missing();
+    while (missing > 0 && rounds < 16) begin
+      offer(stream_room(200), 100);
+      wait_offered();
+      wait_cycles(150);
+      missing = pick_missing();
+      rounds++;
+    end
+    pick_count = 0;
+    drain("tile ports");
+    for (int p = 0; p < 4; p++) begin
+      string text;
+      text = "";
+      for (int t = 0; t < num_tiles; t++) begin
+        if (group_of(t) == p) begin
+          text = {text, $sformatf(" %0d (%0d)", t, stamp_cover[p][t])};
+          assert (stamp_cover[p][t] > 0)
+          else fail($sformatf("tile ports: stamp%0d carried no stamps of tile %0d", p, t));
+        end
+      end
+      $display("tile ports: stamp%0d carried stamps of tiles%s", p, text);
+    end
+    begin
+      string text;
+      text = "";
+      for (int t = 0; t < num_tiles; t++) begin
+        text = {text, $sformatf(" %0d (%0d)", t, ovs_cover[t])};
+        assert (ovs_cover[t] > 0)
+        else fail($sformatf("tile ports: ovs carried no oversize word of tile %0d", t));
+      end
+      $display("tile ports: ovs carried oversize words of tiles%s", text);
+    end
+    $display("tile ports: %0d rounds of 200 triangles, counts in triangles", rounds);
+  endtask
+
+  // The last triangle of each row before the stop, as the tile that took it shows in its stamps.
+  function automatic void note_last_tiles(int w, int first);
+    for (int row = 0; row < 2; row++) begin
+      last_tile[w][row] = -1;
+      last_cycle[w][row] = -1;
+    end
+    for (int i = first; i < accept_count; i++) begin
+      logic [15:0] seq;
+      int row;
+      seq = accept_list[i[15:0]];
+      if (sb_win[seq] != w || sb_tile[seq] < 0 || sb_cycle[seq] >= win_stop[w]) begin
+        continue;
+      end
+      row = sb_tile[seq] / row_size();
+      if (sb_cycle[seq] > last_cycle[w][row]) begin
+        last_cycle[w][row] = sb_cycle[seq];
+        last_tile[w][row] = sb_tile[seq];
+      end
+    end
+  endfunction
+
+  // Switches between two families that differ in every register but offset_x, which tells the tiles apart. The
+  // commit is sent at a varied point of a stream at a varied rate, until the last triangle taken before the stop
+  // has gone to each end tile of both rows.
+  task automatic run_switch_sweep();
+    int current;
+    int next;
+    int w;
+    int commits;
+    int first;
+    int ends [4];
+    int hits [4];
+    longint nearest [4];
+    longint farthest [4];
+    bit covered;
+    ends[0] = 0;
+    ends[1] = row_size() - 1;
+    ends[2] = row_size();
+    ends[3] = num_tiles - 1;
+    for (int e = 0; e < 4; e++) begin
+      hits[e] = 0;
+      nearest[e] = 1 << 30;
+      farthest[e] = 0;
+    end
+    pick_count = 0;
+    for (int line = 0; line < set_t; line++) begin
+      if (shifted_line[line]) begin
+        pick_list[pick_count] = line;
+        pick_count++;
+      end
+    end
+    stage_family(SHIFTED, WINDOWS);
+    commit_family(WINDOWS, SHIFTED, 0);
+    set_credits(PROMPT, 100);
+    current = SHIFTED;
+    w = win_used;
+    commits = 0;
+    covered = 0;
+    while (commits < 8 || !covered && commits < 32) begin
+      next = current == SHIFTED ? SWITCHED : SHIFTED;
+      stage_family(next, current);
+      w++;
+      first = accept_count;
+      offer(stream_room(4000), 35 + commits * 13 % 60);
+      wait_cycles(20 + commits * 7 % 23);
+      commit_family(current, next, w);
+      stop_offer();
+      wait_cycles(150);
+      note_last_tiles(w, first);
+      covered = 1;
+      for (int e = 0; e < 4; e++) begin
+        for (int row = 0; row < 2; row++) begin
+          if (last_tile[w][row] == ends[e]) begin
+            hits[e]++;
+            if (win_stop[w] - last_cycle[w][row] < nearest[e]) begin
+              nearest[e] = win_stop[w] - last_cycle[w][row];
+            end
+            if (win_stop[w] - last_cycle[w][row] > farthest[e]) begin
+              farthest[e] = win_stop[w] - last_cycle[w][row];
+            end
+          end
+        end
+        covered &= hits[e] > 0;
+      end
+      current = next;
+      commits++;
+    end
+    pick_count = 0;
+    drain("switch sweep");
+    check_windows();
+    for (int e = 0; e < 4; e++) begin
+      assert (hits[e] > 0)
+      else fail($sformatf("switch sweep: tile %0d never took the last triangle of its row before a stop in %0d commits",
+                          ends[e], commits));
+      if (hits[e] > 0) begin
+        $display("switch sweep: tile %0d took its row's last triangle before the stop in %0d of %0d commits, %s %0d to %0d",
+                 ends[e], hits[e], commits, "taken cycles before both ports stopped:", nearest[e], farthest[e]);
+      end
+    end
   endtask
 
   // gclk reset run
