@@ -165,3 +165,6 @@ $(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
 	  'log_file: eqcheck.log' > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; rc=$$?; tail -5 run.log; exit $$rc
 	touch $@
+
+# proofs of the mutant survivors
+include tools/mutants/mutants.mk
