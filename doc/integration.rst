@@ -280,12 +280,13 @@ The flops of the reset synchronizers have an asynchronous set or reset, have no 
 Power
 -----
 
-The block's grid is a mesh of M5 to M9 straps over the whole outline, tiles included, and its supply pins are the M9
-straps of ``VDD`` and ``VSS`` (1.6 um wide, a pair every 5.4 um, running north to south). The block's sign-off
-feeds it from bumps on a 30 um square grid with ``VDD`` and ``VSS`` in a checkerboard, each with a 16 um pad, one
-bump row on the SRAMs' centre line. Each bump feeds the M9 straps of its net under its pad at four points along the pad. The
-points are listed in ``signoff/mtb_power.toml``, which the grid stage writes, and a chip grid that feeds the block at
-fewer or weaker points must show its own drop. The drop is shared between the levels, since drops add.
+The block's grid is a mesh of M6 to M9 straps over the whole outline, tiles included, which reaches the tiles' M5
+supply straps and the spine's own M5 straps and rails. Its supply pins are the M9 straps of ``VDD`` and ``VSS``
+(1.6 um wide, a pair every 5.4 um, running north to south). The block's sign-off feeds it from bumps on a 30 um
+square grid with ``VDD`` and ``VSS`` in a checkerboard, each with a 16 um pad, and one bump row on the SRAMs' centre
+line. Each bump feeds the M9 straps of its net under its pad at four points along the pad. The points are listed in
+``signoff/mtb_power.toml``, a committed copy of the file that the grid stage writes. A chip grid that feeds the block
+at fewer or weaker points must show its own drop, and the drop is shared between the levels, since drops add.
 
 .. list-table:: Static IR drop, per rail, 4 mW counted for each SRAM
    :header-rows: 1
