@@ -491,22 +491,79 @@ The south row is placed R0 and the north row MX, so every tile's pins face the s
 Block
 ~~~~~
 
-The block is six tiles and five channels wide and two tiles and the spine tall. Channels between tiles are
-9.9 um, so that every tile lands on the 0.144 um grid on which the tile's tracks and the top's agree. The spine's
-height comes from a track budget through an SRAM column, since an SRAM obstructs M1 to M4 and leaves only M6 as a
-horizontal layer over it. The bus alone needs 530 M6 tracks, which a 47.5 um spine holds, but the first global route
-of the top counted about 3,250 tracks across the SRAM columns, from the bus, both lanes, the tiles' scan wires from
-the west edge and the top's own logic, and detailed routing failed over the SRAMs at 75.6 um (run B1). The
-floorplan script derives the spine from that count with 80% of the tracks in reach usable, and the run record gives
-the height that each floorplan used. The spine's utilization is therefore well below the 52% start of the
-specification.
+The block is five tiles and four channels wide and two tiles and the spine tall. Channels between tiles are 9.9 um,
+the widest under 10 um that keeps every tile on the 0.144 um grid on which the tile's tracks and the top's agree,
+which makes the die 386.8 um wide. The north row is mirrored (MX) and runs east to west, so that every tile's pins
+face the spine and the ring passes the tiles in index order.
+
+The spine must carry only the wires that have to run along it. An upright SRAM obstructs M1 to M4 over 33.6 um, so
+every west-to-east wire that passes an SRAM column crosses it on M6 above the SRAM or on M2 and M4 in the rows beside
+it. The first routed block (twelve tiles) needed a 95 um spine because some 3,250 such wires crossed the SRAM
+columns: the bus (530), both lanes (640), the tiles' scan wires from the west edge (768) and the top's own logic.
+Two of these groups leave the spine here. Each tile's 64 scan ports stand on the block edge beside that tile, over
+its scan pins and the channel east of them, and reach the tile's pins on M7 over the tile or down the channel. Each
+distributor lane is kept to M6 and M7, which puts it on M6 over the spine-side band of its own tile row, where the
+tile leaves M6 free. The bus stays in the spine.
+
+.. list-table:: Track budget across the worst SRAM column, west-to-east wires
+   :header-rows: 1
+
+   * - Wires
+     - Estimate before the first run
+     - Global route of run B8 (58.32 um spine)
+   * - texture bus
+     - 530
+     - 340 to 510 in the spine, the rest on M6 over the tile rows' spine-side edge
+   * - triangle queue read and write data
+     - 256
+     - 110 to 200
+   * - oversize words and beats
+     - 512
+     - 100 to 210
+   * - distributor lanes
+     - 0
+     - 80 to 140 (held to M6 and M7, mostly over the tiles)
+   * - collectors, tile outputs, control, credits, ring, clocks and resets
+     - 200
+     - the rest
+   * - total
+     - 1,500
+     - 1,330 to 1,980 at seven cuts, 1,790 mean
+
+With 80% of the tracks in reach usable, and over an SRAM 14.5 M6 tracks per um (the core's M6 straps take 7%)
+beside 46.8 M2 and M4 tracks per um in the rows next to it (seven M2 tracks in each 0.27 um row and one M4 track every
+0.048 um), a spine of height h carrying T tracks must satisfy
+
+    T / 0.8 = 14.5 h + 46.8 (h - 35.76)
+
+where 35.76 um is the SRAM with its halos. The first estimate of 1,500 tracks gave 57.9 um, 58.32 um on the 2.16 um
+row step, and the top's cells and their scan growth at 52% with the 18 SRAMs and their halos gave 56.1 um. The
+global route of that floorplan (run B8) counted up to 1,980 crossings, overflowed across the whole spine and
+detoured the long nets onto M2 and M4, so the budget is now the measured 1,900 tracks, which gives 66.1 um, 66.96 um
+on the row step. The die is then 386.8 x 347.8 um, 134,500 um2 against the specification's ceiling of 135,000 um2,
+which leaves no more room for the spine. The aspect is 1.11:1. The requirements' 3:2 belongs to rows of six tiles.
+Ten 1:2 tiles in two rows of five are 1.41:1 before any spine, and 3:2 at this height would need 522 um of width,
+far over the area ceiling, so the aspect follows from the tile count that the requirements accept.
 
 SRAMs are placed R0, R180, MX or MY only, since turning one by 90 degrees would put its fins across those of the
-rows. They stand upright with their pin edges facing the logic: the ten of the triangle queues at the middle beside
-the distributor, and each stamp queue's two below the middle of its three tiles. The two texture bus stages are held
-in regions of the spine at one third and two thirds of the width. Triangle and oversize ports are on the north edge,
-stamp ports on the south edge, the bus enters west and leaves east at the spine, and the ring, clocks, resets and
-test ports are on the west edge, test ports beside their tile rows.
+rows. All 18 stand in one row on the spine's centre line, so that full M2, M4 and M6 channels run the whole width
+above and below them. The ten of the triangle queues flank the distributor at the middle, queue 0 to the west with
+its pins east and queue 1 to the east with its pins west, 5.4 um apart. The two texture bus stages are held in 12 um
+regions of the spine at one third and two thirds of the width (128.9 and 257.9 um), which fall inside the span of
+the triangle queues, so the bank that would cover a stage moves outward past it and the stage stands in the gap.
+Each stamp queue's pair stands back to back with its pins outward beyond the triangle queues, on the side of its
+group's tiles, the group nearer the middle first: groups 0 and 3 west, groups 2 and 1 east, 41 um apart centre to
+centre so that the facing pin edges keep about 20 um between them. Each stamp port's pins lie on the stretch of the
+south edge nearest its queue.
+
+Each tile's last lane register stands in an 8.64 um band of the spine's rows beside the tile's ``tin_data`` pins,
+which lie over the west 41 um of the tile's spine edge. Triangle and oversize ports are on the north edge and stamp
+ports on the south edge, on M7 over the tile rows, clear of the M7 straps and of the tiles' scan stretches. The
+triangle and oversize pins stand within the middle 200 um of the north edge, over the triangle queues, so that
+their wires come down over the north tiles to the queues instead of along the spine. Nets longer than 80 um get
+repeaters at placement. The bus
+enters west and leaves east at the spine on M4 and M6, beside the ring, clocks and resets on the west edge. The top's
+own chains and the test controls are on the west edge on M6, beside the tile rows next to the spine.
 
 Clocks, power and scan
 ----------------------

@@ -46,12 +46,12 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $sram_pins] SRAM clock pins taken off gclk"
 
 # gclk trunk
-# gclk enters at the west end of the spine. A trunk of buffers along the spine carries it to the
-# middle of the block, where it splits to the second and fifth tile columns, and from each of these to the three
-# columns of its half. Each column's tap drives the clock pins of its two tiles directly, with little wire, and
-# two roots of the top's own tree for that column: one for the clock gates and one for the free-running
-# registers. A tile's registers are clocked its own tree's latency (about 200 ps at SS) after its pin, and the
-# top's registers below the two roots come out near that, since a gated register sits behind a gate and a tree.
+# gclk enters at the west end of the spine. A trunk of buffers along the spine carries it to the middle of the
+# block, where it splits into three branches: the two west columns, the middle column and the two east columns.
+# Each column's tap drives the clock pins of its two tiles directly, with little wire, and two roots of the top's
+# own tree for that column: one for the clock gates and one for the free-running registers. A tile's registers
+# are clocked its own tree's latency (about 200 ps at SS) after its pin, and the top's registers below the two
+# roots come out near that, since a gated register sits behind a gate and a tree.
 proc trunk_buffer {name master x y input} {
     global block dbu
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -78,12 +78,13 @@ foreach inst $tiles {
     dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $inst
 }
 set column_x [lsort -integer [dict keys $columns]]
-if {[llength $column_x] != 6} {
-    fail "the tiles stand in [llength $column_x] columns, not 6"
+set column_count [llength $column_x]
+if {$column_count != 5} {
+    fail "the tiles stand in $column_count columns, not 5"
 }
 proc nearest_column {x} {
     set best 0
-    for {set k 1} {$k < 6} {incr k} {
+    for {set k 1} {$k < $::column_count} {incr k} {
         if {abs($x - [lindex $::column_x $k]) < abs($x - [lindex $::column_x $best])} {
             set best $k
         }
@@ -108,16 +109,21 @@ foreach iterm $sinks {
 set root [trunk_buffer clock_trunk_root $trunk_master [expr {$die_margin + 1.0}] $trunk_y $gclk]
 set trunk [trunk_buffer clock_trunk_repeater $trunk_master [expr {$middle / 2}] $trunk_y $root]
 set trunk [trunk_buffer clock_trunk_middle $trunk_master $middle $trunk_y $trunk]
-set halves {}
-foreach side {0 1} {
-    set x [microns [lindex $column_x [expr {1 + 3 * $side}]]]
-    lappend halves [trunk_buffer clock_trunk_half$side $trunk_master $x $trunk_y $trunk]
+set branches {}
+set branch_count 0
+foreach members {{0 1} {2} {3 4}} {
+    set x [expr {([microns [lindex $column_x [lindex $members 0]]] + [microns [lindex $column_x [lindex $members end]]]) / 2}]
+    set branch [trunk_buffer clock_trunk_branch$branch_count $trunk_master $x $trunk_y $trunk]
+    incr branch_count
+    foreach k $members {
+        dict set branches $k $branch
+    }
 }
 set gate_roots {}
 set register_roots {}
-for {set k 0} {$k < 6} {incr k} {
+for {set k 0} {$k < $column_count} {incr k} {
     set x [microns [lindex $column_x $k]]
-    set tap [trunk_buffer clock_tap$k $tap_master $x $trunk_y [lindex $halves [expr {$k / 3}]]]
+    set tap [trunk_buffer clock_tap$k $tap_master $x $trunk_y [dict get $branches $k]]
     foreach inst [dict get $columns [lindex $column_x $k]] {
         [$inst findITerm gclk] connect $tap
     }
@@ -196,8 +202,9 @@ foreach net [$block getNets] {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
-puts "clock: trunk of 16 buffers, 12 tile pins on 6 taps, $copies gate copies, $relocated gates moved to their registers,"
-puts "clock: $moved registers on 6 register roots"
+puts "clock: [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clock_*]] trunk buffers,\
+    [llength $tiles] tile pins on $column_count taps, $copies gate copies, $relocated gates moved to their registers"
+puts "clock: $moved registers on $column_count register roots"
 
 # The copies' enable and scan_en pins lie in other columns than the gates' own, so those nets are repaired again.
 estimate_parasitics -placement
@@ -344,7 +351,7 @@ foreach inst [$block getInsts] {
         dict set trees [$inst getName] [list [$inst findITerm CLK] $pins]
     }
 }
-for {set k 0} {$k < 6} {incr k} {
+for {set k 0} {$k < $column_count} {incr k} {
     set root [$block findInst clock_registers$k]
     set pins [sta_pins [tree_registers [lindex $register_roots $k]]]
     if {[llength $pins]} {

@@ -17,6 +17,9 @@ proc microns {value} {
 proc snap_up {value step} {
     expr {$step * ceil($value / $step - 1e-9)}
 }
+proc plain {name} {
+    string map {\\ ""} $name
+}
 set tile [[ord::get_db] findMaster $tile_master]
 set sram [[ord::get_db] findMaster $sram_master]
 set tile_width [microns [$tile getWidth]]
@@ -24,26 +27,7 @@ set tile_height [microns [$tile getHeight]]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 
-# width
-# Six tiles and five plain channels. Each channel is the widest under channel_max that keeps every tile on the
-# 0.144 um step.
-set tile_step [expr {$track_step * floor(($tile_width + $channel_max) / $track_step + 1e-9)}]
-set channel [expr {$tile_step - $tile_width}]
-set die_width [expr {2 * $die_margin + [snap_up [expr {5 * $tile_step + $tile_width}] 0.054]}]
-
-# spine height
-# By area: the top's cells, with the growth of their flops into scan flops, at the starting utilization, and
-# the 18 SRAMs with their halos, over the width of the spine.
-#   spine = ((cell area + scan growth) / utilization + SRAM area) / spine width
-# By tracks, through an SRAM column: an upright SRAM closes M1 to M4 over 33.6 um, so every west-to-east wire
-# that stays in the spine crosses it on M6 (0.064 um a track, less the share of the M6 straps) or on M2 and M4 in
-# the rows beside it (7 tracks in 0.27 um and 1 in 0.048 um). With track_use of these tracks in reach,
-#   spine_tracks / track_use = spine x (1 - M6 strap share) / 0.064 + (spine - SRAM with halos) x (7 / 0.27 + 1 / 0.048)
-# The spine's cross-section carries the texture bus (530), both distributor lanes (640), the tiles' scan wires
-# from the west edge (up to 768) and the top's own logic. A global route of the top on a 75.6 um spine counted
-# 3,250 tracks across the SRAM columns, 112% of M4 and 104% of M6 there, and detailed routing failed over them,
-# so spine_tracks is that count. With track_use at 0.8 this gives 93.7 um, and 95.04 um on the row step: 1,380
-# M6 tracks and 2,770 M2 and M4 tracks in the 59.3 um beside an SRAM, 4,150 in all.
+# spine height, the larger of the area and the track budget
 set cell_area 0.0
 set scan_growth 0.0
 set srams {}
@@ -65,6 +49,15 @@ foreach inst [$block getInsts] {
             [microns [$master getHeight]]}]
     }
 }
+# width
+# five tiles and four plain channels, every tile on the 0.144 um step where the M3 and M5 tracks of tile and
+# top coincide
+set tile_count [llength $tiles]
+set per_row [expr {$tile_count / 2}]
+set tile_step [expr {$track_step * floor(($tile_width + $channel_max) / $track_step + 1e-9)}]
+set channel [expr {$tile_step - $tile_width}]
+set die_width [expr {2 * $die_margin + [snap_up [expr {($per_row - 1) * $tile_step + $tile_width}] 0.054]}]
+
 set spine_width [expr {$die_width - 2 * $die_margin}]
 set sram_area [expr {[llength $srams] * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
 set spine_by_area [expr {(($cell_area + $scan_growth) / $utilization + $sram_area) / $spine_width}]
@@ -73,13 +66,12 @@ set m6_share [expr {2 * ($m6_width + $m6_spacing) / $m6_pitch}]
 set beside_tracks [expr {7 / 0.27 + 1 / 0.048}]
 set spine_by_tracks [expr {($spine_tracks / $track_use + ($sram_height + 2 * $sram_halo) * $beside_tracks) /
     ((1 - $m6_share) / 0.064 + $beside_tracks)}]
-set lane_band [expr {$lane_tracks * 0.064 / ($track_use * (1 - $m6_share))}]
 set spine [snap_up [expr {max($spine_by_area, $spine_by_tracks, $sram_height + 2 * $sram_halo)}] $row_step]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, %d SRAMs %.0f um2 with halos" \
     $cell_area $scan_growth [llength $srams] $sram_area]
 set beside [expr {$spine - $sram_height - 2 * $sram_halo}]
-puts [format "floorplan: spine by area %.1f um, by tracks %.1f um, taken %.2f um; lane bands %.1f um" \
-    $spine_by_area $spine_by_tracks $spine $lane_band]
+puts [format "floorplan: spine by area %.1f um, by tracks %.1f um, taken %.2f um" $spine_by_area \
+    $spine_by_tracks $spine]
 puts [format "floorplan: across an SRAM column %d M6 tracks, and %d M4 and %d M2 tracks in %.2f um of rows" \
     [expr {int($spine / 0.064 * (1 - $m6_share))}] [expr {int($beside / 0.048)}] [expr {int($beside / 0.27 * 7)}] \
     $beside]
@@ -92,8 +84,9 @@ set spine_top [expr {$spine_bottom + $spine}]
 set north_row [expr {$spine_top + $spine_bottom - $die_margin - $tile_height}]
 set die_height [expr {$north_row + $tile_height + $die_margin}]
 set core [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
-puts [format "floorplan: die %.3f x %.3f um (%.2f:1), tiles %.3f x %.3f um, channels %.3f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height $channel]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), %.0f um2, tiles %.3f x %.3f um, channels %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+    $tile_width $tile_height $channel]
 
 # The core spans the tiles, which keeps them and the grid over them inside it, but rows stay in the spine only:
 # channels and margins are plain.
@@ -108,47 +101,84 @@ puts "floorplan: [llength [$block getRows]] rows in the spine"
 make_kit_tracks M9
 
 # tiles
-# Tiles 0 to 5 form the south row from west to east, R0 with their pins facing north. Tiles 6 to 11 form the
-# north row from east to west, mirrored (MX) so that their pins face south, as the ring runs.
-proc plain {name} {
-    string map {\\ ""} $name
-}
-foreach inst $tiles {
+# The south row runs west to east, R0 with pins facing north, and the north row east to west, mirrored (MX)
+# so that its pins face south, as the ring runs.
+proc tile_index {inst} {
     if {![regexp {g_tile\[(\d+)\]} [plain [$inst getName]] -> index]} {
         fail "tile [$inst getName] has no index"
     }
-    if {$index < 6} {
-        set column $index
+    return $index
+}
+proc tile_column {index} {
+    expr {$index < $::per_row ? $index : $::tile_count - 1 - $index}
+}
+proc column_x {column} {
+    expr {$::die_margin + $column * $::tile_step}
+}
+foreach inst $tiles {
+    set index [tile_index $inst]
+    if {$index < $per_row} {
         set y $die_margin
         set orientation R0
     } else {
-        set column [expr {11 - $index}]
         set y $north_row
         set orientation MX
     }
-    set x [expr {$die_margin + $column * $tile_step}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list [column_x [tile_column $index]] $y] \
+        -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
+
+# groups
+# Each lane segment serves one group of neighbouring tiles, which is also the group of a stamp port, and has a
+# lane stage for each of its tiles.
+set group_sizes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_segment\[(\d+)\]\.u_segment\.g_tile_stage\[(\d+)\]} [plain [$inst getName]] -> group stage]} {
+        if {![dict exists $group_sizes $group] || [dict get $group_sizes $group] <= $stage} {
+            dict set group_sizes $group [expr {$stage + 1}]
+        }
+    }
+}
+set group_first {}
+set first 0
+foreach group [lsort -integer [dict keys $group_sizes]] {
+    dict set group_first $group $first
+    incr first [dict get $group_sizes $group]
+}
+if {$first != $tile_count} {
+    fail "the lane segments serve $first tiles, not $tile_count"
+}
+proc group_of_tile {index} {
+    dict for {group first} $::group_first {
+        if {$index >= $first && $index < $first + [dict get $::group_sizes $group]} {
+            return $group
+        }
+    }
+    fail "tile $index belongs to no group"
+}
+puts "floorplan: groups of [join [dict values $group_sizes] {, }] tiles"
 
 # SRAMs
 # They stand upright, R0 with pins west or MY with pins east, and never turn by 90 degrees, since their fins
 # must run along the rows as the cells' do. All 18 stand in one row on the spine's centre line, so that a
-# channel of full M2, M4 and M6 tracks runs the whole width above them and another below. The tiles' pins land
-# in these channels and not over an SRAM, the north row's interfaces and lane in the north channel and the south
-# row's in the south one, and the bus and lanes pass the SRAMs beside them.
+# channel of full M2, M4 and M6 tracks runs the whole width above them and another below.
 # The triangle queues' ten flank the distributor at the middle, queue 0 west of it with pins east and queue 1
-# east of it with pins west. Each stamp queue's pair stands back to back (pins outward) below the middle of its
-# three tiles, the south groups' pairs west of the middle tile and the north groups' pairs east of it.
+# east of it with pins west. A bank that would cover a texture bus stage moves outward past it, so each stage
+# stands in a gap of its queue's row, with a full SRAM gap between the stage and the pins that face it. Each stamp queue's pair stands back to back (pins outward) beyond the
+# triangle queues, in the half of its group's tiles.
 set middle [expr {$die_width / 2}]
 set sram_pitch [expr {$sram_width + $sram_gap}]
 set sram_y [expr {$spine_bottom + $row_step * round(($spine - $sram_height) / 2 / $row_step)}]
 set sram_boxes {}
-set queue_span {}
+set stage_boxes {}
+foreach stage {1 2} {
+    set x [expr {$die_width * $stage / 3.0}]
+    lappend stage_boxes [list [expr {$x - $bus_region_width / 2}] [expr {$x + $bus_region_width / 2}]]
+}
 # An SRAM's pins are M4 stubs on its pin edge, reached through M5 vias just inside that edge. With the west pin
 # edge of an R0 SRAM at 0, 0.006 or 0.036 um past the M5 pitch of 0.048 um, the router left some 400 violations at
-# each one's pins. At 0.024 um it left 129 in the whole top but ended its wires barely inside 228 pins, and at
-# 0.042 um the top routed clean. An R0 SRAM therefore moves west to 0.042 um past that pitch on the 0.054 um site
+# each one's pins, and at 0.042 um none, so an R0 SRAM moves west to 0.042 um past that pitch on the 0.054 um site
 # step, which is 0.378 um past a multiple of 0.432 um. MY SRAMs routed cleanly at every offset.
 proc place_sram {inst x y orientation} {
     if {$orientation eq "R0"} {
@@ -159,32 +189,91 @@ proc place_sram {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend ::sram_boxes [list $x $y [expr {$x + $::sram_width}] [expr {$y + $::sram_height}]]
+    return $x
 }
+proc covers_stage {left right} {
+    foreach stage $::stage_boxes {
+        lassign $stage low high
+        if {$left - $::sram_halo < $high && $right + $::sram_halo > $low} {
+            return $stage
+        }
+    }
+    return ""
+}
+
+set banks {}
+set pairs {}
 foreach inst $srams {
     set name [plain [$inst getName]]
     if {[regexp {u_tri_queue(\d)\..*g_bank\[(\d+)\]} $name -> queue bank]} {
-        if {$queue == 0} {
-            set x [expr {$middle - $distributor_width / 2 - $bank * $sram_pitch - $sram_width}]
-            place_sram $inst $x $sram_y MY
-        } else {
-            set x [expr {$middle + $distributor_width / 2 + $bank * $sram_pitch}]
-            place_sram $inst $x $sram_y R0
-        }
-        lappend queue_span {*}[lindex $sram_boxes end]
+        dict set banks $queue $bank $inst
     } elseif {[regexp {g_group\[(\d+)\]\.u_stamp_queue\..*g_bank\[(\d+)\]} $name -> group bank]} {
-        # group 0 is tiles 0 to 2 (south, west), 1 is 3 to 5 (south, east), 2 is 6 to 8 (north, east) and
-        # 3 is 9 to 11 (north, west)
-        set west [expr {$group in {0 3}}]
-        set south [expr {$group in {0 1}}]
-        set center [expr {$die_margin + ($west ? 1 : 4) * $tile_step + $tile_width / 2}]
-        set center [expr {$center + ($south ? -1 : 1) * $stamp_queue_offset}]
-        if {$bank == 0} {
-            place_sram $inst [expr {$center - $sram_width - 0.11}] $sram_y R0
-        } else {
-            place_sram $inst $center $sram_y MY
-        }
+        dict set pairs $group $bank $inst
     } else {
         fail "SRAM [$inst getName] belongs to no queue"
+    }
+}
+
+# triangle queues, outward from the distributor
+set queue_ends {}
+set queue_gaps {}
+foreach queue {0 1} {
+    set direction [expr {$queue == 0 ? -1 : 1}]
+    set edge [expr {$middle + $direction * $distributor_width / 2}]
+    set previous ""
+    foreach bank [lsort -integer [dict keys [dict get $banks $queue]]] {
+        set near [expr {$previous eq "" ? $edge : $previous + $direction * $sram_gap}]
+        set far [expr {$near + $direction * $sram_width}]
+        set stage [covers_stage [expr {min($near, $far)}] [expr {max($near, $far)}]]
+        if {$stage ne ""} {
+            set near [expr {$direction < 0 ? [lindex $stage 0] - $sram_gap : [lindex $stage 1] + $sram_gap}]
+            set far [expr {$near + $direction * $sram_width}]
+        } elseif {$previous ne ""} {
+            lappend queue_gaps [lsort -real [list $previous $near]]
+        }
+        set inst [dict get $banks $queue $bank]
+        if {$queue == 0} {
+            set x [place_sram $inst $far $sram_y MY]
+            set previous $x
+        } else {
+            set x [place_sram $inst $near $sram_y R0]
+            set previous [expr {$x + $sram_width}]
+        }
+    }
+    lappend queue_ends $previous
+}
+lassign $queue_ends west_end east_end
+
+# stamp queue pairs, the group whose tiles lie nearer the middle next to the triangle queues
+set group_centre {}
+foreach inst $tiles {
+    set index [tile_index $inst]
+    set group [group_of_tile $index]
+    dict lappend group_centre $group [expr {[column_x [tile_column $index]] + $tile_width / 2}]
+}
+foreach side {west east} {
+    set members {}
+    dict for {group xs} $group_centre {
+        set centre [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        if {($centre < $middle) == ($side eq "west")} {
+            lappend members [list $group [expr {abs($centre - $middle)}]]
+        }
+    }
+    set step 0
+    foreach member [lsort -real -index 1 $members] {
+        set group [lindex $member 0]
+        set offset [expr {$sram_halo + $stamp_pair_clearance + $step * $stamp_pair_spacing}]
+        set centre [expr {$side eq "west" ? $west_end - $offset : $east_end + $offset}]
+        place_sram [dict get $pairs $group 0] [expr {$centre - $sram_width - 0.11}] $sram_y R0
+        place_sram [dict get $pairs $group 1] $centre $sram_y MY
+        puts [format "floorplan: stamp queue %d at %.1f um" $group $centre]
+        incr step
+    }
+}
+foreach box $sram_boxes {
+    lassign $box left bottom right top
+    if {$left < $die_margin || $right > $die_width - $die_margin || [covers_stage $left $right] ne ""} {
+        fail [format "SRAM at %.2f um leaves the spine or covers a bus stage" $left]
     }
 }
 
@@ -224,12 +313,10 @@ foreach sram_box $sram_boxes {
     lassign $sram_box left bottom right top
     cut_rows [expr {$left - $sram_halo}] $row_bottom [expr {$right + $sram_halo}] $row_top
 }
-set xs [lsort -real [concat {*}[lmap {x1 y1 x2 y2} $queue_span { list $x1 $x2 }]]]
-set west_end [lindex $xs 0]
-set east_end [lindex $xs end]
-cut_rows $west_end $row_bottom [expr {$middle - $distributor_width / 2}] $row_top
-cut_rows [expr {$middle + $distributor_width / 2}] $row_bottom $east_end $row_top
-puts [format "floorplan: SRAM row from %.2f to %.2f um, queues from %.1f to %.1f um" $sram_y \
+foreach gap $queue_gaps {
+    cut_rows {*}[lindex $gap 0] $row_bottom {*}[lindex $gap 1] $row_top
+}
+puts [format "floorplan: SRAM row from %.2f to %.2f um, triangle queues from %.1f to %.1f um" $sram_y \
     [expr {$sram_y + $sram_height}] $west_end $east_end]
 
 # texture bus stages
@@ -265,10 +352,11 @@ foreach stage {1 2} {
 # Each tile's own lane register stands in a band of the spine's rows next to its tin_data pins, which lie over
 # the west 41 um of the tile's spine edge, so that the register's wires to the tile are short and equal.
 foreach inst $tiles {
-    regexp {g_tile\[(\d+)\]} [plain [$inst getName]] -> index
-    set box [$inst getBBox]
-    set left [microns [$box xMin]]
-    if {$index < 6} {
+    set index [tile_index $inst]
+    set group [group_of_tile $index]
+    set stage [expr {$index - [dict get $group_first $group]}]
+    set left [microns [[$inst getBBox] xMin]]
+    if {$index < $per_row} {
         set box [list $left $spine_bottom [expr {$left + 42.0}] [expr {$spine_bottom + $tin_band}]]
     } else {
         set box [list $left [expr {$spine_top - $tin_band}] [expr {$left + 42.0}] $spine_top]
@@ -276,12 +364,12 @@ foreach inst $tiles {
     set region [odb::dbRegion_create $block tin_stage$index]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-    set group [odb::dbGroup_create $region tin_stage$index]
-    set pattern "g_segment\\\[[expr {$index / 3}]\\\].u_segment.g_tile_stage\\\[[expr {$index % 3}]\\\].*"
+    set members_group [odb::dbGroup_create $region tin_stage$index]
+    set pattern "g_segment\\\[$group\\\].u_segment.g_tile_stage\\\[$stage\\\].*"
     set members 0
     foreach member [$block getInsts] {
         if {[string match $pattern [plain [$member getName]]]} {
-            $group addInst $member
+            $members_group addInst $member
             incr members
         }
     }
@@ -290,14 +378,16 @@ foreach inst $tiles {
     }
 }
 puts "floorplan: lane stages held beside their tiles' pins"
+
 check_macros
 
 # pins
 # Triangle and oversize ports leave north and stamp ports south, on M7 over the tile rows, clear of the M7
-# straps. The bus enters west and leaves east at the spine, on M4 and M6 clear of the spine's M6 straps, with
-# the ring, clocks and resets beside it on the west. The test ports sit west beside the tile rows on M6, each
-# tile's chains beside its own row and the top's chains split between the rows next to the spine. Each triangle
-# port's valid and ready pins stand at the end of its data pins nearest the queues in the middle.
+# straps. Each tile's chain ports stand on its own row's edge, over its scan pins and the channel east of them,
+# where the other ports leave room. The bus enters west and leaves east at the spine, on M4 and M6 clear of the
+# spine's M6 straps, with the ring, clocks and resets beside it on the west. The top's own chains and the test
+# controls sit west on M6 beside the tile rows next to the spine. Each triangle port's valid and ready pins stand
+# at the end of its data pins nearest the queues in the middle.
 proc strap_columns {layer strap origin limit} {
     lassign $strap width spacing pitch offset
     set columns {}
@@ -310,19 +400,51 @@ set m7_blocked [strap_columns M7 $strap_m7 $die_margin $die_width]
 set m6_spine [strap_columns M6 $strap_m6 $spine_bottom $spine_top]
 set m6_south [strap_columns M6 $strap_m6 $die_margin [expr {$die_margin + $tile_height}]]
 set m6_north [strap_columns M6 $strap_m6 $north_row [expr {$north_row + $tile_height}]]
-
 set pin_start [expr {$die_margin + 1}]
 set pin_end [expr {$die_width - $die_margin - 1}]
-spread_pins [ports_in_order {tri0_data tri0_valid tri0_ready ovs_valid ovs_data ovs_credit tri1_ready tri1_valid \
-    tri1_data}] north $pin_start $pin_end M7 $m7_blocked
 
-set quarter [expr {($pin_end - $pin_start) / 4}]
-set position 0
-foreach port {0 3 2 1} {
-    set from [expr {$pin_start + $position * $quarter}]
-    spread_pins [ports_in_order [list stamp${port}_valid stamp${port}_data stamp${port}_credit]] south \
-        $from [expr {$from + $quarter}] M7 $m7_blocked
-    incr position
+# tile chain ports
+set tile_chains [llength [lsearch -all -regexp [lmap mterm [$tile getMTerms] { $mterm getName }] {^scan_in\[}]]
+set scan_stretches {}
+foreach inst $tiles {
+    set index [tile_index $inst]
+    set east [expr {[microns [[$inst getBBox] xMax]]}]
+    set from [expr {$east - $scan_stretch_west}]
+    set to [expr {min($east + $scan_stretch_east, $pin_end)}]
+    set ports {}
+    for {set chain 0} {$chain < $tile_chains} {incr chain} {
+        set bit [expr {$index * $tile_chains + $chain}]
+        lappend ports scan_in\[$bit\] scan_out\[$bit\]
+    }
+    spread_pins $ports [expr {$index < $per_row ? "south" : "north"}] $from $to M7 $m7_blocked
+    lappend scan_stretches [list M7 [expr {$from - 0.2}] [expr {$to + 0.2}]]
+}
+set m7_free [concat $m7_blocked $scan_stretches]
+
+# The triangle and oversize ports stand over the triangle queues and the middle of the spine, so that their wires
+# come down over the north tiles to their queues rather than along the spine.
+spread_pins [ports_in_order {tri0_data tri0_valid tri0_ready ovs_valid ovs_data ovs_credit tri1_ready tri1_valid \
+    tri1_data}] north [expr {$middle - $north_stretch / 2}] [expr {$middle + $north_stretch / 2}] M7 $m7_free
+
+# Each stamp port's pins stand in the stretch of the south edge nearest its queue: the stretches meet halfway
+# between neighbouring queues.
+set queue_x {}
+dict for {group banks} $pairs {
+    set box [[dict get $banks 1] getBBox]
+    lappend queue_x [list $group [microns [$box xMin]]]
+}
+set queue_x [lsort -real -index 1 $queue_x]
+set from $pin_start
+for {set k 0} {$k < [llength $queue_x]} {incr k} {
+    lassign [lindex $queue_x $k] group x
+    if {$k + 1 < [llength $queue_x]} {
+        set to [expr {($x + [lindex $queue_x $k+1 1]) / 2}]
+    } else {
+        set to $pin_end
+    }
+    spread_pins [ports_in_order [list stamp${group}_valid stamp${group}_data stamp${group}_credit]] south \
+        $from $to M7 $m7_free
+    set from $to
 }
 
 spread_pins [ports_in_order {gclk grst_n rclk rrst_n ring_in_valid ring_in_data ring_ready ring_out_valid \
@@ -331,26 +453,22 @@ spread_pins [ports_in_order {gclk grst_n rclk rrst_n ring_in_valid ring_in_data 
 spread_pins [ports_in_order {tex_out_valid tex_out_tag tex_out_data}] east [expr {$spine_bottom + 0.5}] \
     [expr {$spine_top - 0.5}] {M4 M6} $m6_spine
 
-set tile_chains [llength [lsearch -all -regexp [lmap mterm [$tile getMTerms] { $mterm getName }] {^scan_in\[}]]
+# top chains and test controls
 set scan_bits [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^scan_in\[}]]
-set tile_bits [expr {6 * $tile_chains}]
-set top_first [expr {12 * $tile_chains}]
+set top_first [expr {$tile_count * $tile_chains}]
 set top_half [expr {$top_first + ($scan_bits - $top_first) / 2}]
 set south_scan {}
 set north_scan {}
-foreach {first last} [list 0 $tile_bits $top_first $top_half] {
-    for {set bit $first} {$bit < $last} {incr bit} {
+for {set bit $top_first} {$bit < $scan_bits} {incr bit} {
+    if {$bit < $top_half} {
         lappend south_scan scan_in\[$bit\] scan_out\[$bit\]
-    }
-}
-foreach {first last} [list $top_half $scan_bits $tile_bits $top_first] {
-    for {set bit $first} {$bit < $last} {incr bit} {
+    } else {
         lappend north_scan scan_in\[$bit\] scan_out\[$bit\]
     }
 }
-spread_pins [concat $south_scan {scan_en}] west [expr {$die_margin + 1}] [expr {$die_margin + $tile_height - 1}] \
+spread_pins [concat $south_scan {scan_en}] west [expr {$spine_bottom - 40.0}] [expr {$spine_bottom - 1}] \
     M6 $m6_south
-spread_pins [concat {test_mode} $north_scan] west [expr {$north_row + 1}] [expr {$north_row + $tile_height - 1}] \
+spread_pins [concat {test_mode} $north_scan] west [expr {$spine_top + 1}] [expr {$spine_top + 40.0}] \
     M6 $m6_north
 
 set placed 0

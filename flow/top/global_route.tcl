@@ -19,12 +19,74 @@ proc report_congestion {name} {
     write_global_route_segments $results_dir/$name.segments
 }
 
+# lanes
+# Each distributor lane, with the buffers that repair put into it, is held to M6 and M7, so that it runs over the
+# spine-side band of its own tile row and leaves the spine's horizontal tracks to the bus and the queues.
+proc is_buffer {inst} {
+    string match {BUF*} [[$inst getMaster] getName]
+}
+proc buffer_tree {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_buffer [$iterm getInst]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[buffer_tree [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+proc tree_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set block [ord::get_db_block]
+set roots {}
+foreach inst [$block getInsts] {
+    if {![string match {g_segment*u_segment.g_tile_stage*} [string map {\\ ""} [$inst getName]]]} continue
+    set input [$inst findITerm D]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    dict set roots [tree_root [$input getNet]] 1
+}
+set lane_nets {}
+foreach root [dict keys $roots] {
+    foreach net [buffer_tree $root] {
+        dict set lane_nets [$net getName] 1
+    }
+}
+if {[dict size $roots] < 640} {
+    fail "only [dict size $roots] lane bits found"
+}
+keep_on_layers M6-M7 [get_nets [dict keys $lane_nets]]
+puts "lanes: [dict size $roots] bits in [dict size $lane_nets] nets on M6 and M7"
+
+# The clock trunk's layers are not kept in the database, so they are set again for each routing stage. In run B8
+# the trunk took M2 and M4 through the crowded spine without them and reached the tiles 90 ps late.
+set trunk_nets [lmap net [$block getNets] {
+    if {![regexp {^clock_(trunk|tap|gates|registers)} [$net getName]]} continue
+    $net getName
+}]
+keep_on_layers M6-M7 [get_nets $trunk_nets]
+
 # global route
 # The route must end without overflow: a top that does not route here will not route in detail.
 global_route -congestion_report_file $results_dir/6_1_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners 6_1_grt_routed {ss ff}
+report_tile_clocks 6_1_grt_routed {ss ff}
+
 
 # repair on the routes
 # The routes move setup and hold from the placement's estimate, so both are repaired again with the same margins,
@@ -32,6 +94,9 @@ report_corners 6_1_grt_routed {ss ff}
 # A second repair of them here buffers most nets that cross the tiles against crosstalk, which no limit asks for:
 # it took 42,000 buffers, resized the clock tree, and the hold repair and the route that followed failed.
 global_route -start_incremental
+# The routes move the top's trees apart (in run B8 the top's registers spread from 51 to 127 ps at SS), which
+# turned thousands of scan and SRAM inputs into hold misses, so the trees are evened out on the routes first.
+repair_clock_tree -max_skew $tree_skew
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

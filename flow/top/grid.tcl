@@ -81,7 +81,15 @@ foreach name {VDD VSS} {
 set columns [expr {int([$die dx] / $dbu / $bump_pitch)}]
 set rows [expr {int([$die dy] / $dbu / $bump_pitch)}]
 set x0 [expr {([$die dx] / $dbu - ($columns - 1) * $bump_pitch) / 2}]
-set y0 [expr {([$die dy] / $dbu - ($rows - 1) * $bump_pitch) / 2}]
+# one bump row runs along the SRAMs' centre line, where the spine draws most
+set sram_centres [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}
+}]
+set sram_line [expr {[tcl::mathop::+ {*}$sram_centres] / [llength $sram_centres]}]
+set y0 [expr {$sram_line - $bump_pitch * floor(($sram_line - $bump_pad / 2) / $bump_pitch)}]
+set rows [expr {int(([$die dy] / $dbu - $bump_pad / 2 - $y0) / $bump_pitch) + 1}]
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]

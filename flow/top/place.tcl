@@ -40,8 +40,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # repair and legalization
 # scan_en is held by case analysis in the functional constraints, and repair leaves such a port's net
 # unbuffered unless told, so it gets its own buffer tree here.
+# Long nets get repeaters at placement already, since the global routes put some of them on the resistive lower
+# layers of the crowded spine, where a 130 um bus segment reached 790 ps of slew in run B8.
 estimate_parasitics -placement
-repair_design_all_ports
+repair_design_all_ports -max_wire_length $max_wire_length
 detailed_placement
 improve_placement
 

@@ -4,8 +4,6 @@ set tile_master mtb_tile
 set sram_master fakeregfile_128x64
 
 # die
-# Tiles stand 2.16 um inside the die, which keeps their x on a multiple of 0.144 um, where the M3 and M5
-# tracks of tile and top coincide.
 set die_margin 2.16
 set channel_max 10.0
 set track_step 0.144
@@ -14,21 +12,25 @@ set spine_gap 1.0
 set utilization 0.52
 
 # spine track budget
-# spine_tracks is the crossing that the last global route counted through the SRAM columns of the spine, with the
-# lanes' bands over the tile rows left out: 950 on M2, 1,030 on M4 and 1,260 on M6.
-set spine_tracks 3250
-set lane_tracks 320
+# west-to-east wires across the worst SRAM column, as the global route of run B8 counted them
+set spine_tracks 1900
 set track_use 0.8
 
 # macros in the spine
 set sram_halo 1.08
 set sram_gap 5.4
 set distributor_width 12.0
-# The stamp queue pairs of a west or east half stand 40 um apart, centre to centre, so that the pins of the south
-# pair's east SRAM and of the north pair's west SRAM, which face each other, have a channel of some 20 um.
-set stamp_queue_offset 20.0
 set bus_region_width 12.0
 set tin_band 8.64
+# stamp queue pairs stand beside the triangle queues, the inner one of each half at stamp_pair_clearance
+# from the queue's end and the outer one stamp_pair_spacing further out, which leaves some 20 um between the
+# pin edges that face each other
+set stamp_pair_clearance 17.0
+set stamp_pair_spacing 41.0
+# each tile's 64 chain ports sit on the block edge above its own scan pins and the channel beside them
+set scan_stretch_west 12.0
+set scan_stretch_east 3.0
+set north_stretch 200.0
 
 # routing
 set signal_layers M2-M7
@@ -55,6 +57,7 @@ set bump_pitch 30.0
 set bump_pad 16.0
 
 # placement and scan
+set max_wire_length 80
 # The top's rclk flops take its last chain, as the constraints time them, and its gclk flops every chain before it.
 set place_density 0.65
 set chain_max 300
