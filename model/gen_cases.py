@@ -496,6 +496,20 @@ def corners_set():
     for x_bits in fma_cases(offset_16k, rng, 24):
         probe = [x_bits, float_bits(-Fraction(rng.randint(0, 2048), 1024)), ONE]
         vectors.add(probe_triangle(offset_16k, probe, rng), "fma rounding")
+
+    # A w with its sign bit set follows a visible triangle at random, so that in some tile its reciprocal runs right
+    # behind the last w of that triangle.
+    rng = random.Random(4014)
+    for _ in range(96):
+        centre = (rng.randint(40, 1880), rng.randint(40, 1040))
+        points = [(centre[0] + Fraction(rng.randint(-96, 96), 64), centre[1] + Fraction(rng.randint(-96, 96), 64))
+                  for _ in range(3)]
+        ws = [Fraction(rng.randint(1024, 8192), 1024) for _ in range(3)]
+        triangle = triangle_from_screen(screen, points, ws)
+        if rng.random() < 0.5:
+            vectors.add(triangle, "sign neighbour")
+        else:
+            vectors.add(with_field(triangle, 2, rng.choice([0xFFC00000, 0x80000000, float_bits(-ws[0])])), "sign neighbour")
     return vectors
 
 

@@ -1790,9 +1790,10 @@ module mtb_tb;
     num_tiles = ring_latency - 2;
     $display("power-on done at %0.1f ns, ring latency %0d rclk cycles, %0d tiles, status %h",
              $realtime, ring_latency, num_tiles, status);
-    if (num_tiles < 10 || num_tiles > 12) begin
-      fail($sformatf("ring latency %0d rclk cycles gives %0d tiles, outside 10 to 12", ring_latency, num_tiles));
-      num_tiles = 12;
+    if (num_tiles != 10 && num_tiles != 12) begin
+      fail($sformatf("ring latency %0d rclk cycles gives %0d tiles, and only 10 and 12 have stamp port groups",
+                     ring_latency, num_tiles));
+      num_tiles = 10;
     end
     if (status[0] !== 1'b0) begin
       fail($sformatf("status %h shows a commit pending after power-on", status));
