@@ -18,7 +18,7 @@ Outline and pins
    * - Item
      - Value
    * - block outline
-     - 386.86 um wide, and 280.8 um plus the spine tall
+     - 386.86 x 347.76 um (134,533 um2), aspect 1.11:1
    * - tile outline
      - 68.58 x 137.16 um, five tiles and four channels of 9.9 um in a row
    * - south row
@@ -26,22 +26,21 @@ Outline and pins
    * - north row
      - tiles 5 to 9 from east to west, placed MX, pins facing the spine
    * - spine
-     - from 140.4 um above the south edge, about 58 to 67 um tall
+     - 66.96 um tall, from 140.4 to 207.36 um above the south edge
    * - layers used
      - signals on M1 to M7 (M1 to M5 inside the tiles), supply on M8 and M9
    * - abstract
      - every layer from M1 to M9 is blocked over the whole outline, with the signal pins and the M9 supply straps open
 
 The plan's floorplan section derives these sizes. The spine's height is the larger of its area and its track
-budget across the SRAM row, and the floorplan stage prints the figure that a run took. The plan's budget gives
-58.32 um (a block of 386.86 x 339.12 um), and the floorplan of the block's current layout took 66.96 um from the
-tracks that its global route counted (386.86 x 347.76 um, 134,533 um2 against the ceiling of 135,000 um2). The LEF
-abstract in the hand-off carries the outline that was handed off.
+budget across the SRAM row, and the floorplan stage prints the figure that a run took. The LEF abstract in the
+hand-off carries the outline that was handed off.
 
 The block is about 1.1:1 rather than the 3:2 of the requirements, because the requirements accept ten tiles and ten
-1:2 tiles in two rows of five are 1.41:1 before the spine is added. A 3:2 block at this height would be over 500 um
-wide, above the specification's die area ceiling. The short spine also places the texture bus ports lower on the
-west and east edges than in a block with rows of six, since they are spread over the spine's stretch of each edge.
+1:2 tiles in two rows of five are 1.41:1 before the spine is added. A 3:2 block at this height would be 522 um wide,
+far above the specification's die area ceiling of 135,000 um2. The short spine also places the texture bus ports
+lower on the west and east edges than in a block with rows of six, since they are spread over the spine's stretch of
+each edge.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -53,7 +52,8 @@ west and east edges than in a block with rows of six, since they are spread over
    * - ``tri0_*``, ``tri1_*``, ``ovs_*``
      - north
      - M7
-     - over the north tile row, valid and ready of each triangle port at the end of its data pins nearest the middle
+     - within the middle 200 um, over the triangle queues, valid and ready of each triangle port at the end of its
+       data pins nearest the middle
    * - ``stampK_*``
      - south
      - M7
@@ -61,7 +61,7 @@ west and east edges than in a block with rows of six, since they are spread over
    * - ``tex_in_*``
      - west
      - M4, M6
-     - the spine's stretch, from 140.9 um to 0.5 um below the spine's top
+     - the spine's stretch, 140.9 to 206.9 um above the south edge
    * - ``tex_out_*``
      - east
      - M4, M6
