@@ -51,10 +51,14 @@ foreach inst [$block getInsts] {
 }
 # width
 # five tiles and four plain channels, every tile on the 0.144 um step where the M3 and M5 tracks of tile and
-# top coincide
+# top coincide. The channels carry nothing that needs them wide, so they give their width to the spine's height
+# under the die area ceiling.
 set tile_count [llength $tiles]
 set per_row [expr {$tile_count / 2}]
-set tile_step [expr {$track_step * floor(($tile_width + $channel_max) / $track_step + 1e-9)}]
+set tile_step [expr {$track_step * ceil(($tile_width + $channel_width) / $track_step - 1e-9)}]
+if {$tile_step - $tile_width > $channel_max} {
+    fail "channels of [expr {$tile_step - $tile_width}] um, over $channel_max um"
+}
 set channel [expr {$tile_step - $tile_width}]
 set die_width [expr {2 * $die_margin + [snap_up [expr {($per_row - 1) * $tile_step + $tile_width}] 0.054]}]
 
@@ -66,12 +70,18 @@ set m6_share [expr {2 * ($m6_width + $m6_spacing) / $m6_pitch}]
 set beside_tracks [expr {7 / 0.27 + 1 / 0.048}]
 set spine_by_tracks [expr {($spine_tracks / $track_use + ($sram_height + 2 * $sram_halo) * $beside_tracks) /
     ((1 - $m6_share) / 0.064 + $beside_tracks)}]
-set spine [snap_up [expr {max($spine_by_area, $spine_by_tracks, $sram_height + 2 * $sram_halo)}] $row_step]
+set rows_height [expr {[snap_up [expr {$die_margin + $tile_height + $spine_gap}] $row_step] * 2}]
+set spine_by_ceiling [expr {$row_step * floor(($die_area_max / $die_width - $rows_height) / $row_step + 1e-9)}]
+set spine_needed [expr {max($spine_by_area, $spine_by_tracks, $sram_height + 2 * $sram_halo)}]
+if {$spine_by_ceiling < $spine_needed} {
+    fail [format "the spine needs %.1f um, and the die area ceiling leaves %.2f um" $spine_needed $spine_by_ceiling]
+}
+set spine $spine_by_ceiling
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, %d SRAMs %.0f um2 with halos" \
     $cell_area $scan_growth [llength $srams] $sram_area]
 set beside [expr {$spine - $sram_height - 2 * $sram_halo}]
-puts [format "floorplan: spine by area %.1f um, by tracks %.1f um, taken %.2f um" $spine_by_area \
-    $spine_by_tracks $spine]
+puts [format "floorplan: spine by area %.1f um, by tracks %.1f um, under the area ceiling %.2f um, taken" \
+    $spine_by_area $spine_by_tracks $spine]
 puts [format "floorplan: across an SRAM column %d M6 tracks, and %d M4 and %d M2 tracks in %.2f um of rows" \
     [expr {int($spine / 0.064 * (1 - $m6_share))}] [expr {int($beside / 0.048)}] [expr {int($beside / 0.27 * 7)}] \
     $beside]
@@ -84,6 +94,9 @@ set spine_top [expr {$spine_bottom + $spine}]
 set north_row [expr {$spine_top + $spine_bottom - $die_margin - $tile_height}]
 set die_height [expr {$north_row + $tile_height + $die_margin}]
 set core [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
+if {$die_width * $die_height > $die_area_max} {
+    fail [format "die of %.0f um2, over %.0f um2" [expr {$die_width * $die_height}] $die_area_max]
+}
 puts [format "floorplan: die %.3f x %.3f um (%.2f:1), %.0f um2, tiles %.3f x %.3f um, channels %.3f um" \
     $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
     $tile_width $tile_height $channel]

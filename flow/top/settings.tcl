@@ -6,22 +6,25 @@ set sram_master fakeregfile_128x64
 # die
 set die_margin 2.16
 set channel_max 10.0
+set channel_width 5.0
+set die_area_max 135000
 set track_step 0.144
 set row_step 2.16
 set spine_gap 1.0
 set utilization 0.52
 
 # spine track budget
-# west-to-east wires across the worst SRAM column, as the global route of run B8 counted them
+# west-to-east wires across the worst SRAM column, as the global route of run B8 counted them, of which detailed
+# routing filled about 60% before it failed in run B9
 set spine_tracks 1900
-set track_use 0.8
+set track_use 0.6
 
 # macros in the spine
 set sram_halo 1.08
 set sram_gap 5.4
 set distributor_width 12.0
 set bus_region_width 12.0
-set tin_band 8.64
+set tin_band 12.96
 # stamp queue pairs stand beside the triangle queues, the inner one of each half at stamp_pair_clearance
 # from the queue's end and the outer one stamp_pair_spacing further out, which leaves some 20 um between the
 # pin edges that face each other
