@@ -4,9 +4,9 @@ MUTANTS_DIR ?= build/h_mut
 MUTANTS_THREADS ?= 4
 MUTANTS_BUDGET ?= 1800
 
-# proved mutants, and a mutant that must be told apart, so that the flow is seen to fail
+# mutants to prove, and mutants that must be told apart, so that the flow is seen to fail
 MUTANTS := fmul_s2_valid_reset recip_sign_enable bounds_x_high_enable buffer_stamp_forced
-MUTANTS_BAD := walker_kind_inverted
+MUTANTS_BAD := walker_kind_inverted fmul_s2_valid_reset_one_edge
 
 # A lost reset changes only what a one-edge reset leaves behind, which the top's reset synchronizer never sends.
 # That mutant is compared inside mtb_tile_reset_held, which stretches every low grst_n by one gclk edge.
@@ -45,7 +45,8 @@ $(MUTANTS_DIR)/net/%/synth.v: $(RTL_FILES) $(MUTANTS_HARNESS) $(TILE_SDC) tools/
 # reference of the golden in $(@D)/job/gold, the unmutated netlist beside it, and the proof
 # eqcheck exits 0 when equivalent, 1 when a difference is found and 2 with no answer. Only 0 counts as a proof.
 # Mode reset starts both designs from any power-up, holds both resets low and compares every later cycle, with
-# grst_n and rrst_n free again after that.
+# grst_n and rrst_n free again after that. With two clocks the reset takes no tick unless settle_on asks for rounds
+# of each clock, and a register that only a clocked reset clears, such as a lost reset's, would stay unset.
 define mutant_proof
 	gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIB_FILES)) --threads $(MUTANTS_THREADS) \
 	  --findings $(@D)/job/gold/findings.txt -o $(@D)/job/gold/ref.v $(call mutant_rtl,$(2)) \
@@ -61,6 +62,7 @@ define mutant_proof
 	  'mode: reset' \
 	  'reset: {grst_n: 0, rrst_n: 0}' \
 	  'reset_cycles: 4' \
+	  'settle_on: each_clock' \
 	  'golden_x: free' \
 	  'coarse_cells: true' \
 	  'clock: [gclk, rclk]' \
@@ -85,8 +87,17 @@ $(MUTANTS_DIR)/unmutated/verdict: $(RTL_FILES) $(MUTANTS_HARNESS) $(MUTANTS_NETS
 	$(call mutant_proof,mtb_tile,.)
 
 # a mutated copy of rtl/ for each patch
-$(MUTANTS_DIR)/%/verdict: tools/mutants/%.patch $(RTL_FILES) $(MUTANTS_HARNESS) $(MUTANTS_NETS)
+define mutant_copy
 	rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/job/gold $(@D)/job/net
 	cp $(RTL_FILES) $(@D)/rtl/
-	patch -s -p1 -d $(@D) < $<
+	patch -s -p1 -d $(@D) < $(1)
+endef
+
+$(MUTANTS_DIR)/%/verdict: tools/mutants/%.patch $(RTL_FILES) $(MUTANTS_HARNESS) $(MUTANTS_NETS)
+	$(call mutant_copy,$<)
 	$(call mutant_proof,$(call mutant_top,$*),$(@D))
+
+# the lost reset without the stretched reset, where a one-edge reset must show it
+$(MUTANTS_DIR)/fmul_s2_valid_reset_one_edge/verdict: tools/mutants/fmul_s2_valid_reset.patch $(RTL_FILES) $(MUTANTS_NETS)
+	$(call mutant_copy,$<)
+	$(call mutant_proof,mtb_tile,$(@D))
