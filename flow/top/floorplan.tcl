@@ -191,14 +191,11 @@ foreach stage {1 2} {
 }
 # An SRAM's pins are M4 stubs on its pin edge, reached through M5 vias just inside that edge. With the west pin
 # edge of an R0 SRAM at 0, 0.006 or 0.036 um past the M5 pitch of 0.048 um, the router left some 400 violations at
-# each one's pins, and at 0.042 um none, so an R0 SRAM moves west to 0.042 um past that pitch on the 0.054 um site
-# step, which is 0.378 um past a multiple of 0.432 um. MY SRAMs routed cleanly at every offset.
+# each one's pins, and at 0.042 um none. An MY SRAM whose east pin edge fell 0.014 um past that pitch left 314
+# (run B11), and 0.002 um routed clean. Both land on those offsets at 0.378 um past a multiple of 0.432 um, the
+# common step of the 0.054 um sites and the M5 pitch, so every SRAM moves west onto that grid.
 proc place_sram {inst x y orientation} {
-    if {$orientation eq "R0"} {
-        set x [expr {0.378 + 0.432 * floor(($x - 0.378) / 0.432)}]
-    } else {
-        set x [expr {0.054 * round($x / 0.054)}]
-    }
+    set x [expr {0.378 + 0.432 * floor(($x - 0.378) / 0.432 + 1e-9)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend ::sram_boxes [list $x $y [expr {$x + $::sram_width}] [expr {$y + $::sram_height}]]
@@ -277,8 +274,8 @@ foreach side {west east} {
         set group [lindex $member 0]
         set offset [expr {$sram_halo + $stamp_pair_clearance + $step * $stamp_pair_spacing}]
         set centre [expr {$side eq "west" ? $west_end - $offset : $east_end + $offset}]
-        place_sram [dict get $pairs $group 0] [expr {$centre - $sram_width - 0.11}] $sram_y R0
-        place_sram [dict get $pairs $group 1] $centre $sram_y MY
+        set x [place_sram [dict get $pairs $group 0] [expr {$centre - $sram_width - 0.11}] $sram_y R0]
+        place_sram [dict get $pairs $group 1] [expr {$x + 20 * 0.432}] $sram_y MY
         puts [format "floorplan: stamp queue %d at %.1f um" $group $centre]
         incr step
     }

@@ -20,8 +20,9 @@ proc report_congestion {name} {
 }
 
 # lanes
-# Each distributor lane, with the buffers that repair put into it, is held to M6 and M7, so that it runs over the
-# spine-side band of its own tile row and leaves the spine's horizontal tracks to the bus and the queues.
+# Each distributor lane, with the buffers that repair put into it, is held to M4 to M7, so that it runs on M6 over
+# the spine-side band of its own tile row or on M4, and leaves M2 to the cells' own wiring. Held to M6 and M7 alone,
+# the lanes' via stacks down to their repeaters and lane registers left 9,000 violations on M6 and V6 (run B10).
 proc is_buffer {inst} {
     string match {BUF*} [[$inst getMaster] getName]
 }
@@ -68,8 +69,8 @@ foreach root [dict keys $roots] {
 if {[dict size $roots] < 640} {
     fail "only [dict size $roots] lane bits found"
 }
-keep_on_layers M6-M7 [get_nets [dict keys $lane_nets]]
-puts "lanes: [dict size $roots] bits in [dict size $lane_nets] nets on M6 and M7"
+keep_on_layers M4-M7 [get_nets [dict keys $lane_nets]]
+puts "lanes: [dict size $roots] bits in [dict size $lane_nets] nets on M4 to M7"
 
 # The clock trunk's layers are not kept in the database, so they are set again for each routing stage. In run B8
 # the trunk took M2 and M4 through the crowded spine without them and reached the tiles 90 ps late.
