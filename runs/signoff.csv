@@ -15,9 +15,9 @@ mtb,setup_slack_ns,0.08955
 mtb,synth_cells,36974
 mtb,timed_endpoints,91162
 mtb,wire_length_um,1.88845e+06
-mtb_tile,bench_tri_per_kcycle,1980.2
-mtb_tile,bench_window_end_ns,6003.4
-mtb_tile,bench_window_start_ns,2447.4
+mtb_tile,bench_tri_per_kcycle,1659
+mtb_tile,bench_window_end_ns,5872.7
+mtb_tile,bench_window_start_ns,2316.7
 mtb_tile,cell_area_um2,5725.77
 mtb_tile,core_area_um2,8966.7
 mtb_tile,die_area_um2,9406.43
@@ -26,7 +26,7 @@ mtb_tile,exceptions,6
 mtb_tile,hold_slack_ns,0.009218
 mtb_tile,max_delays_ns,10.889
 mtb_tile,period_ns,0.889
-mtb_tile,power_mw,8.39686
+mtb_tile,power_mw,8.56
 mtb_tile,setup_slack_ns,0.027301
 mtb_tile,synth_cells,28030
 mtb_tile,timed_endpoints,33728
