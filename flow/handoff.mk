@@ -145,6 +145,8 @@ TOP_COMPARE_PORTS := tri0_data[0] tri0_valid stamp0_credit tex_in_data[0] tri0_r
 compare_libs = $(if $(filter ss,$(1)),$(SS_LIB_FILES),$(FF_LIB_FILES)) $(SRAM_LIB_FILE)
 
 .PHONY: liberty-compare liberty-compare-tile
+.SECONDARY: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_WORK)/mtb_tile_flat_$(corner).txt \
+	$(COMPARE_WORK)/mtb_flat_$(corner).txt)
 
 liberty-compare: liberty-compare-tile $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_WORK)/mtb_model_$(corner).txt)
 liberty-compare-tile: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_WORK)/mtb_tile_model_$(corner).txt)
