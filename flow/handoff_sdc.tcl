@@ -15,6 +15,11 @@ check_constraints
 # The written file is read back in a session of its own, which must print the same slack as the source did.
 puts [format "slack %s: setup %.2f ps, hold %.2f ps, setup total %.2f ps, hold total %.2f ps" $::env(MODE) \
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
+# The mean arrival of gclk at the top's own registers, from which the port budgets count, goes into the log for
+# the integration notes.
+if {[info commands mean_clock_arrival] ne ""} {
+    puts [format "mean arrival gclk: %.1f ps" [mean_clock_arrival gclk]]
+}
 if {[info exists ::env(SDC_OUT)]} {
     write_sdc $::env(SDC_OUT)
 }
