@@ -6,8 +6,10 @@ to the block. It holds ten instances of the tile (``g_tile[0].u_tile`` to ``g_ti
 around a spine that carries the top's own logic, its 18 SRAMs and the texture bus. Ports, word formats, credit depths
 and the behaviour behind each port are specified in the Waitsburg-MTB interface (``doc/interface.rst``), and the
 floorplan, clocks and scan structure are derived in the Waitsburg-MTB plan (``doc/plan.rst``). This document gives
-what the chip needs around the macro. Figures of the ten-tile block that have not been measured yet are marked
-"not yet measured", and figures that rest on the SRAM's typical-only view are marked as estimates.
+what the chip needs around the macro. Measured figures of the block come from its layout of commit 0b8bac5 and the
+hand-off made from it at commit efcc2a7 (``make handoff``, ``make liberty-compare``, and ``make flat-timing`` with
+``CHECKS_DIR`` set to the hand-off's working folder). Figures that have not been measured are marked so, and figures
+that rest on the SRAM's typical-only view are marked as estimates.
 
 Outline and pins
 ----------------
@@ -18,70 +20,77 @@ Outline and pins
    * - Item
      - Value
    * - block outline
-     - 386.86 x 347.76 um (134,533 um2), aspect 1.11:1
+     - 367.254 x 367.200 um (134,856 um2), aspect 1.00:1
    * - tile outline
-     - 68.58 x 137.16 um, five tiles and four channels of 9.9 um in a row
+     - 68.58 x 137.16 um, five tiles and four channels of 5.004 um in a row
    * - south row
      - tiles 0 to 4 from west to east, placed R0, pins facing the spine
    * - north row
      - tiles 5 to 9 from east to west, placed MX, pins facing the spine
    * - spine
-     - 66.96 um tall, from 140.4 to 207.36 um above the south edge
+     - 86.40 um tall, from 140.4 to 226.8 um above the south edge
    * - layers used
      - signals on M1 to M7 (M1 to M5 inside the tiles), supply on M8 and M9
    * - abstract
      - every layer from M1 to M9 is blocked over the whole outline, with the signal pins and the M9 supply straps open
 
-The plan's floorplan section derives these sizes. The spine's height is the larger of its area and its track
-budget across the SRAM row, and the floorplan stage prints the figure that a run took. The LEF abstract in the
-hand-off carries the outline that was handed off.
+The plan's floorplan section derives these sizes. The channels are the narrowest step of at least 5 um that keeps
+the tiles on the tracks of the top, and the spine takes the height that the specification's die area ceiling of
+135,000 um2 leaves, which its track budget across the SRAM row needs. The LEF abstract in the hand-off carries the
+outline.
 
-The block is about 1.1:1 rather than the 3:2 of the requirements, because the requirements accept ten tiles and ten
-1:2 tiles in two rows of five are 1.41:1 before the spine is added. A 3:2 block at this height would be 522 um wide,
-far above the specification's die area ceiling of 135,000 um2. The short spine also places the texture bus ports
-lower on the west and east edges than in a block with rows of six, since they are spread over the spine's stretch of
-each edge.
+The block is square rather than the 3:2 of the requirements, because the requirements accept ten tiles and ten 1:2
+tiles in two rows of five are 1.41:1 before the spine is added. A 3:2 block at this height would be 551 um wide, far
+above the area ceiling. The spine is also shorter than that of a block with rows of six, so the texture bus ports sit
+lower on the west and east edges, spread over the spine's stretch of each edge.
 
-.. list-table:: Pin sides
+.. list-table:: Pin sides, positions measured in the hand-off's LEF
    :header-rows: 1
 
    * - Ports
      - Edge
      - Layer
-     - Position along the edge
-   * - ``tri0_*``, ``tri1_*``, ``ovs_*``
+     - Position along the edge, um from the west or south corner
+   * - ``tri0_*``
      - north
      - M7
-     - within the middle 200 um, over the triangle queues, valid and ready of each triangle port at the end of its
-       data pins nearest the middle
-   * - ``stampK_*``
+     - 84.4 to 153.7
+   * - ``ovs_*``
+     - north
+     - M7
+     - 153.8 to 225.1
+   * - ``tri1_*``
+     - north
+     - M7
+     - 225.2 to 279.3
+   * - ``stamp3_*``, ``stamp0_*``, ``stamp2_*``, ``stamp1_*``
      - south
      - M7
-     - each port on the stretch of the south edge nearest its stamp queue
-   * - ``tex_in_*``
-     - west
-     - M4, M6
-     - the spine's stretch, 140.9 to 206.9 um above the south edge
-   * - ``tex_out_*``
-     - east
-     - M4, M6
-     - the spine's stretch, as ``tex_in_*``
+     - 3.3 to 49.7, 51.9 to 182.8, 183.4 to 316.1, 316.5 to 352.5, each nearest its stamp queue
    * - ``gclk``, ``rclk``, ``grst_n``, ``rrst_n``, ``ring_*``
      - west
      - M4, M6
-     - the spine's stretch, ahead of ``tex_in_*``
-   * - ``scan_en`` and the first half of the top's chains
+     - 141.0 to 144.4
+   * - ``tex_in_*``
+     - west
+     - M4, M6
+     - 144.5 to 226.2
+   * - ``tex_out_*``
+     - east
+     - M4, M6
+     - 141.0 to 226.2
+   * - ``scan_en`` and chains 320 to 352
      - west
      - M6
-     - within 40 um below the spine
-   * - ``test_mode`` and the second half of the top's chains
+     - 100.7 to 139.2, below the spine
+   * - ``test_mode`` and chains 353 to 385
      - west
      - M6
-     - within 40 um above the spine
-   * - chain ports of tile t
+     - 228.0 to 266.0, above the spine
+   * - chains 32t to 32t + 31 of tile t
      - south for tiles 0 to 4, north for tiles 5 to 9
      - M7
-     - beside tile t, over its scan pins and the channel east of them
+     - over the east end of tile t and the channel beside it (about 59 to 72 for tiles 0 and 9)
 
 The tiles' chain wires run from these ports to the tile's own scan pins over the tile on M7 or down the channel
 beside it, and the triangle, oversize and stamp wires cross the tile rows on M6 and M7. The block uses every layer
@@ -160,24 +169,33 @@ top's trees of that column. Each tile adds its own tree of about 200 ps at SS, a
 the mean arrival at the tiles' registers, so the port registers of both levels are clocked close to one time. rclk is
 a small tree of its own.
 
-.. list-table:: gclk through both levels, flat timing at SS
+.. list-table:: gclk through both levels, flat timing without OCV derates, ps
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Ten-tile block
+     - SS
+     - FF
    * - insertion from the ``gclk`` port to the latest flop
-     - 595 ps
-     - not yet measured
+     - 595
+     - 469.0
+     - 287.5
    * - skew over the flops of both levels
-     - 100 ps
-     - not yet measured
-   * - mean arrival at the port registers, to which the budgets count
+     - 100
+     - 71.3
+     - 50.7
+   * - mean arrival at the top's own registers, to which the budgets count
      -
-     - not yet measured
-   * - insertion inside a tile (run T4)
-     - about 250 ps
-     - 203 ps, skew 21.5 ps
+     - 423.6
+     - not measured
+   * - insertion inside a tile alone (run T4)
+     - about 250
+     - 203
+     -
+
+The SRAMs' clock pins are not flops of the tree's balance and are left out of these figures. The flat timing reports
+stand in ``build/h_handoff/checks/flat_timing/``, and the mean arrival in the log of the block's ``func``
+constraints in ``build/h_handoff/mtb/``.
 
 The chip's gclk tree must deliver the edge to the ``gclk`` port early enough that the block's mean arrival at its
 port registers lines up with the registers of its neighbours on the triangle, stamp, oversize and bus interfaces.
@@ -245,15 +263,16 @@ inverted output, so a chain inverts when it holds an odd number of such stages, 
    * - 320 to 384
      - top
      - gclk
-     - at most 300, not yet measured
+     - 265 or 266
      - west
    * - 385
      - top
      - rclk
-     - at most 300, not yet measured
+     - 126
      - west
 
-The flops of the reset synchronizers have an asynchronous set or reset, have no scan twin and are on no chain.
+The tile's chain lengths are those of run T4 and the top's those of the block layout's own chain listing
+(``scan_chains.txt`` of its scan stage). The flops of the reset synchronizers have an asynchronous set or reset, have no scan twin and are on no chain.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -327,8 +346,8 @@ Texture bus
 
 ``tex_out_valid``, ``tex_out_tag`` and ``tex_out_data`` (530 bits in all) equal the ``tex_in`` bits of exactly two
 gclk cycles before, whatever ``tex_in_valid`` is. The two stages have no reset, so neither reset disturbs the bus.
-The first stage is held at one third of the block's width (128.9 um from the west edge) and the second at two thirds
-(257.9 um), so each segment spans about a third of the block. Both ports have 400 ps outside the block against the
+The first stage is held in a 12 um region at one third of the block's width (116.4 to 128.4 um from the west edge)
+and the second at two thirds (238.8 to 250.8 um), so each segment spans about a third of the block. Both ports have 400 ps outside the block against the
 mean clock arrival, and ``targets-check`` traces every output bit to its input through exactly two gclk flops.
 
 Hand-off views
@@ -375,11 +394,11 @@ writes the tile's views alone. Its working files and logs go to ``build/h_handof
      - ``mtb_walker_loop.rpt``
      - ``scripts/loop_report.tcl``
 
-The tile's views are those that the block was built and signed off with, so they are copied rather than written
-again. Each Liberty model is written in a session with its own corner alone, from the final database and that
+The tile's views are those that the block was built with, so they are copied rather than written again. Each Liberty model is written in a session with its own corner alone, from the final database and that
 corner's parasitics, and without the port drivers of the constraints, since the model would count the clock port's
 driver into every arc. At the block the SRAM's arcs are derated to the corner (1.5 late at SS, 0.7 early at FF), so
-every figure of the block's models that rests on an SRAM path is an estimate.
+every figure of the block's models that rests on an SRAM path is an estimate. The models leave out the exceptions
+that end on a pin (the bounds on the synchronizers' first stages), which can only make them tighter.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same values and differ only in
 their names. A flat analysis of the chip reads ``mtb.v`` and ``mtb_tile.v``, the block's SPEF, and the tile's SPEF
@@ -390,7 +409,8 @@ routed clock trees and SS parasitics and written out resolved, so they need neit
 arrival helper. They name no corner, so the SRAM carries both of its derates at once, as in any session with several
 corners. Each written file is read back in a session of its own and must give the same worst and total slack as its
 source, or the target fails. The manifest fails on a missing, empty, unlisted or misnamed view and writes nothing
-then. ``make handoff-faults`` shows each of these steps failing on a bad input.
+then. ``make handoff-faults`` shows the manifest, the constraints' read-back and the walker loop report each
+failing on a bad input (a missing GDS, a dropped case analysis line, gclk at 400 ps), and it passed on this hand-off.
 
 Walker loop report
 ------------------
@@ -417,10 +437,14 @@ design review's case V2 covers that margin.
      - FF
    * - tile alone, its own routed netlist and SPEF (run T4)
      - +96.9
-     - not yet measured
-   * - each of the ten instances, flat
-     - not yet measured
-     - not yet measured
+     - not measured
+   * - each of the ten instances, flat (``mtb_walker_loop.rpt``)
+     - +96.9
+     - +470.9
+
+Every instance has the same slack and the same path, from ``u_walker.head[1]`` to ``u_walker.tout_data[86]`` at SS.
+The loop lies wholly inside the tile, whose netlist and parasitics are the same in every instance, and the spread of
+the tiles' clock arrivals (about 36 ps at SS) falls on launch and capture alike.
 
 Liberty models against flat timing
 ----------------------------------
@@ -435,11 +459,79 @@ timing.
 
 At the block the ports are a triangle input to its first register (``tri0_data[0]``, ``tri0_valid``), a credit input
 (``stamp0_credit``), registers to outputs (``tri0_ready``, ``stamp0_valid``, ``stamp0_data[0]``, ``ovs_valid``), and
-the texture bus into its first stage (``tex_in_data[0]``) and out of its second (``tex_out_data[0]``). The block's
-figures are not yet measured, because the ten-tile block has no final database yet. A path that passes an SRAM will
-be marked as an estimate.
+the texture bus into its first stage (``tex_in_data[0]``) and out of its second (``tex_out_data[0]``). None of these
+paths passes an SRAM, so none of the figures below is an estimate.
 
-.. list-table:: Tile model minus flat timing, slack in ps (``make liberty-compare-tile`` at commit dbf37c4)
+.. list-table:: Block model minus flat timing, slack in ps
+   :header-rows: 1
+
+   * - Port
+     - Register at the other end
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``tri0_data[0]``
+     - ``u_tri_queue0.pending_data[0]``
+     - -8.8
+     - +7.6
+     - -6.0
+     - +5.5
+   * - ``tri0_valid``
+     - clock gate enable in ``u_tri_queue0``
+     - -5.1
+     - +6.1
+     - -5.6
+     - +4.8
+   * - ``stamp0_credit``
+     - ``g_group[0].u_stamp_queue.credit_in``
+     - -5.4
+     - +5.3
+     - -5.0
+     - +4.3
+   * - ``tex_in_data[0]``
+     - ``u_tex_stage1.out_data[0]``
+     - -5.0
+     - +4.8
+     - -4.3
+     - +3.9
+   * - ``tri0_ready``
+     - ``u_tri_queue0.in_ready``
+     - -1.0
+     - 0.0
+     - -0.7
+     - +0.2
+   * - ``stamp0_valid``
+     - ``g_group[0].u_stamp_queue.stamp_valid``
+     - -1.1
+     - -0.1
+     - -0.7
+     - +0.2
+   * - ``stamp0_data[0]``
+     - ``g_group[0].u_stamp_queue.stamp_data[0]``
+     - -0.7
+     - -0.2
+     - -0.6
+     - 0.0
+   * - ``ovs_valid``
+     - ``u_ovs_port.ovs_valid``
+     - -1.0
+     - +0.1
+     - -0.8
+     - +0.1
+   * - ``tex_out_data[0]``
+     - ``u_tex_stage2.out_data[0]``
+     - -1.0
+     - -0.2
+     - -0.7
+     - 0.0
+
+At the outputs the block's models agree with flat timing within 1.1 ps. At the inputs the models time each path as if
+it were 4 to 9 ps longer than flat timing does, which is pessimistic for setup and optimistic for hold by as much.
+The cause has not been traced. Chip timing that reads the block's Liberty must therefore keep about 8 ps of hold
+margin at the block's inputs, or time those paths flat.
+
+.. list-table:: Tile model minus flat timing, slack in ps
    :header-rows: 1
 
    * - Port
@@ -491,6 +583,6 @@ be marked as an estimate.
      - -0.2
      - +0.1
 
-The tile's models agree with flat timing within 0.4 ps on every path at both corners. The FF model's clock to output
-is that of the fast corner (the register-to-output setup slack is some 220 ps larger than at SS), which shows that
-each model was written with its corner alone.
+The tile's models agree with flat timing within 0.4 ps on every path at both corners. At both levels the FF model's
+clock to output is that of the fast corner (the register-to-output setup slack is 205 to 230 ps larger at the tile
+and 310 to 350 ps larger at the block than at SS), which shows that each model was written with its corner alone.
