@@ -193,7 +193,7 @@ a small tree of its own.
      - 203
      -
 
-The SRAMs' clock pins are not flops of the tree's balance and are left out of these figures. The flat timing reports
+The SRAMs' clock pins lie outside the tree's balance and are left out of these figures. The flat timing reports
 stand in ``build/h_handoff/checks/flat_timing/``, and the mean arrival in the log of the block's ``func``
 constraints in ``build/h_handoff/mtb/``.
 
@@ -227,7 +227,7 @@ of a domain leaves reset in the same cycle. No port accepts a transfer while the
      - ``ring_ready`` within 8 rclk cycles of the release
    * - both together (power-on)
      - all of the above
-     - nothing
+     - the texture bus
      - ``ring_ready`` and ``triK_ready`` once the block has committed and applied the reset values on its own
 
 The receivers downstream of the stamp and oversize ports must be reset with ``grst_n``, since the block sets its
