@@ -65,7 +65,7 @@ def pin_location(text, name):
 
 def tile_scan_bits(args):
     """Tile count of the top's DEF and chain count of the tile's DEF."""
-    top = read_def(args.top_def, want=("COMPONENTS",))
+    top = read_def(args.top_placed_def, want=("COMPONENTS",))
     tile = read_def(args.tile_def, want=("PINS",))
     tiles = len([c for c in top.components.values() if c.master == "mtb_tile"])
     chains = len([name for name in tile.pins if name.startswith("scan_in[")])
@@ -76,7 +76,7 @@ def tile_scan_bits(args):
 
 def top_floorplan_check(args, path):
     return [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"), "--level", "top", "--def", path,
-            "--floorplan-def", floorplan_beside(args.top_def), "--tile-def", args.tile_def,
+            "--floorplan-def", floorplan_beside(args.top_placed_def), "--tile-def", args.tile_def,
             "--tile-lef", args.tile_lef, "--sram-lef", args.sram_lef]
 
 
@@ -85,7 +85,7 @@ def top_floorplan_check(args, path):
 
 def pin_off_edge(args, out):
     """A tile signal pin moved from the north edge into the west half of the die."""
-    with open(args.tile_def) as handle:
+    with open(args.tile_placed_def) as handle:
         text = handle.read()
     pattern = r"(    - tin_valid \+ NET tin_valid .*?\+ (?:FIXED|PLACED) \( )(\d+) (\d+)( \) \w+ ;)"
     match = re.search(pattern, text, re.S)
@@ -96,28 +96,28 @@ def pin_off_edge(args, out):
     with open(path, "w") as handle:
         handle.write(text[:match.start()] + moved + text[match.end():])
     return [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"), "--level", "tile", "--def", path,
-            "--floorplan-def", floorplan_beside(args.tile_def)], r"FAIL floorplan mtb_tile: .*signal pins north"
+            "--floorplan-def", floorplan_beside(args.tile_placed_def)], r"FAIL floorplan mtb_tile: .*signal pins north"
 
 
 def broken_chain(args, out):
     """The SI of a flop in the middle of tile chain 0 taken to the net of scan_in[1]."""
-    design = read_def(args.tile_def, want=("COMPONENTS", "PINS", "NETS"))
+    design = read_def(args.tile_placed_def, want=("COMPONENTS", "PINS", "NETS"))
     conn = Connectivity(design, read_lefs(kit_lefs(args.platform)))
     chains, _ = trace_scan_chains(conn)
     flop = chains[0].flops[len(chains[0].flops) // 2]
-    with open(args.tile_def) as handle:
+    with open(args.tile_placed_def) as handle:
         text = handle.read()
     text = move_connection(text, flop, "SI", conn.port_net["scan_in[1]"], conn.input_net(flop, "SI"))
     path = os.path.join(out, "tile.def")
     with open(path, "w") as handle:
         handle.write(text)
     return [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"), "--level", "tile", "--def", path,
-            "--floorplan-def", floorplan_beside(args.tile_def)], r"FAIL floorplan mtb_tile: .*scan chains traced"
+            "--floorplan-def", floorplan_beside(args.tile_placed_def)], r"FAIL floorplan mtb_tile: .*scan chains traced"
 
 
 def turned_sram(args, out):
     """One SRAM of the top turned by 90 degrees."""
-    with open(args.top_def) as handle:
+    with open(args.top_placed_def) as handle:
         text = handle.read()
     match = re.search(r"(    - \S+ fakeregfile_128x64 \+ (?:FIXED|PLACED) \( \d+ \d+ \) )(\w+)( ;)", text)
     if not match:
@@ -132,7 +132,7 @@ def scan_pin_west(args, out):
     """The first chain input of the last tile, which stands at the west end of the north row, moved to the
     middle of the west edge."""
     top, tiles, chains = tile_scan_bits(args)
-    with open(args.top_def) as handle:
+    with open(args.top_placed_def) as handle:
         text = handle.read()
     x1, y1, _, y2 = top.die
     text = move_pin(text, f"scan_in[{(tiles - 1) * chains}]", x1, (y1 + y2) // 2)
@@ -145,7 +145,7 @@ def scan_pin_west(args, out):
 def scan_pin_astray(args, out):
     """The first chain input of tile 0 moved along the south edge to the place of tile 2's."""
     _, _, chains = tile_scan_bits(args)
-    with open(args.top_def) as handle:
+    with open(args.top_placed_def) as handle:
         text = handle.read()
     x, _ = pin_location(text, f"scan_in[{2 * chains}]")
     text = move_pin(text, "scan_in[0]", x)
@@ -159,7 +159,7 @@ def scan_port_swap(args, out):
     """The nets of scan_in[0] and scan_out[0] exchanged with those of tile 1's first chain, so that every chain
     still runs from its own ports and bit 0 passes the wrong tile."""
     _, _, chains = tile_scan_bits(args)
-    with open(args.top_def) as handle:
+    with open(args.top_placed_def) as handle:
         text = handle.read()
     section = text.index("\nNETS ")
     nets = text[section:]
@@ -347,6 +347,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tile-def")
     parser.add_argument("--top-def")
+    parser.add_argument("--tile-placed-def", help="the floorplan check's DEF of the tile (default: --tile-def)")
+    parser.add_argument("--top-placed-def", help="the floorplan check's DEF of the top (default: --top-def)")
     parser.add_argument("--tile-lef")
     parser.add_argument("--sram-lef")
     parser.add_argument("--top-sdc", default=os.path.join(ROOT, "constraints", "mtb.sdc"))
@@ -357,6 +359,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     args = parser.parse_args()
+    args.tile_placed_def = args.tile_placed_def or args.tile_def
+    args.top_placed_def = args.top_placed_def or args.top_def
     missed = []
     for name in args.cases:
         if name not in CASES:

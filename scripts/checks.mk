@@ -84,6 +84,7 @@ FAULT_CASES ?=
 checks-faults:
 	@echo $(PYTHON) scripts/check_faults.py --out $(CHECKS_DIR)/faults
 	@$(call flat_env,$(SS_LIB_FILES),ss) $(PYTHON) scripts/check_faults.py --out $(CHECKS_DIR)/faults \
-	  --tile-def $(TILE_CHECK_DEF) --top-def $(TOP_CHECK_DEF) --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) \
-	  --top-sdc $(TOP_SDC) --flat-timing $(FLAT_REPORTS) --four-state-sim '$(FOUR_STATE_SIM)' \
-	  --timing-tool '$(TIMING_TOOL)' --threads $(THREADS) $(FAULT_CASES)
+	  --tile-def $(TILE_CHECK_DEF) --top-def $(TOP_CHECK_DEF) --tile-placed-def $(TILE_PLACED_DEF) \
+	  --top-placed-def $(TOP_PLACED_DEF) --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --top-sdc $(TOP_SDC) \
+	  --flat-timing $(FLAT_REPORTS) --four-state-sim '$(FOUR_STATE_SIM)' --timing-tool '$(TIMING_TOOL)' \
+	  --threads $(THREADS) $(FAULT_CASES)
