@@ -79,22 +79,31 @@ foreach name {VDD VSS} {
     set sources($name) {}
 }
 set columns [expr {int([$die dx] / $dbu / $bump_pitch)}]
-set rows [expr {int([$die dy] / $dbu / $bump_pitch)}]
 set x0 [expr {([$die dx] / $dbu - ($columns - 1) * $bump_pitch) / 2}]
-# one bump row runs along the SRAMs' centre line, where the spine draws most
+
+# Two bump rows stand over the SRAM row, sram_bump_gap apart about its centre line, where the spine draws most:
+# with one row on that line, the stamp queues at the west end dropped 1.93% (run B12). The other rows follow at
+# bump_pitch outward.
 set sram_centres [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set box [$inst getBBox]
     expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}
 }]
 set sram_line [expr {[tcl::mathop::+ {*}$sram_centres] / [llength $sram_centres]}]
-set y0 [expr {$sram_line - $bump_pitch * floor(($sram_line - $bump_pad / 2) / $bump_pitch)}]
-set rows [expr {int(([$die dy] / $dbu - $bump_pad / 2 - $y0) / $bump_pitch) + 1}]
+set bump_rows {}
+for {set y [expr {$sram_line - $sram_bump_gap / 2}]} {$y >= $bump_pad / 2} {set y [expr {$y - $bump_pitch}]} {
+    set bump_rows [linsert $bump_rows 0 $y]
+}
+for {set y [expr {$sram_line + $sram_bump_gap / 2}]} {$y <= [$die dy] / $dbu - $bump_pad / 2} \
+        {set y [expr {$y + $bump_pitch}]} {
+    lappend bump_rows $y
+}
+set rows [llength $bump_rows]
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
         set x [expr {$x0 + $i * $bump_pitch}]
-        set y [expr {$y0 + $j * $bump_pitch}]
+        set y [lindex $bump_rows $j]
         set fed 0
         foreach strap $straps($name) {
             lassign [lmap value $strap { expr {double($value) / $dbu} }] left right bottom top

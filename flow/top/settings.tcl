@@ -58,6 +58,7 @@ set sram_strap_m6 {0.288 0.096 5.4 1.0}
 set sram_strap_m7 {0.544 0.256 5.4 1.0}
 set bump_pitch 30.0
 set bump_pad 16.0
+set sram_bump_gap 20.0
 
 # placement and scan
 set max_wire_length 80
