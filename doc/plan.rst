@@ -491,10 +491,12 @@ The south row is placed R0 and the north row MX, so every tile's pins face the s
 Block
 ~~~~~
 
-The block is five tiles and four channels wide and two tiles and the spine tall. Channels between tiles are 9.9 um,
-the widest under 10 um that keeps every tile on the 0.144 um grid on which the tile's tracks and the top's agree,
-which makes the die 386.8 um wide. The north row is mirrored (MX) and runs east to west, so that every tile's pins
-face the spine and the ring passes the tiles in index order.
+The block is five tiles and four channels wide and two tiles and the spine tall. The north row is mirrored (MX)
+and runs east to west, so that every tile's pins face the spine and the ring passes the tiles in index order. The
+channels between tiles carry nothing that needs them wide (the tiles' scan wires cross the tiles on M7), so each
+is the narrowest step of at least 5 um that keeps every tile on the 0.144 um grid on which the tile's tracks and
+the top's agree, 5.004 um, which makes the die 367.25 um wide. The spine takes the height that the specification's
+die area ceiling of 135,000 um2 leaves, 86.40 um, which must not be less than the area and the track budgets below.
 
 The spine must carry only the wires that have to run along it. An upright SRAM obstructs M1 to M4 over 33.6 um, so
 every west-to-east wire that passes an SRAM column crosses it on M6 above the SRAM or on M2 and M4 in the rows beside
@@ -537,26 +539,30 @@ beside 46.8 M2 and M4 tracks per um in the rows next to it (seven M2 tracks in e
     T / 0.8 = 14.5 h + 46.8 (h - 35.76)
 
 where 35.76 um is the SRAM with its halos. The first estimate of 1,500 tracks gave 57.9 um, 58.32 um on the 2.16 um
-row step, and the top's cells and their scan growth at 52% with the 18 SRAMs and their halos gave 56.1 um. The
-global route of that floorplan (run B8) counted up to 1,980 crossings, overflowed across the whole spine and
-detoured the long nets onto M2 and M4, so the budget is now the measured 1,900 tracks, which gives 66.1 um, 66.96 um
-on the row step. The die is then 386.8 x 347.8 um, 134,500 um2 against the specification's ceiling of 135,000 um2,
-which leaves no more room for the spine. The aspect is 1.11:1. The requirements' 3:2 belongs to rows of six tiles.
-Ten 1:2 tiles in two rows of five are 1.41:1 before any spine, and 3:2 at this height would need 522 um of width,
-far over the area ceiling, so the aspect follows from the tile count that the requirements accept.
+row step, and the top's cells and their scan growth at 52% with the 18 SRAMs and their halos gave 56.1 um, in a die
+386.8 um wide with 9.9 um channels. The global route of that floorplan (run B8) counted up to 1,980 crossings,
+overflowed across the whole spine and detoured the long nets onto M2 and M4. A spine for the measured 1,900 tracks
+at 80% use, 66.96 um (run B9), routed globally without overflow, but detailed routing filled only some 60% of the
+tracks near the tiles' pins and the lane registers and stopped with 25,000 violations. At 60% use the 1,900 tracks
+need 79.0 um. Narrower channels (5 um instead of 9.9 um) make the die 367.25 um wide, and the ceiling then leaves
+86.40 um, which the floorplan takes (run B10). The spine's starting utilization then falls to about a third, against the 52% of the
+specification, because the track budget and not the cells sets the spine's height. The die is 367.25 x 367.20 um,
+134,860 um2, with an aspect of 1.00:1. The requirements' 3:2 belongs to rows of six tiles. Ten 1:2 tiles in two rows
+of five are 1.41:1 before any spine, and 3:2 at this height would need 551 um of width, far over the area ceiling,
+so the aspect follows from the tile count that the requirements accept.
 
 SRAMs are placed R0, R180, MX or MY only, since turning one by 90 degrees would put its fins across those of the
 rows. All 18 stand in one row on the spine's centre line, so that full M2, M4 and M6 channels run the whole width
 above and below them. The ten of the triangle queues flank the distributor at the middle, queue 0 to the west with
 its pins east and queue 1 to the east with its pins west, 5.4 um apart. The two texture bus stages are held in 12 um
-regions of the spine at one third and two thirds of the width (128.9 and 257.9 um), which fall inside the span of
+regions of the spine at one third and two thirds of the width (122.4 and 244.8 um), which fall inside the span of
 the triangle queues, so the bank that would cover a stage moves outward past it and the stage stands in the gap.
 Each stamp queue's pair stands back to back with its pins outward beyond the triangle queues, on the side of its
 group's tiles, the group nearer the middle first: groups 0 and 3 west, groups 2 and 1 east, 41 um apart centre to
 centre so that the facing pin edges keep about 20 um between them. Each stamp port's pins lie on the stretch of the
 south edge nearest its queue.
 
-Each tile's last lane register stands in an 8.64 um band of the spine's rows beside the tile's ``tin_data`` pins,
+Each tile's last lane register stands in a 12.96 um band of the spine's rows beside the tile's ``tin_data`` pins,
 which lie over the west 41 um of the tile's spine edge. Triangle and oversize ports are on the north edge and stamp
 ports on the south edge, on M7 over the tile rows, clear of the M7 straps and of the tiles' scan stretches. The
 triangle and oversize pins stand within the middle 200 um of the north edge, over the triangle queues, so that
