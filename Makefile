@@ -62,7 +62,13 @@ doc/pictures/mtb.png: $(TOP_PICTURE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=1.0 \
 	  EXTRA_LEFS="$(TILE_LEF) $(SRAM_LEF_FILE)" openroad -no_init -exit flow/picture.tcl > build/doc_picture_top.log 2>&1
 
-doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png
+# tile 7 of the north row and the spine below it, with the top's wires over the tile
+doc/pictures/mtb_tile_under_top.png: $(TOP_PICTURE_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.12 AREA="150 190 240 300" \
+	  EXTRA_LEFS="$(TILE_LEF) $(SRAM_LEF_FILE)" openroad -no_init -exit flow/picture.tcl > build/doc_picture_over.log 2>&1
+
+doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png doc/pictures/mtb_tile_under_top.png
 
 # every level from a clean checkout to GDS, the full sign-off of each, then the project's own checks
 signoff: pnr-tile pnr-top

@@ -10,5 +10,9 @@ foreach lef $::env(EXTRA_LEFS) {
 read_def $::env(DEF)
 
 # supply wires hide the cells at this scale
+set area {}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    set area [list -area $::env(AREA)]
+}
 save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(IMAGE)
+    {*}$area $::env(IMAGE)
