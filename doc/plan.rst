@@ -502,10 +502,13 @@ The spine must carry only the wires that have to run along it. An upright SRAM o
 every west-to-east wire that passes an SRAM column crosses it on M6 above the SRAM or on M2 and M4 in the rows beside
 it. The first routed block (twelve tiles) needed a 95 um spine because some 3,250 such wires crossed the SRAM
 columns: the bus (530), both lanes (640), the tiles' scan wires from the west edge (768) and the top's own logic.
-Two of these groups leave the spine here. Each tile's 64 scan ports stand on the block edge beside that tile, over
-its scan pins and the channel east of them, and reach the tile's pins on M7 over the tile or down the channel. Each
-distributor lane is kept to M6 and M7, which puts it on M6 over the spine-side band of its own tile row, where the
-tile leaves M6 free. The bus stays in the spine.
+The tiles' scan wires leave the spine here. Each tile's 64 scan ports stand on the block edge beside that tile,
+over its scan pins and the channel east of them, and reach the tile's pins on M7 over the tile. The lanes were first
+held to M6 and M7, so that they would run on M6 over the spine-side band of their own tile row, where the tile
+leaves M6 free. Their via stacks down to the lane registers and repeaters then crowded M6 and V6 in one band and
+left 9,000 detailed-route violations there (run B10), so the lanes are held to M4 to M7 instead. With the taller
+spine described below, the router keeps them in the spine: the M6 over the tile rows within 28 um of the spine
+carries 2 to 4% of its tracks in run B13. The bus stays in the spine.
 
 .. list-table:: Track budget across the worst SRAM column, west-to-east wires
    :header-rows: 1
@@ -570,6 +573,18 @@ their wires come down over the north tiles to the queues instead of along the sp
 repeaters at placement. The bus
 enters west and leaves east at the spine on M4 and M6, beside the ring, clocks and resets on the west edge. The top's
 own chains and the test controls are on the west edge on M6, beside the tile rows next to the spine.
+
+Top wires over the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile routes on M1 to M5 and its abstract obstructs those layers, so the top crosses a tile on M6 and M7 only.
+Over the north tiles run the triangle and oversize wires (about 960) on M7, over the south tiles the stamp wires
+(about 520) on M7, over every tile its own 64 scan wires on M7, and near the spine's edges some M6 of the spine's
+own nets (run B13's congestion map in ``doc/pictures/mtb_congestion.png`` and the view of tile 7 in
+``doc/pictures/mtb_tile_under_top.png``). Neither level's extraction sees the other's wires, so this coupling is in
+no timing figure of the project. The walker loop, the tile's critical path, keeps 96.9 ps of setup slack at SS in
+every instance in flat timing (11% of the period), and that slack is the margin that must cover it. No estimate of
+the coupling itself has been made.
 
 Clocks, power and scan
 ----------------------
