@@ -125,8 +125,8 @@ Revision to ten tiles
 
 The revision from twelve tiles to ten changed the stamp groups to 3, 2, 3 and 2 tiles, lengthened the lanes, moved
 the tiles' scan wires and the lanes off the spine's horizontal tracks and shortened the spine. It was reviewed in the
-same way, against the requirements and the revised plan. Each fix below is one that the plan must carry. The tests
-and runs that cover them are being written, and none of them has a result yet.
+same way, against the requirements and the revised plan. Each fix below is carried by the plan, and the result
+column gives what the named test or run showed on the layouts of runs B13 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,10 @@ and runs that cover them are being written, and none of them has a result yet.
        returned, as S1 requires of the queues.
      - ``ring`` run with a triangle sent to each end tile (0, 4, 5 and 9) in the cycle before the apply stops the
        distributor, every triangle checked against the configuration that the model says it saw
-     - none yet
+     - passes: the apply already waited for empty lanes and returned credits (plan, Configuration). The ring run's
+       sweep made each end tile the last of its row one to four cycles before the stop in 8 commits, and every
+       triangle used the configuration that the model gives. A copy whose apply waits for the queues alone fails
+       it, and no copy was found that breaks the lanes' condition alone
    * - V2
      - Top wires pass over the tiles. The lanes run on M6, the triangle and oversize wires on M6 and M7, and the
        stamp wires and the tiles' scan wires on M7. The tile was signed off with nothing above M5, so the coupling
@@ -160,7 +163,9 @@ and runs that cover them are being written, and none of them has a result yet.
        timing.
      - flat timing with the ten instances, a layout picture of the tile with the top's wires over it, and the
        coupling margin stated in the plan, which it is not yet
-     - none yet
+     - partly: the walker loop keeps +96.9 ps at SS in every one of the ten instances in flat timing, and the
+       picture of tile 7 under the top's wires is committed. The lanes stayed in the spine (plan, Block). No
+       estimate of the coupling onto the loop's nets was made, so its only cover is that slack
    * - V3
      - The spine was sized by area alone. The 18 SRAMs in a row are about 150 um wide, more than the middle third
        of the block, so the bus passes SRAMs between its stages, where M6 holds about 490 tracks after straps
@@ -170,7 +175,10 @@ and runs that cover them are being written, and none of them has a result yet.
        within the die area of the specification (a spine of at most about 68 um). The bus stays in the spine.
      - the spine's track budget in the plan, and a global route of the top with no overflow, whose congestion map is
        committed
-     - none yet
+     - passes, with a deviation: the budget is in the plan, and the top routes globally without overflow and in
+       detail without violation (run B13, map in ``doc/pictures/mtb_congestion.png``). The spine needed 86.4 um,
+       not the plan's 68 um at most, and keeps the die under the specification's area by narrowing the channels
+       to 5 um
    * - V4
      - The scan ports stood in two places. The port table put every chain on the west edge and the floorplan put
        each tile's chains beside the tile, and moving the tile's scan pins would contradict the tile carrying over
@@ -181,7 +189,8 @@ and runs that cover them are being written, and none of them has a result yet.
        tile's pins stay where they are.
      - floorplan and pin-side check in CI (``make floorplan-check``), and the scan shift simulation through every
        chain (``make scan-sim-top``)
-     - none yet
+     - passes: ``tile scan pins: 640 of 640`` and the scan port order in the floorplan check, and the scan shift
+       simulation through all 386 chains (run B13)
    * - V5
      - Two rows of five 1:2 tiles are 386.8 x 274.3 um before the spine is added. A 3:2 block at the planned height
        would need about 508 um of width, which exceeds the die area of the specification.
@@ -190,4 +199,4 @@ and runs that cover them are being written, and none of them has a result yet.
        integration notes state it with its reason. The notes also state that the bus ports sit lower on the west
        and east edges with the shorter spine.
      - the README and the integration notes
-     - none yet
+     - passes: the plan, the README and the integration notes state the aspect of 1.00:1 and its reason

@@ -317,14 +317,17 @@ at fewer or weaker points must show its own drop, and the drop is shared between
    * - ``mtb_tile``
      - 0.5%
      - 0.30%
-     - T4
+     - T5
    * - ``mtb`` without the tiles' own drop
      - 1.5%
-     - not yet measured for ten tiles
-     -
+     - 1.65% on ``VDD`` and 1.58% on ``VSS``, over its share and not signed off
+     - B13
 
-The twelve-tile block of run B6 dropped 3.93% on ``VDD``, and a partial sign-off of its layout with the SRAMs' own
-straps (run B7) read 1.85% on ``VDD`` and 1.54% on ``VSS``. Neither is a figure of the block handed off here.
+The block's worst points are the stamp queue SRAMs near the west and east ends of the spine, whose pairs draw 8 mW
+in 17 um. Together with the tile's 0.30% the block drops about 1.95% on ``VDD``, within the 2% a rail of the
+specification, but the top's own share of 1.5% is exceeded, and the sum leaves almost nothing of the 2% for any
+drop above the block's M9 feed points. All drop figures rest on the SRAM's 4 mW of the specification and are
+estimates.
 
 Configuration ring
 ------------------
