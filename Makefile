@@ -71,7 +71,10 @@ doc/pictures/mtb_tile_under_top.png: $(TOP_PICTURE_DEF) flow/picture.tcl
 doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png doc/pictures/mtb_tile_under_top.png
 
 # every level from a clean checkout to GDS, the full sign-off of each, then the project's own checks
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, after a change that moves them
+SIGNOFF_RECORD ?=
+
 signoff: pnr-tile pnr-top
-	signoff run signoff/mtb_tile.toml --out $(SIGNOFF_OUT)/mtb_tile
-	signoff run signoff/mtb.toml --out $(SIGNOFF_OUT)/mtb
-	$(MAKE) floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check
+	signoff run signoff/mtb_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_tile
+	signoff run signoff/mtb.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb
+	$(MAKE) -k floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check

@@ -78,12 +78,10 @@ foreach name {VDD VSS} {
     }
     set sources($name) {}
 }
-set columns [expr {int([$die dx] / $dbu / $bump_pitch)}]
-set x0 [expr {([$die dx] / $dbu - ($columns - 1) * $bump_pitch) / 2}]
 
-# Two bump rows stand over the SRAM row, sram_bump_gap apart about its centre line, where the spine draws most:
-# with one row on that line, the stamp queues at the west end dropped 1.93% (run B12). The other rows follow at
-# bump_pitch outward.
+# Two bump rows stand over the SRAM row, sram_bump_gap apart about its centre line, where the spine draws most, and
+# their bumps stand sram_bump_pitch apart: with one row on that line at the common pitch, the stamp queues at the
+# west end dropped 1.93% (run B12), and with two such rows 1.65% (B13). The other rows follow at bump_pitch outward.
 set sram_centres [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set box [$inst getBBox]
@@ -99,27 +97,33 @@ for {set y [expr {$sram_line + $sram_bump_gap / 2}]} {$y <= [$die dy] / $dbu - $
     lappend bump_rows $y
 }
 set rows [llength $bump_rows]
-for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $rows} {incr j} {
-        set name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-        set x [expr {$x0 + $i * $bump_pitch}]
-        set y [lindex $bump_rows $j]
-        set fed 0
-        foreach strap $straps($name) {
-            lassign [lmap value $strap { expr {double($value) / $dbu} }] left right bottom top
-            set middle [expr {($left + $right) / 2}]
-            if {abs($middle - $x) > $bump_pad / 2} continue
-            foreach step {-0.375 -0.125 0.125 0.375} {
-                set point [expr {$y + $step * $bump_pad}]
-                if {$point >= $bottom && $point <= $top} {
-                    lappend sources($name) [format {["M9", %.3f, %.3f]} $middle $point]
-                    incr fed
-                }
+set bumps {}
+for {set j 0} {$j < $rows} {incr j} {
+    set y [lindex $bump_rows $j]
+    set pitch [expr {abs(abs($y - $sram_line) - $sram_bump_gap / 2) < 0.01 ? $sram_bump_pitch : $bump_pitch}]
+    set count [expr {int([$die dx] / $dbu / $pitch)}]
+    set first [expr {([$die dx] / $dbu - ($count - 1) * $pitch) / 2}]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend bumps [list [expr {($i + $j) % 2 ? "VSS" : "VDD"}] [expr {$first + $i * $pitch}] $y]
+    }
+}
+foreach bump $bumps {
+    lassign $bump name x y
+    set fed 0
+    foreach strap $straps($name) {
+        lassign [lmap value $strap { expr {double($value) / $dbu} }] left right bottom top
+        set middle [expr {($left + $right) / 2}]
+        if {abs($middle - $x) > $bump_pad / 2} continue
+        foreach step {-0.375 -0.125 0.125 0.375} {
+            set point [expr {$y + $step * $bump_pad}]
+            if {$point >= $bottom && $point <= $top} {
+                lappend sources($name) [format {["M9", %.3f, %.3f]} $middle $point]
+                incr fed
             }
         }
-        if {!$fed} {
-            fail "the $name bump at ($x, $y) has no M9 strap under its pad"
-        }
+    }
+    if {!$fed} {
+        fail "the $name bump at ($x, $y) has no M9 strap under its pad"
     }
 }
 # The sign-off configuration includes a committed copy of this file, which its rebuilt check compares.
@@ -130,6 +134,6 @@ foreach name {VDD VSS} {
     puts $file "sources.$name = \[[join $sources($name) {, }]\]"
 }
 close $file
-puts "bumps: $columns x $rows at $bump_pitch um, source points [llength $sources(VDD)] VDD, [llength $sources(VSS)] VSS"
+puts "bumps: [llength $bumps] in $rows rows at $bump_pitch um, $sram_bump_pitch um over the SRAMs, source points [llength $sources(VDD)] VDD, [llength $sources(VSS)] VSS"
 
 save_stage 2_grid

@@ -55,10 +55,11 @@ set sram_strap_m5 {0.12 0.072 4.32 0.5}
 # B6 still dropped 3.9% at the SRAMs, with 5 mA in single M6 to M7 via sites beside them, against 1.4% at the
 # logic around them. Each SRAM gets M6 and M7 straps of its own, twice as dense as the core's, for more via sites.
 set sram_strap_m6 {0.288 0.096 5.4 1.0}
-set sram_strap_m7 {0.544 0.256 5.4 1.0}
+set sram_strap_m7 {0.544 0.256 2.7 1.0}
 set bump_pitch 30.0
 set bump_pad 16.0
 set sram_bump_gap 20.0
+set sram_bump_pitch 20.0
 
 # placement and scan
 set max_wire_length 80
@@ -89,5 +90,6 @@ set hold_margin 10
 # A path from an input port has no common clock path with the register that its budget counts from, so the
 # extraction's differences on the long trunk wires fall on it in full: sign-off's own parasitics read 13 ps less
 # hold on a bus input than the flow's. Such paths get a wider margin.
-set eco_hold_margin 8
+# Sign-off's own extraction read the worst hold 1.4 and 6.2 ps under the ECO's 8 ps in runs B13 and B14.
+set eco_hold_margin 12
 set eco_port_margin 20
