@@ -593,8 +593,20 @@ gclk insertion is at most 595 ps and skew at most 100 ps across both levels in f
 and 250 ps inside a tile. Static IR drop is at most 2% a rail in total, 0.5% in the tile and 1.5% in the top, with
 4 mW for each SRAM. Full scan uses chains of at most 300 flops inside one tile or the top.
 
+The top's grid has M1 and M2 rails along the spine's rows, M5 straps every 4.32 um, M6 every 10.8 um, M7 every
+5.4 um, and M8 and M9 every 5.4 um over the whole core, tiles included. The tiles join it where the top's M6 crosses
+their M5 straps. The 18 SRAMs draw 72 mW at the specification's 4 mW each, all in one row 34 um tall, so each
+SRAM gets a grid of its own, designed with the floorplan: M5 straps every 4.32 um
+down to its M4 bars, M6 every 5.4 um, and M7 every 2.7 um up to the core's M8, which gives each SRAM about 24 M6 to
+M7 via sites and 16 M5 to M6 sites for its 5.7 mA. The block is fed from bumps on M9, 30 um apart in a checkerboard
+of VDD and VSS, with two rows over the SRAM row, 20 um apart about its centre line, whose bumps stand 20 um apart.
+Each bump feeds the M9 straps under its 16 um pad at four points. The grid reached this form in three steps, each
+measured by sign-off: one bump row on the SRAMs' centre line dropped 1.93% (run B12), two rows 1.65% (B13), and
+the denser bumps over the SRAMs with twice the SRAMs' M7 straps 1.26% (B14), against the top's 1.5%.
+
 gclk enters at the west end of the spine, and a trunk of buffers on M6 and M7 carries it to the middle of the block
-and from there to a tap in each tile column. A tap drives the clock pins of its column's two tiles and two roots of
+and from there, in three branches (the two west columns, the middle column and the two east columns), to a tap in
+each tile column. The trunk's layers are set again at each routing stage, since the database does not keep them. A tap drives the clock pins of its column's two tiles and two roots of
 the top's own tree, one for the clock gates and one for the free-running registers. A clock gate whose registers lie
 in several columns is copied into each of them with the same enable, so that no gated tree spans the
 block. The tile's registers are clocked their own tree's latency after the pin, about 200 ps at SS, and this
