@@ -597,8 +597,9 @@ The top's grid has M1 and M2 rails along the spine's rows, M5 straps every 4.32 
 5.4 um, and M8 and M9 every 5.4 um over the whole core, tiles included. The tiles join it where the top's M6 crosses
 their M5 straps. The 18 SRAMs draw 72 mW at the specification's 4 mW each, all in one row 34 um tall, so each
 SRAM gets a grid of its own, designed with the floorplan: M5 straps every 4.32 um
-down to its M4 bars, M6 every 5.4 um, and M7 every 2.7 um up to the core's M8, which gives each SRAM about 24 M6 to
-M7 via sites and 16 M5 to M6 sites for its 5.7 mA. The block is fed from bumps on M9, 30 um apart in a checkerboard
+down to its M4 bars, M6 every 5.4 um, and M7 every 2.7 um up to the core's M8. Over one SRAM, sign-off's current
+files count 12 M5-to-M6 and 18 M6-to-M7 via sites carrying its 5.7 mA (12 of the latter with M7 every 5.4 um, runs
+B13 and B14). The block is fed from bumps on M9, 30 um apart in a checkerboard
 of VDD and VSS, with two rows over the SRAM row, 20 um apart about its centre line, whose bumps stand 20 um apart.
 Each bump feeds the M9 straps under its 16 um pad at four points. The grid reached this form in three steps, each
 measured by sign-off: one bump row on the SRAMs' centre line dropped 1.93% (run B12), two rows 1.65% (B13), and
