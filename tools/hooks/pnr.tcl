@@ -42,3 +42,8 @@ proc repair_design_all_ports {args} {
 proc keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# the standing clock trees evened out within a skew bound, on the global routes
+proc even_clock_trees {skew} {
+    repair_clock_tree -max_skew $skew
+}
