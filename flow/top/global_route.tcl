@@ -97,7 +97,7 @@ report_tile_clocks 6_1_grt_routed {ss ff}
 global_route -start_incremental
 # The routes move the top's trees apart (in run B8 the top's registers spread from 51 to 127 ps at SS), which
 # turned thousands of scan and SRAM inputs into hold misses, so the trees are evened out on the routes first.
-repair_clock_tree -max_skew $tree_skew
+even_clock_trees $tree_skew
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
