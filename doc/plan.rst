@@ -574,6 +574,28 @@ repeaters at placement. The bus
 enters west and leaves east at the spine on M4 and M6, beside the ring, clocks and resets on the west edge. The top's
 own chains and the test controls are on the west edge on M6, beside the tile rows next to the spine.
 
+.. list-table:: Block implementation margins
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - setup and hold margin of each repair before routing
+     - 5 ps, 10 ps
+     - as at the tile
+   * - longest net without a repeater at placement
+     - 80 um
+     - In run B9 the global routes put a 130 um bus segment on M2 and M4 through the crowded spine, where it reached
+       790 ps of slew against the 320 ps limit.
+   * - hold margin of the ECO on the routed top
+     - 12 ps, 20 ps on paths from input ports
+     - The ECO lists hold in OpenROAD's timer on the flow's extraction. Sign-off's own extraction read the worst hold
+       1.4 and 6.2 ps under the ECO's former 8 ps (runs B13 and B14), and 13 ps less on a bus input, whose path has
+       no common clock path with its register to cancel the difference on the trunk's wires (run B5).
+   * - slew limit of the ECO's list
+     - 270 ps against the cells' 320 ps
+     - Sign-off's extraction read two pins at 325 and 331 ps that the ECO's timer put under 300 ps (run B12).
+
 Top wires over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

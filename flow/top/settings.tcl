@@ -43,17 +43,13 @@ set route_restarts 6
 # power grid
 set strap_m5 {0.12 0.072 4.32 1.08}
 set strap_m6 {0.288 0.096 10.8 2.0}
-# B5's drop was 9.5% on VDD against the top's 1.5%, with 8 mA in single M9 straps and M6 to M7 vias near the
-# spine's centre, which draws some 4.9 W/mm2 with the SRAMs. M8 and M9 carry no signals, so their straps are twice
-# as dense, and M7's too, which gives four times the M6 to M7 via sites.
 set strap_m7 {0.544 0.256 10.8 5.0}
 set strap_m8 {1.6 1.0 5.4 1.0}
 set strap_m9 {1.6 1.0 5.4 1.0}
 # The SRAMs' own M5 straps stand 4.32 um apart: at 2.16 um they closed a fifth of the M5 tracks over the SRAMs,
 # where the top's wires cross, and detailed routing did not close there.
 set sram_strap_m5 {0.12 0.072 4.32 0.5}
-# B6 still dropped 3.9% at the SRAMs, with 5 mA in single M6 to M7 via sites beside them, against 1.4% at the
-# logic around them. Each SRAM gets M6 and M7 straps of its own, twice as dense as the core's, for more via sites.
+# each SRAM's own straps, for the via sites that carry its current down to its M4 bars
 set sram_strap_m6 {0.288 0.096 5.4 1.0}
 set sram_strap_m7 {0.544 0.256 2.7 1.0}
 set bump_pitch 30.0
@@ -87,9 +83,7 @@ set balance_sample 7
 set setup_margin 5
 set hold_margin 10
 # hold left after extraction, which the ECO on the routed top repairs
-# A path from an input port has no common clock path with the register that its budget counts from, so the
-# extraction's differences on the long trunk wires fall on it in full: sign-off's own parasitics read 13 ps less
-# hold on a bus input than the flow's. Such paths get a wider margin.
-# Sign-off's own extraction read the worst hold 1.4 and 6.2 ps under the ECO's 8 ps in runs B13 and B14.
+# Sign-off's own extraction reads hold a few ps below this flow's, and a path from an input port has no common clock
+# path to cancel the difference on the trunk's long wires, so those paths get a wider margin.
 set eco_hold_margin 12
 set eco_port_margin 20
