@@ -112,7 +112,9 @@ set trunk [trunk_buffer clock_trunk_middle $trunk_master $middle $trunk_y $trunk
 set branches {}
 set branch_count 0
 foreach members {{0 1} {2} {3 4}} {
-    set x [expr {([microns [lindex $column_x [lindex $members 0]]] + [microns [lindex $column_x [lindex $members end]]]) / 2}]
+    set west [microns [lindex $column_x [lindex $members 0]]]
+    set east [microns [lindex $column_x [lindex $members end]]]
+    set x [expr {($west + $east) / 2}]
     set branch [trunk_buffer clock_trunk_branch$branch_count $trunk_master $x $trunk_y $trunk]
     incr branch_count
     foreach k $members {

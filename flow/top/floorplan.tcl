@@ -50,9 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 # width
-# five tiles and four plain channels, every tile on the 0.144 um step where the M3 and M5 tracks of tile and
-# top coincide. The channels carry nothing that needs them wide, so they give their width to the spine's height
-# under the die area ceiling.
+# every tile on the 0.144 um step, where the M3 and M5 tracks of tile and top coincide
 set tile_count [llength $tiles]
 set per_row [expr {$tile_count / 2}]
 set tile_step [expr {$track_step * ceil(($tile_width + $channel_width) / $track_step - 1e-9)}]
@@ -113,9 +111,7 @@ foreach row [$block getRows] {
 puts "floorplan: [llength [$block getRows]] rows in the spine"
 make_kit_tracks M9
 
-# tiles
-# The south row runs west to east, R0 with pins facing north, and the north row east to west, mirrored (MX)
-# so that its pins face south, as the ring runs.
+# tiles, the north row mirrored
 proc tile_index {inst} {
     if {![regexp {g_tile\[(\d+)\]} [plain [$inst getName]] -> index]} {
         fail "tile [$inst getName] has no index"
@@ -142,9 +138,7 @@ foreach inst $tiles {
     $inst setPlacementStatus FIRM
 }
 
-# groups
-# Each lane segment serves one group of neighbouring tiles, which is also the group of a stamp port, and has a
-# lane stage for each of its tiles.
+# tile groups, from the lane segments' stages
 set group_sizes {}
 foreach inst [$block getInsts] {
     if {[regexp {^g_segment\[(\d+)\]\.u_segment\.g_tile_stage\[(\d+)\]} [plain [$inst getName]] -> group stage]} {
@@ -173,13 +167,7 @@ proc group_of_tile {index} {
 puts "floorplan: groups of [join [dict values $group_sizes] {, }] tiles"
 
 # SRAMs
-# They stand upright, R0 with pins west or MY with pins east, and never turn by 90 degrees, since their fins
-# must run along the rows as the cells' do. All 18 stand in one row on the spine's centre line, so that a
-# channel of full M2, M4 and M6 tracks runs the whole width above them and another below.
-# The triangle queues' ten flank the distributor at the middle, queue 0 west of it with pins east and queue 1
-# east of it with pins west. A bank that would cover a texture bus stage moves outward past it, so each stage
-# stands in a gap of its queue's row, with a full SRAM gap between the stage and the pins that face it. Each stamp queue's pair stands back to back (pins outward) beyond the
-# triangle queues, in the half of its group's tiles.
+# They never turn by 90 degrees, since their fins must run along the rows as the cells' do.
 set middle [expr {$die_width / 2}]
 set sram_pitch [expr {$sram_width + $sram_gap}]
 set sram_y [expr {$spine_bottom + $row_step * round(($spine - $sram_height) / 2 / $row_step)}]
@@ -329,9 +317,7 @@ foreach gap $queue_gaps {
 puts [format "floorplan: SRAM row from %.2f to %.2f um, triangle queues from %.1f to %.1f um" $sram_y \
     [expr {$sram_y + $sram_height}] $west_end $east_end]
 
-# texture bus stages
-# Each stage's registers are held in a band of the spine at one third and two thirds of the width, so that the
-# three bus segments are equally long.
+# texture bus stages at one and two thirds of the width
 foreach stage {1 2} {
     set x [expr {$die_width * $stage / 3.0}]
     set box [list [expr {$x - $bus_region_width / 2}] $spine_bottom [expr {$x + $bus_region_width / 2}] $spine_top]
@@ -358,9 +344,7 @@ foreach stage {1 2} {
     puts [format "floorplan: %d cells of u_tex_stage%d between %.1f and %.1f um" $members $stage \
         [lindex $box 0] [lindex $box 2]]
 }
-# lane stages at the tiles
-# Each tile's own lane register stands in a band of the spine's rows next to its tin_data pins, which lie over
-# the west 41 um of the tile's spine edge, so that the register's wires to the tile are short and equal.
+# lane stages beside the tiles' tin_data pins
 foreach inst $tiles {
     set index [tile_index $inst]
     set group [group_of_tile $index]
@@ -392,12 +376,7 @@ puts "floorplan: lane stages held beside their tiles' pins"
 check_macros
 
 # pins
-# Triangle and oversize ports leave north and stamp ports south, on M7 over the tile rows, clear of the M7
-# straps. Each tile's chain ports stand on its own row's edge, over its scan pins and the channel east of them,
-# where the other ports leave room. The bus enters west and leaves east at the spine, on M4 and M6 clear of the
-# spine's M6 straps, with the ring, clocks and resets beside it on the west. The top's own chains and the test
-# controls sit west on M6 beside the tile rows next to the spine. Each triangle port's valid and ready pins stand
-# at the end of its data pins nearest the queues in the middle.
+# Pins keep clear of the straps of their layer, which would block their first via.
 proc strap_columns {layer strap origin limit} {
     lassign $strap width spacing pitch offset
     set columns {}
@@ -431,13 +410,11 @@ foreach inst $tiles {
 }
 set m7_free [concat $m7_blocked $scan_stretches]
 
-# The triangle and oversize ports stand over the triangle queues and the middle of the spine, so that their wires
-# come down over the north tiles to their queues rather than along the spine.
+# triangle and oversize ports over the triangle queues
 spread_pins [ports_in_order {tri0_data tri0_valid tri0_ready ovs_valid ovs_data ovs_credit tri1_ready tri1_valid \
     tri1_data}] north [expr {$middle - $north_stretch / 2}] [expr {$middle + $north_stretch / 2}] M7 $m7_free
 
-# Each stamp port's pins stand in the stretch of the south edge nearest its queue: the stretches meet halfway
-# between neighbouring queues.
+# stamp ports, each nearest its queue
 set queue_x {}
 dict for {group banks} $pairs {
     set box [[dict get $banks 1] getBBox]

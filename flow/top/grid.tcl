@@ -134,6 +134,7 @@ foreach name {VDD VSS} {
     puts $file "sources.$name = \[[join $sources($name) {, }]\]"
 }
 close $file
-puts "bumps: [llength $bumps] in $rows rows at $bump_pitch um, $sram_bump_pitch um over the SRAMs, source points [llength $sources(VDD)] VDD, [llength $sources(VSS)] VSS"
+puts "bumps: [llength $bumps] in $rows rows at $bump_pitch um, $sram_bump_pitch um over the SRAMs"
+puts "bumps: source points [llength $sources(VDD)] VDD, [llength $sources(VSS)] VSS"
 
 save_stage 2_grid
