@@ -126,7 +126,7 @@ Revision to ten tiles
 The revision from twelve tiles to ten changed the stamp groups to 3, 2, 3 and 2 tiles, lengthened the lanes, moved
 the tiles' scan wires and the lanes off the spine's horizontal tracks and shortened the spine. It was reviewed in the
 same way, against the requirements and the revised plan. Each fix below is carried by the plan, and the result
-column gives what the named test or run showed on the layouts of runs B13 and T5.
+column gives what the named test or run showed on the layouts of runs B15 and T6.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ column gives what the named test or run showed on the layouts of runs B13 and T5
      - the spine's track budget in the plan, and a global route of the top with no overflow, whose congestion map is
        committed
      - passes, with a deviation: the budget is in the plan, and the top routes globally without overflow and in
-       detail without violation (run B13, map in ``doc/pictures/mtb_congestion.png``). The spine needed 86.4 um,
+       detail without violation (runs B13 and B15, map in ``doc/pictures/mtb_congestion.png``). The spine needed 86.4 um,
        not the plan's 68 um at most, and keeps the die under the specification's area by narrowing the channels
        to 5 um
    * - V4
@@ -190,7 +190,7 @@ column gives what the named test or run showed on the layouts of runs B13 and T5
      - floorplan and pin-side check in CI (``make floorplan-check``), and the scan shift simulation through every
        chain (``make scan-sim-top``)
      - passes: ``tile scan pins: 640 of 640`` and the scan port order in the floorplan check, and the scan shift
-       simulation through all 386 chains (run B13)
+       simulation through all 386 chains (runs B13 and B15)
    * - V5
      - Two rows of five 1:2 tiles are 386.8 x 274.3 um before the spine is added. A 3:2 block at the planned height
        would need about 508 um of width, which exceeds the die area of the specification.

@@ -169,7 +169,7 @@ top's trees of that column. Each tile adds its own tree of about 200 ps at SS, a
 the mean arrival at the tiles' registers, so the port registers of both levels are clocked close to one time. rclk is
 a small tree of its own.
 
-.. list-table:: gclk through both levels, flat timing without OCV derates, ps
+.. list-table:: gclk through both levels, flat timing without OCV derates, ps, run B15
    :header-rows: 1
 
    * - Figure
@@ -178,13 +178,13 @@ a small tree of its own.
      - FF
    * - insertion from the ``gclk`` port to the latest flop
      - 595
-     - 469.0
-     - 287.5
+     - 468.1
+     - 291.4
    * - skew over the flops of both levels
      - 100
-     - 71.3
-     - 50.7
-   * - mean arrival at the top's own registers, to which the budgets count
+     - 62.7
+     - 50.1
+   * - mean arrival at the top's own registers, to which the budgets count (run B12's layout)
      -
      - 423.6
      - not measured
@@ -317,15 +317,14 @@ at fewer or weaker points must show its own drop, and the drop is shared between
    * - ``mtb_tile``
      - 0.5%
      - 0.30%
-     - T5
+     - T6
    * - ``mtb`` without the tiles' own drop
      - 1.5%
-     - 1.65% on ``VDD`` and 1.58% on ``VSS``, over its share and not signed off
-     - B13
+     - 1.26% on ``VDD`` and 1.19% on ``VSS``
+     - B15
 
-The block's worst points are the stamp queue SRAMs near the west and east ends of the spine, whose pairs draw 8 mW
-in 17 um. Together with the tile's 0.30% the block drops about 1.95% on ``VDD``, within the 2% a rail of the
-specification, but the top's own share of 1.5% is exceeded, and the sum leaves almost nothing of the 2% for any
+The block's worst points are SRAMs of the stamp queues, whose pairs draw 8 mW in 17 um. Together with the tile's
+0.30% the block drops about 1.56% on ``VDD``, within the 2% a rail of the specification, which leaves 0.44% for any
 drop above the block's M9 feed points. All drop figures rest on the SRAM's 4 mW of the specification and are
 estimates.
 

@@ -602,7 +602,7 @@ Top wires over the tiles
 The tile routes on M1 to M5 and its abstract obstructs those layers, so the top crosses a tile on M6 and M7 only.
 Over the north tiles run the triangle and oversize wires (about 960) on M7, over the south tiles the stamp wires
 (about 520) on M7, over every tile its own 64 scan wires on M7, and near the spine's edges some M6 of the spine's
-own nets (run B13's congestion map in ``doc/pictures/mtb_congestion.png`` and the view of tile 7 in
+own nets (the congestion map of run B15 in ``doc/pictures/mtb_congestion.png`` and the view of tile 7 in
 ``doc/pictures/mtb_tile_under_top.png``). Neither level's extraction sees the other's wires, so this coupling is in
 no timing figure of the project. The walker loop, the tile's critical path, keeps 96.9 ps of setup slack at SS in
 every instance in flat timing (11% of the period), and that slack is the margin that must cover it. No estimate of

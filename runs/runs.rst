@@ -118,6 +118,96 @@ table.
      - 0
      - 0
      - 74,084 cells placed
+   * - T5
+     - ``mtb_tile``
+     - b59de28
+     - sign-off, SIGNOFF PASS, on the ten-tile bench
+     - +27.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,726
+   * - B8
+     - ``mtb``
+     - 3999ae1, first form (58.32 um spine, 9.9 um channels)
+     - global route, overflow
+     - -162 (placement)
+     -
+     -
+     - 7,821 gcell edges
+     -
+     - 33,185 cells (synthesis)
+   * - B9
+     - ``mtb``
+     - 3999ae1 (66.96 um spine)
+     - detailed routing, not clean
+     - -434 (global route)
+     - -32,767 (global route)
+     - +1.0 after 9,000 hold buffers
+     - 2 gcell edges
+     - 25,319 (router)
+     -
+   * - B10
+     - ``mtb``
+     - b59de28 (86.4 um spine, 5 um channels)
+     - detailed routing, not clean
+     - +68 (global route)
+     - 0
+     - +10 (global route)
+     - 0
+     - 14,351 (router)
+     -
+   * - B11
+     - ``mtb``
+     - lanes on M4 to M7
+     - detailed routing, not clean
+     - +70.8 (global route)
+     - 0
+     -
+     - 0
+     - 1,031 (router)
+     -
+   * - B12
+     - ``mtb``
+     - 0b8bac5
+     - GDS, partial sign-off (electrical, ir)
+     - +36.2 (extracted)
+     - 0
+     - +2.9 (extracted)
+     - 0
+     - 0
+     - 63,390 cells placed
+   * - B13
+     - ``mtb``
+     - 9c370e6
+     - full sign-off, SIGNOFF OPEN (ir alone), recorded
+     - +49.1 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 63,432 cells placed
+   * - B14
+     - ``mtb``
+     - 5d0026b, built with six threads
+     - GDS, partial sign-off (power, ir, electrical, slack)
+     - +56.1 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     -
+   * - T6, B15
+     - both
+     - 7b5a3e7, ``make signoff`` from a clean checkout
+     - SIGNOFF PASS at both levels, recorded
+     - +54.2 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 64,359 cells placed
 
 S1: first synthesis of both levels
 ----------------------------------
@@ -544,3 +634,295 @@ were run on it (``signoff run`` with the layout files of this build and ``--only
 
 The drop still misses the top's 1.5% by 0.35 points. DRC, LVS, timing and the other checks were not run on B7, and
 its layout is not recorded.
+
+S2: the top at ten tiles
+------------------------
+
+With ``NUM_TILES`` at 10 and the stamp ports serving groups of 3, 2, 3 and 2 tiles, synthesis of the top at commit
+609b8f7 gave 33,185 cells and 17,389 flops (36,974 and 19,111 at twelve tiles), so the block has about 313,500
+cells with its ten tiles of 28,030, against about 306,000 in the specification. 17,389 flops in the top's 66 chains
+make 264 a chain, under 300, so the chain counts stayed. The worst path with ideal clocks became the distributor's
+five-way pick from its credit counts to the triangle queue's read pointer (-108 ps on synthesis's own estimate,
+which met with 10 ps to spare once wires, the tree and the port buffers were estimated). The workload measures
+1659.0 triangles per 1000 cycles against the limit of 1650, and the plan's Rate section traces the lost 0.5% to the
+collectors of the three-tile groups.
+
+T5: the tile on the ten-tile bench
+----------------------------------
+
+The tile's RTL, netlist and layout are those of T4: a rebuild from the committed scripts gave a byte-identical DEF,
+and the GDS that the sign-off read has the same sha256 as the one written before the flow scripts' comments were
+cut. ``signoff run signoff/mtb_tile.toml --record`` at commit b59de28 ran the bench, coverage and mutants of the
+ten-tile testbench against the new limits and gave SIGNOFF PASS with 27 checks in 26 minutes (excerpt in
+``runs/excerpts/mtb_tile_signoff.txt``). Setup at SS is +27.3 ps and hold at FF +9.2 ps, as in T4. The workload
+measured from the tile's configuration is 1659, and power on it 8.56 mW (8.40 at twelve tiles).
+
+B8: the first floorplan of ten tiles
+------------------------------------
+
+Ten tiles in two rows of five with 9.9 um channels (a die 386.9 um wide), the tiles' scan ports on the north and
+south edges beside each tile, the lanes held to M6 and M7, and a 58.32 um spine from the first track budget of
+1,500 crossings. Placement and the clock tree ran, but global routing ended with 7,821 gcell edges over capacity,
+and the router warned that 21% of the die asked for more than detailed routing can fill, up to 268% near the
+middle of the spine's north edge. The routes' crossings of seven vertical cuts through the spine were counted from
+the global route segments and sorted by the units at their ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut (um from the west edge)
+     - 60
+     - 100
+     - 150
+     - 193
+     - 240
+     - 280
+     - 320
+   * - wires across the spine
+     - 1,329
+     - 1,688
+     - 1,602
+     - 1,791
+     - 1,679
+     - 1,864
+     - 1,982
+   * - of which the texture bus
+     - 427
+     - 454
+     - 392
+     - 393
+     - 386
+     - 398
+     - 271
+
+The queues' read and write data, the oversize words, the lanes where they ran in the spine, and each group's
+collector, which the placer had put at the spine's ends, made up the rest. The budget became the measured 1,900
+crossings, and the triangle and oversize pins moved into the middle 200 um of the north edge, over the triangle
+queues.
+
+B9: a 66.96 um spine, and two placements by region
+--------------------------------------------------
+
+The 1,900-track budget at 80% use gave a 66.96 um spine (die 386.9 x 347.8 um). Each bank of a triangle queue that
+would cover a texture bus stage moved outward past it, first by a halo and then by a full SRAM gap, since the stage
+and the bank's pins together overflowed the gap between them. The first global route then closed with two gcell
+edges short, but setup read -434 ps at SS on its estimates and gclk's skew among the top's registers rose from 51
+ps at placement to 127 ps. A 130 um bus segment from the second stage to the east pins had been routed through the
+crowded spine on M2 and M4 and reached 790 ps of slew, and the clock trunk itself took 40 um of M2 in the middle,
+because its layer setting is not kept in the database. Nets over 80 um now get repeaters at placement, and the
+routing stage sets the trunk's layers again. Repair on the global routes was taken back by the router since it
+cost hold slack, and hold repair added 9,000 buffers. Evening out the trees on the routes (repair of the clock
+tree with the 30 ps bound) moved the skew only from 188 to 183 ps.
+
+Two placements held units in regions: each tile's output staging beside its tout pins, and the oversize
+assemblers between the stamp queue pairs at the SRAM row. Both made the spine worse (475% at the hottest gcell
+against 151% without them), because the staging's four entries per tile then crossed the spine to the arbiter, and
+the assemblers' words had no horizontal tracks out of the SRAM row. Both were dropped.
+
+Detailed routing of the 66.96 um spine stopped with 25,319 violations, 4,618 of them shorts on M6 and most of the
+rest end-of-line and spacing faults on M2, M4 and M6, at the tiles' pins and the lane registers.
+
+B10: channels of 5 um and an 86.4 um spine
+------------------------------------------
+
+The channels carry nothing that needs them wide, so they went from 9.9 to 5.0 um, which made the die 367.25 um wide
+and left 86.40 um for the spine under the area ceiling. The router's routability check passed on the placed
+design, global routing closed without overflow, and setup on its estimates was +68 ps at SS with hold +10 ps at FF
+after 5,000 hold buffers. Detailed routing ended with 14,351 violations, 9,000 of them on M6 and V6: the lanes held
+to M6 and M7 could reach their repeaters and lane registers only through via stacks in one band.
+
+B11: lanes on M4 to M7
+----------------------
+
+With the lanes on M4 to M7, detailed routing came down to 463 violations in its best pass and 1,031 at the end.
+Of these, 628 stood on M4 at the pins of two MY SRAMs (a triangle queue bank and a stamp queue bank) whose east pin
+edge fell 0.014 um past the M5 pitch. The other MY SRAMs, at 0.002, 0.008, 0.038 and 0.044 um, had none. Every
+SRAM now lands 0.378 um past a multiple of 0.432 um, which puts an R0 pin edge 0.042 um and an MY pin edge 0.002 um
+past the pitch.
+
+B12: routed clean, partial sign-off
+-----------------------------------
+
+With every SRAM on the 0.432 um grid, detailed routing ended with no violation, and the ECO's routes too. The flow's
+extracted timing gave setup +36.2 ps at SS and hold +2.9 ps at FF. ``signoff run signoff/mtb.toml --only
+slack,electrical,clocks,power,ir,placement,macros,grid`` at commit 0b8bac5 passed placement, grid, macros, slack and
+power, and failed on these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Report
+     - Cause and fix
+   * - electrical
+     - ``slew/func/SS: 2 pins over; worst rebuffer3875/A 0.3307 ns (at most 0.32), _48400_/Y 0.3251 ns``
+     - The ECO lists pins over 300 ps in OpenROAD's timer on the flow's extraction, which put these two under it.
+       The ECO now lists from 270 ps.
+   * - ir
+     - ``drop/VDD: 1.9269 % (at most 1.5), 13.5 mV at g_group[3].u_stamp_queue...g_bank[0]``; VSS 1.69%
+     - The stamp queues at the west end of the spine stand up to 24 um from the nearest bump of their rail on the
+       one bump row that runs along the SRAMs' centre line. Two rows now stand over the SRAM row, 20 um apart, so
+       that a bump of each rail lies within about 15 um of every SRAM.
+
+The clocks check had not reported when the layout was rebuilt for B13. The project's checks passed on this layout
+but for the spine's starting utilization, 31.6% against 52%.
+
+M2: equivalence proofs of the four survivors
+--------------------------------------------
+
+The block's mutant draw at ten tiles (``signoff run signoff/mtb.toml --only mutants``) leaves the same four
+survivors as M1, within the bars: 29 of 30 drawn over all modules and 17 of 20 in control logic are caught. Read
+from the draw's own list, the second of them inverts ``stage_done[3]`` as the enable of the reciprocal's
+``stage_sign``, which that enable takes from ``stage_done[0]``, rather than loading the register on another stage's
+valid as M1 describes it. ``make prove-mutants`` (``tools/mutants/``) compares each mutated tile RTL from reset with
+the unmutated tile's netlist, with the scan controls held at 0 and both resets free after the first. The lost reset
+of (a) is proved only under the stated assumption that the tile's gclk reset lasts at least two edges, which the
+reset tree's four stages give. The flow was seen to pass on the unmutated RTL and to fail on an inverted
+``tout_kind`` and on (a) with a one-edge reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Time
+   * - (a) ``u_fmul.s2_valid`` in tile 7 without its reset
+     - undecided (the checker found no relation for the mutated register)
+     - 1055 s
+   * - (b) ``stage_sign`` loaded on the inverted ``stage_done[0]``
+     - undecided
+     - 1048 s
+   * - (c) ``u_bounds.s1_x_high`` loaded without its valid
+     - undecided
+     - 1138 s
+   * - (d) the forced term removed from ``stamp_set`` of an input buffer entry
+     - undecided
+     - 1130 s
+   * - unmutated RTL against its netlist
+     - equivalent
+     - 13 s
+   * - ``tout_kind`` inverted
+     - not equivalent, at ``tout_kind`` in frame 4
+     - 54 s
+   * - (a) with a reset of one edge
+     - not equivalent, at ``tin_credit`` in frame 86
+     - 165 s
+
+Each undecided run ends with "no relation between the registers was found": every register but the mutated one is
+paired, and the mutated one needs a conditional relation that the checker's search does not find. No port-level
+test can kill these four by the arguments of M1, which the testbench's owner and the proofs' traces both support:
+(a) differs only after a one-edge reset that the reset tree never gives, and (b) to (d) only in registers that are
+overwritten before they are read. They stay survivors within the bars, argued and not proved.
+
+B13: two bump rows over the SRAMs, full sign-off
+------------------------------------------------
+
+The fixes of B12 in one rebuild: two bump rows over the SRAM row, 20 um apart about its centre line, and the ECO's
+slew list from 270 ps, which gave it 358 pins at SS to repair instead of 215. Placement and the routes below M9 came
+out as in B12 (the first detailed-route pass counted the same 127,933 violations, and the end none). ``signoff run
+signoff/mtb.toml --record`` at commit 9c370e6 took 39 minutes and gave SIGNOFF OPEN: 29 checks pass, and the static
+drop is open (excerpt in ``runs/excerpts/mtb_signoff_b13.txt``, figures in ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B12 (partial)
+     - B13
+   * - setup and hold, worst over modes and corners
+     - passed
+     - +49.1 ps, +6.6 ps
+   * - pins over their slew limit at SS
+     - 2
+     - 0
+   * - static drop, VDD and VSS
+     - 1.93%, 1.69%
+     - 1.65%, 1.58%
+   * - port skew, clock skew at the top's registers, clock slew
+     -
+     - 28.6 ps, 62.1 ps, 27.6 ps
+   * - power on the workload
+     - 
+     - 293.7 mW, 269.2 mW of it in the tiles and SRAMs
+
+Every SRAM now drops between 1.55% and 1.65%, the triangle queues' as much as the stamp queues', so the drop is no
+longer a matter of distance to the nearest bump. Over the worst SRAM, sign-off's current file shows its 5.7 mA
+passing through only 12 M6-to-M7 and 12 M5-to-M6 via sites of the SRAM's own straps. Flat timing with T5 (``make flat-timing``): the walker loop at +96.9 ps in all ten tiles, gclk insertion
+468.4 ps and skew 70.8 ps at SS, 287.3 ps and 50.5 ps at FF, worst hold +27.1 ps at SS and +8.4 ps at FF. The
+project's checks passed on this layout but for the spine's starting utilization (31.6%), among them the scan shift
+through all 386 chains and the four-state reset simulation (``runs/excerpts/project_checks_b13.txt``).
+
+B14: denser feeds over the SRAMs, partial sign-off
+--------------------------------------------------
+
+Two changes aimed at the via sites and the feed: the SRAMs' own M7 straps every 2.7 um instead of 5.4 um, and the
+two bump rows over the SRAM row with bumps 20 um apart instead of 30 um. The layout was built into a separate folder
+with six threads, beside B13's sign-off, and ``signoff run`` with a copy of the configuration that names its files
+and its bump pattern, ``--only power,ir,electrical,slack``, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B13
+     - B14
+   * - static drop, VDD
+     - 1.65%, 11.6 mV
+     - 1.26%, 8.8 mV
+   * - M6-to-M7 via sites over the worst SRAM
+     - 12
+     - 18
+   * - setup, hold
+     - +49.1 ps, +6.6 ps
+     - +56.1 ps, +1.8 ps
+   * - power
+     - 293.7 mW
+     - 293.8 mW
+
+The drop now meets the top's 1.5%. Hold fell to +1.8 ps at FF, on a scan input of an oversize assembler fed from the
+oversize port through two hold buffers across two column trees, which the ECO had taken to 8 ps in its own timer.
+The ECO's hold margin is now 12 ps. Electrical and setup passed. This layout, built with six threads, was not
+signed off in full: the flow's runs repeat exactly only at one thread count, and make builds with eight, so the
+full sign-off follows as B15 from a clean checkout.
+
+T6 and B15: make signoff from a clean checkout
+---------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone at commit 7b5a3e7 with an empty build folder: both
+levels through synthesis and layout with the flow's eight threads, the full sign-off of the tile and of the block,
+each with ``--record``, and the project's own checks. It took 87 minutes. The tile's layout came out
+byte-identical to T5's, and the tile gave SIGNOFF PASS with T5's figures (run T6). The block gave SIGNOFF PASS with
+30 checks (run B15, excerpt in ``runs/excerpts/mtb_signoff_b15.txt``, figures in ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B13
+     - B15
+   * - verdict
+     - OPEN (ir)
+     - PASS
+   * - setup and hold, worst over modes and corners
+     - +49.1 ps, +6.6 ps
+     - +54.2 ps, +3.3 ps
+   * - static drop, VDD and VSS
+     - 1.65%, 1.58%
+     - 1.26%, 1.19%
+   * - port skew, clock skew at the top's registers, clock slew
+     - 28.6 ps, 62.1 ps, 27.6 ps
+     - 30.0 ps, 59.5 ps, 30.4 ps
+   * - power on the workload
+     - 293.7 mW
+     - 293.8 mW
+   * - cells placed in the top
+     - 63,432
+     - 64,359
+
+The project's own checks in the same run passed but for the spine's starting utilization (31.6% against 52%, in
+the floorplan and targets checks): flat timing at SS with the walker loop at +96.9 ps in all ten tiles, gclk
+insertion 468.1 ps and skew 62.7 ps, hold +23.7 ps, and at FF insertion 291.4 ps, skew 50.1 ps and hold +4.5 ps;
+the scan shift through all 386 chains of the block and 32 of the tile; the four-state reset of both levels
+(``runs/excerpts/project_checks_b15.txt``). ``signoff run --release`` was not run, because the utilization target
+stays open. Commits after 7b5a3e7 change documents, records, comments, a picture rule and the wrapping of the
+clock tree repair in a hook proc, none of which changes a value or a step of the layout.

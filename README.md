@@ -4,69 +4,78 @@ Waitsburg-MTB is the microtriangle bound and stamp front end of a GPU raster eng
 889 ps). It takes assembled triangles on two 320-bit ports, projects and snaps each vertex to signed 16.8, clamps the
 subpixel bounding box to the scissor, tightens it against the MSAA sample region and sends boxes of up to four
 aligned 2x2 stamps to four stamp ports. Larger boxes leave whole on the oversize port, empty boxes are culled and
-triangles with w <= 0 are counted and dropped. Twelve hardened tiles (`mtb_tile`) do the arithmetic and stamping
-around a spine (`mtb`) that holds the triangle and stamp queues in 18 SRAMs, the distributor, the collector, the
-configuration ring and a 530-bit texture bus with exactly two register stages.
+triangles with w <= 0 are counted and dropped. Ten hardened tiles (`mtb_tile`) do the arithmetic and stamping in two
+rows of five around a spine (`mtb`) that holds the triangle and stamp queues in 18 SRAMs, the distributor, the
+collectors, the configuration ring and a 530-bit texture bus with exactly two register stages.
 
-<img src="doc/pictures/mtb.png" alt="routed block" width="465"> <img src="doc/pictures/mtb_tile.png" alt="routed tile" width="140">
+<img src="doc/pictures/mtb.png" alt="routed block" width="300"> <img src="doc/pictures/mtb_tile.png" alt="routed tile" width="110">
 
-The routed block, 465.3 x 375.8 um, with its twelve tiles around the spine (run B6 of `runs/runs.rst`), and one
-routed tile, 68.6 x 137.2 um (run T4).
+The routed block, 367.25 x 367.20 um, with its ten tiles around an 86.4 um spine (run B15 of `runs/runs.rst`), and
+one routed tile, 68.58 x 137.16 um (run T6).
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (T4). The block's last full sign-off (B6, commit 9f897be)
-passed every check but the static drop, which reads 3.9% on VDD at the spine's SRAMs against the top's 1.5% share.
-The spine's starting utilization also misses its target. Both stand in `signoff/pending`.
-
-The RTL is frozen at commit d08b97a. Later RTL changes need a reason from a report, a review or a failing test.
+**Status: both levels give SIGNOFF PASS; one target of the specification is open.** One `make signoff SIGNOFF_RECORD=--record` from a clean checkout at commit 7b5a3e7
+into an empty build folder (runs T6 and B15) gave SIGNOFF PASS for `mtb_tile` and SIGNOFF PASS (30 checks) for `mtb`. The
+project's own checks then passed but for one target of the specification, the spine's starting utilization, 31.6%
+against 52%, which three spine heights could not meet and which stays open in `signoff/pending`. So the design is
+not signed off. Release 1.0 is that commit and that run, made from the best routed database with this item open;
+`signoff run --release` was not run.
 
 ## Targets and results
 
-Figures of the tile come from `signoff run signoff/mtb_tile.toml --record` at commit d08b97a (run T4, excerpt in
-`runs/excerpts/mtb_tile_signoff.txt`). Figures of the block come from `signoff run signoff/mtb.toml --record` at
-commit 9f897be (run B6, excerpt in `runs/excerpts/mtb_signoff_b6.txt`) and from `make flat-timing targets-check`
-on the same layout with T4 (`runs/excerpts/flat_timing_ss.txt`, `flat_timing_ff.txt`). Recorded figures of both
-levels are in `runs/signoff.csv`.
+Figures come from the clean-checkout run at commit 7b5a3e7: `signoff run ... --record` of the tile (run T6,
+excerpt in `runs/excerpts/mtb_tile_signoff.txt`) and of the block (run B15, `runs/excerpts/mtb_signoff_b15.txt`),
+and the project's own checks on the same layouts (`runs/excerpts/flat_timing_ss.txt`, `flat_timing_ff.txt`,
+`project_checks_b15.txt`). Recorded figures of both levels are in `runs/signoff.csv`.
 
 | Target (specification) | Tile | Block | Run |
 |---|---|---|---|
-| gclk 889 ps setup at SS, 5% OCV, 27 ps uncertainty | +27.3 ps | +89.6 ps (sign-off), +21.3 ps flat | T4, B6 |
-| hold at FF and SS, 8 ps uncertainty | +9.2 ps | +3.9 ps at FF (sign-off), +9.7 ps flat | T4, B6 |
-| walker loop positive in every tile instance, flat | +96.9 ps alone | +96.9 ps in all twelve, flat at SS | T4, B6 |
-| gclk insertion at most 595 ps through both levels | 203 ps inside | 489.7 ps flat at SS | T4, B6 |
-| gclk skew at most 100 ps through both levels | 21.5 ps inside | 53.0 ps flat at SS, 47.9 ps at FF | T4, B6 |
-| throughput at least 1980 triangles per 1000 cycles | 1980.2 (bench, RTL) | 1980.2 (bench, RTL) | T4, B6 |
-| texture bus exactly two stages | | 2 (netlist trace) | B6 |
-| SLVT at most 25% of cells | 6.6% | 2.6% top, 6.0% block | T4, B6 |
-| static IR drop: tile 0.5%, top 1.5% | 0.30% | 3.93% VDD, 3.64% VSS (1.4% away from the SRAMs) | T4, B6 |
-| starting utilization: tile 58%, top 52% over the spine | 57.7% | 23.2% | T4, B6 |
-| channels between tiles at most 10 um | | 9.9 um | B6 |
-| chains of at most 300 flops | 269 longest | 292 longest | T4, B6 |
-| about 306,000 cells in all | 28,030 synthesized | 36,974 top, 372,870 block | T4, B6 |
+| gclk 889 ps setup at SS, 5% OCV, 27 ps uncertainty | +27.3 ps | +54.2 ps (sign-off), +21.3 ps flat | T6, B15 |
+| hold at FF and SS, 8 ps uncertainty | +9.2 ps | +3.3 ps (sign-off), +4.5 ps flat at FF | T6, B15 |
+| walker loop positive in every tile instance, flat | +96.9 ps alone | +96.9 ps in all ten, flat at SS | T6, B15 |
+| gclk insertion at most 595 ps through both levels | 203 ps inside | 468.1 ps flat at SS | T6, B15 |
+| gclk skew at most 100 ps through both levels | 21.5 ps inside | 62.7 ps flat at SS, 50.1 ps at FF | T6, B15 |
+| throughput at least 1650 triangles per 1000 cycles | 1659.0 (bench, RTL) | 1659.0 (bench, RTL) | T6, B15 |
+| die area at most 9,410 um2 (tile) and 135,000 um2 (block) | 9,406 | 134,856 | T6, B15 |
+| texture bus exactly two stages | | 2 (netlist trace) | B15 |
+| SLVT at most 25% of cells | 6.6% | 2.4% top, 5.9% block | T6, B15 |
+| static IR drop: tile 0.5%, top 1.5% | 0.30% | 1.26% VDD, 1.19% VSS | T6, B15 |
+| starting utilization: tile 58%, top 52% over the spine | 57.7% | **31.6%** (open) | T6, B15 |
+| channels between tiles at most 10 um | | 5.0 um | B15 |
+| chains of at most 300 flops | 269 longest | 269 longest | T6, B15 |
+| about 306,000 cells in all | 28,030 synthesized | 33,185 top, 313,087 block | S2, B15 |
+
+The block's aspect is 1.00:1, not the 3:2 of the requirements, which belongs to rows of six tiles. Ten 1:2 tiles in
+two rows of five are 1.41:1 before any spine, and 3:2 at the spine's height would need 551 um of width, far over the
+die area of the specification. The texture bus ports therefore sit in the middle of the west and east edges, on the
+spine (`doc/integration.rst`).
 
 ## Closed and open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and vector sets, the RTL of both levels, the
-testbench with twelve runs, the tile, which passes every sign-off check, and at the block every sign-off check but
-the static drop: function (bench, coverage, mutants, gate-level simulation, equivalence, RTL match, crossings),
-layout (placement, macros, grid, routing, power, DRC, LVS) and timing (slack in both modes at every corner, clocks,
-electrical, constraints and exceptions), with the levels check on T4. Flat timing through both levels passes:
-gclk skew and insertion meet their targets since the top's clock trees are balanced one by one (B4).
+Closed:
 
-Open, each in `signoff/pending` with its figure:
+- Ten tiles: the top's RTL with stamp ports serving 3, 2, 3 and 2 tiles, the testbench with a check that every port
+  carries items of each of its tiles and the review case V1, the workload at 1659 per 1000 cycles, and the plan's
+  trace of the lost 0.5% to the collectors of the three-tile groups.
+- The tile: SIGNOFF PASS on the ten-tile bench (T5, T6), with a layout byte-identical to the frozen one.
+- The block: SIGNOFF PASS (B15) on a floorplan for two rows of five, derived in `doc/plan.rst` from a measured track
+  budget through three spine heights, with each SRAM's supply designed in (drop 1.26% against the top's 1.5%).
+- The project's own checks on B15 and T6: flat timing, scan shift through all 386 chains, four-state reset, and
+  the floorplan and targets checks but the spine's utilization.
+- `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, the walker loop report
+  and a manifest, with the integration notes in `doc/integration.rst`.
+- One `make signoff` from a clean checkout into an empty build folder (T6, B15), and CI on a clean clone.
 
-- Static drop at the block: 3.93% on VDD against the top's 1.5% in B6, at the spine's SRAMs, whose 4 mW each come
-  up through a few M6 to M7 via sites; the logic around them drops 1.4%. The grid of B5 dropped 9.5%, and B6's
-  denser M7 to M9 straps and bump feeds took that to 3.9%. The flow now also gives each SRAM M6 and M7 straps of
-  its own (commit 240a273), which a partial sign-off of that layout (B7, power and drop only) read at 1.85%
-  on VDD and 1.54% on VSS. DRC, LVS and timing have not been run on it, so `make signoff` now builds a layout that
-  differs from the recorded B6 by the SRAMs' straps and the ECO that follows.
-- The spine is 95 um tall to carry the 3,250 tracks that cross an SRAM column, which leaves it at 23.2% starting
-  utilization against the 52% of the specification. 47.5 um overflowed global routing and 75.6 um left 14,877
-  detailed-route violations.
-- The throughput meets its goal by 0.2 triangles per 1000 cycles, with the cause of the last 1% untraced.
-- The block has 373,000 synthesized cells against about 306,000 planned. Ten tiles would come nearer but cannot
-  reach the rate of 1980, so NUM_TILES stays 12.
-- Four mutants of the block's last draw are argued equivalent in `runs/runs.rst` (M1) without a formal proof.
+Open:
+
+- Spine starting utilization (`targets_check`, `floorplan_check` in `signoff/pending`): 31.6% against the 52% of the
+  specification. The spine follows the top's track budget, not its cells: 58.32 um overflowed global routing (B8),
+  66.96 um left 25,319 detailed-route violations (B9), and 86.4 um, the most the die area allows with 5 um channels,
+  routes clean (B12 to B15).
+- Four mutant survivors of the block are argued equivalent and not proved; the equivalence checker left all four
+  undecided (`runs/runs.rst`, M2). They lie within the mutant bars.
+- The coupling of the top's wires over the tiles onto the walker loop is not estimated; the loop's 96.9 ps is its
+  only cover (design review V2).
+- Hold at the block is thin: +3.3 ps in sign-off at FF, +4.5 ps in flat timing.
 
 ## Building and testing
 
@@ -79,22 +88,23 @@ equivalence tools are named, with versions and the step each runs, in `tools/REA
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
 | `make ci` | model self-check, testbench with mutants and coverage at both levels, the tile through placement with its checks, their bad inputs, equivalence of the placed netlist, early sign-off of both levels, floorplan targets; closes with `ci: N passed, M failed` |
 | `make cases` | regenerates the vector sets from the model |
-| `make pnr-tile`, `make pnr-top` | each level to GDS and hand-off views |
+| `make pnr-tile`, `make pnr-top` | each level to GDS |
+| `make handoff` | the hand-off views of both levels, the walker loop report and the manifest, in `build/handoff/` |
 | `make floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check` | the project's own checks (`scripts/README.rst`) |
-| `make signoff` | full sign-off of the tile, then the block, then the project's own checks |
+| `make signoff` | every level from the committed files to GDS, the full sign-off of the tile, then the block, then the project's own checks |
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | plan (specification, floorplan, clocking), interface, design review, integration notes |
+| `doc/` | plan (specification, floorplan, clocking), interface, design review, integration notes, pictures |
 | `rtl/` | SystemVerilog, one module per file; `rtl/model/` the SRAM's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench |
 | `tests/` | vector sets (`cases/`) and unit tests of the arithmetic and the tile (`units/`) |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, GDS and view scripts |
-| `scripts/` | the project's own checks and the CI driver |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, view and hand-off scripts |
+| `scripts/` | the project's own checks, the hand-off reports and the CI driver |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, records, report excerpts and recorded figures |
-| `tools/` | tool-specific make include, synthesis script and versions |
+| `tools/` | tool-specific make include, synthesis script, hooks, mutant proofs and versions |
