@@ -886,7 +886,7 @@ signed off in full: the flow's runs repeat exactly only at one thread count, and
 full sign-off follows as B15 from a clean checkout.
 
 T6 and B15: make signoff from a clean checkout
----------------------------------------------
+----------------------------------------------
 
 ``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone at commit 7b5a3e7 with an empty build folder: both
 levels through synthesis and layout with the flow's eight threads, the full sign-off of the tile and of the block,
