@@ -63,7 +63,9 @@ Closed:
   the floorplan and targets checks but the spine's utilization.
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, the walker loop report
   and a manifest, with the integration notes in `doc/integration.rst`.
-- One `make signoff` from a clean checkout into an empty build folder (T6, B15), and CI on a clean clone.
+- One `make signoff` from a clean checkout into an empty build folder (T6, B15), and CI on a clean clone with an
+  empty HOME (`ci: 3 passed, 0 failed` at commit c96ff99, 12.5 minutes; later commits change no file that CI
+  reads but documents and records).
 
 Open:
 
@@ -91,7 +93,7 @@ equivalence tools are named, with versions and the step each runs, in `tools/REA
 | `make pnr-tile`, `make pnr-top` | each level to GDS |
 | `make handoff` | the hand-off views of both levels, the walker loop report and the manifest, in `build/handoff/` |
 | `make floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check` | the project's own checks (`scripts/README.rst`) |
-| `make signoff` | every level from the committed files to GDS, the full sign-off of the tile, then the block, then the project's own checks |
+| `make signoff` | every level from the committed files to GDS, the full sign-off of the tile, then the block, then the project's own checks; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`, after a change that moves them (about 90 minutes on 15 cores) |
 
 ## Layout of the repository
 
