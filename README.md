@@ -64,8 +64,7 @@ Closed:
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, the walker loop report
   and a manifest, with the integration notes in `doc/integration.rst`.
 - One `make signoff` from a clean checkout into an empty build folder (T6, B15), and CI on a clean clone with an
-  empty HOME (`ci: 3 passed, 0 failed` at commit c96ff99, 12.5 minutes; later commits change no file that CI
-  reads but documents and records).
+  empty HOME (`ci: 3 passed, 0 failed` at commit fe0832a, 11.6 minutes).
 
 Open:
 
