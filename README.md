@@ -62,7 +62,8 @@ Closed:
 - The project's own checks on B15 and T6: flat timing, scan shift through all 386 chains, four-state reset, and
   the floorplan and targets checks but the spine's utilization.
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, the walker loop report
-  and a manifest, with the integration notes in `doc/integration.rst`.
+  and a manifest, with the integration notes in `doc/integration.rst`. It built all 23 views in the clean checkout
+  of B15 after `make signoff`.
 - One `make signoff` from a clean checkout into an empty build folder (T6, B15), and CI on a clean clone with an
   empty HOME (`ci: 3 passed, 0 failed` at commit fe0832a, 11.6 minutes).
 
