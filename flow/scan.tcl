@@ -90,8 +90,9 @@ proc port_behind {net} {
 }
 
 # order of a chain
-# down the west half, back up the east half
-proc order_stripe {flops} {
+# Both ends face north by default: down the west half and back up the east half. Facing south, the chain runs
+# up the west half and back down the east half.
+proc order_stripe {flops {ends north}} {
     set xs [lsort -real [lmap flop $flops { lindex [$flop getLocation] 0 }]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set west {}
@@ -104,11 +105,13 @@ proc order_stripe {flops} {
             lappend east [list $y $flop]
         }
     }
+    set down [expr {$ends eq "north" ? "-decreasing" : "-increasing"}]
+    set up [expr {$ends eq "north" ? "-increasing" : "-decreasing"}]
     set order {}
-    foreach item [lsort -real -decreasing -index 0 $west] {
+    foreach item [lsort -real $down -index 0 $west] {
         lappend order [lindex $item 1]
     }
-    foreach item [lsort -real -increasing -index 0 $east] {
+    foreach item [lsort -real $up -index 0 $east] {
         lappend order [lindex $item 1]
     }
     return $order

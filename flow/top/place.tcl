@@ -53,30 +53,6 @@ proc column_of_x {x} {
     return $column
 }
 
-# a stripe that runs north up its west half and back south down its east half, so that both ends face the ports
-proc order_stripe_south {flops} {
-    set xs [lsort -real [lmap flop $flops { lindex [$flop getLocation] 0 }]]
-    set middle [lindex $xs [expr {[llength $xs] / 2}]]
-    set west {}
-    set east {}
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
-        if {$x < $middle} {
-            lappend west [list $y $flop]
-        } else {
-            lappend east [list $y $flop]
-        }
-    }
-    set order {}
-    foreach item [lsort -real -increasing -index 0 $west] {
-        lappend order [lindex $item 1]
-    }
-    foreach item [lsort -real -decreasing -index 0 $east] {
-        lappend order [lindex $item 1]
-    }
-    return $order
-}
-
 # Each column gets chains in proportion to its scan flops, at least enough for them at chain_max, numbered from west
 # to east; the rclk chain stays in its own column.
 proc split_columns {flops count} {
@@ -120,7 +96,7 @@ proc split_columns {flops count} {
         for {set j 0} {$j < $share} {incr j} {
             set first [expr {$j * $total / $share}]
             set last [expr {($j + 1) * $total / $share - 1}]
-            lappend chains [order_stripe_south [lrange $sorted $first $last]]
+            lappend chains [order_stripe [lrange $sorted $first $last] south]
             lappend ::chain_columns $column
         }
         puts "scan: $total flops of column $column in $share chains"
