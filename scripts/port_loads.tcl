@@ -1,8 +1,4 @@
-set design $::env(DESIGN)
-set report_file $::env(REPORT)
-set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : ""}]
-set faults {}
-set lines {}
+source [file join [file dirname [info script]] port_setup.tcl]
 
 proc note {text} {
     lappend ::lines $text
@@ -15,33 +11,10 @@ proc fault {text} {
 
 proc finish {} {
     set view [expr {$::model eq "" ? "block" : "model"}]
-    if {[llength $::faults]} {
-        set verdict "FAIL port loads $view: [llength $::faults] failed ([join [lrange $::faults 0 9] {; }])"
-    } else {
-        set verdict "PASS port loads $view: [llength $::lines] checks timed"
-    }
-    file mkdir [file dirname $::report_file]
-    set file [open $::report_file w]
-    puts $file [join $::lines \n]
-    puts $file $verdict
-    close $file
-    puts $verdict
-    exit [expr {[llength $::faults] > 0}]
+    report_verdict "port loads $view" [lrange $::faults 0 9] "[llength $::lines] checks timed"
 }
 
-foreach path [concat $::env(LIB_FILES) $::env(NETLISTS) [lmap {instance spef} $::env(SPEFS) { set spef }] $model \
-        $::env(PORTS_FILE)] {
-    if {![file isfile $path]} {
-        fault "missing $path"
-    }
-}
-if {[llength $faults]} {
-    finish
-}
-
-if {[info exists ::env(THREADS)]} {
-    set_thread_count $::env(THREADS)
-}
+check_inputs $::env(PORTS_FILE)
 
 # ports and their checks
 set file [open $::env(PORTS_FILE)]
@@ -61,68 +34,12 @@ if {![dict size $checked]} {
 # design
 # The block is the final netlist with its SPEF and the tile as its Liberty model, as the model was written from
 # it. The model stands alone in a wrapper of the design's ports.
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-if {$model eq ""} {
-    foreach netlist $::env(NETLISTS) {
-        read_verilog $netlist
-    }
-    link_design $design
-    foreach {instance spef} $::env(SPEFS) {
-        if {$instance eq "."} {
-            read_spef $spef
-        } else {
-            set cells [get_cells -quiet $instance]
-            if {![llength $cells]} {
-                fault "no instance matches $instance for $spef"
-            }
-            foreach cell $cells {
-                read_spef -path [get_full_name $cell] $spef
-            }
-        }
-    }
-} else {
-    read_liberty $model
-    file mkdir [file dirname $report_file]
-    set file [open [lindex $::env(NETLISTS) end]]
-    set header [read $file 200000]
-    close $file
-    set declarations [regexp -all -inline -line {^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+)\s*;} $header]
-    set names [lmap {line direction range name} $declarations { set name }]
-    set wrapper [file join [file dirname $report_file] ${design}_loads_wrapper.v]
-    set file [open $wrapper w]
-    puts $file "module ${design}_wrapper ([join $names {, }]);"
-    foreach {line direction range name} $declarations {
-        puts $file "  $direction $range $name;"
-    }
-    puts $file "  $design u_model ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
-    puts $file "endmodule"
-    close $file
-    read_verilog $wrapper
-    link_design ${design}_wrapper
-}
+read_design [file join [file dirname $report_file] ${design}_loads_wrapper.v]
 
 # constraints
 # The clocks, derates and case analysis of the functional constraints. The clock ports keep no driver, as in the
 # session that wrote the model, so that only the data side differs between drivers.
-set corner $::env(CORNER)
-create_clock -name gclk -period 889 [get_ports gclk]
-create_clock -name rclk -period 10000 [get_ports rclk]
-set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-set sram [get_lib_cells -quiet */fakeregfile_128x64]
-if {[llength $sram]} {
-    lassign [dict get {ss {1.5 0.9} tt {1.1 0.9} ff {1.1 0.7}} $corner] late early
-    set_timing_derate -cell_delay -late $late $sram
-    set_timing_derate -cell_delay -early $early $sram
-}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+constrain_design
 set_load 4 [all_outputs]
 
 set ports {}

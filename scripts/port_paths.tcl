@@ -1,8 +1,4 @@
-set design $::env(DESIGN)
-set report_file $::env(REPORT)
-set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : ""}]
-set faults {}
-set lines {}
+source [file join [file dirname [info script]] port_setup.tcl]
 
 proc note {text} {
     lappend ::lines $text
@@ -16,75 +12,14 @@ proc fault {text} {
 
 proc finish {} {
     set view [expr {$::model eq "" ? "flat" : "model"}]
-    if {[llength $::faults]} {
-        set verdict "FAIL port paths $view: [llength $::faults] failed ([join $::faults {; }])"
-    } else {
-        set verdict "PASS port paths $view: [llength $::env(PORTS)] ports timed"
-    }
-    file mkdir [file dirname $::report_file]
-    set file [open $::report_file w]
-    puts $file [join $::lines \n]
-    puts $file $verdict
-    close $file
-    puts $verdict
-    exit [expr {[llength $::faults] > 0}]
+    report_verdict "port paths $view" $::faults "[llength $::env(PORTS)] ports timed"
 }
 
-foreach path [concat $::env(LIB_FILES) $::env(NETLISTS) [lmap {instance spef} $::env(SPEFS) { set spef }] $model] {
-    if {![file isfile $path]} {
-        fault "missing $path"
-    }
-}
-if {[llength $faults]} {
-    finish
-}
-
-if {[info exists ::env(THREADS)]} {
-    set_thread_count $::env(THREADS)
-}
+check_inputs
 
 # design
-# Flat, the netlists of every level are linked and each SPEF is read at the instance path given with it. With a
-# model, a wrapper of the design's own ports holds the design as one cell of that Liberty.
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-if {$model eq ""} {
-    foreach netlist $::env(NETLISTS) {
-        read_verilog $netlist
-    }
-    link_design $design
-    foreach {instance spef} $::env(SPEFS) {
-        if {$instance eq "."} {
-            read_spef $spef
-        } else {
-            set cells [get_cells -quiet $instance]
-            if {![llength $cells]} {
-                fault "no instance matches $instance for $spef"
-            }
-            foreach cell $cells {
-                read_spef -path [get_full_name $cell] $spef
-            }
-        }
-    }
-} else {
-    read_liberty $model
-    set file [open [lindex $::env(NETLISTS) end]]
-    set header [read $file 200000]
-    close $file
-    set declarations [regexp -all -inline -line {^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+)\s*;} $header]
-    set names [lmap {line direction range name} $declarations { set name }]
-    set wrapper [file join [file dirname $report_file] ${design}_wrapper.v]
-    set file [open $wrapper w]
-    puts $file "module ${design}_wrapper ([join $names {, }]);"
-    foreach {line direction range name} $declarations {
-        puts $file "  $direction $range $name;"
-    }
-    puts $file "  $design u_model ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
-    puts $file "endmodule"
-    close $file
-    read_verilog $wrapper
-    link_design ${design}_wrapper
+set names [read_design [file join [file dirname $report_file] ${design}_wrapper.v]]
+if {$model ne ""} {
     note "model $model in a wrapper of [llength $names] ports"
 }
 
@@ -92,23 +27,7 @@ if {$model eq ""} {
 # Both views get the same clocks, derates, drivers and loads, and a delay of 0 outside on every port timed, so the
 # difference between their slacks is the model's own. The SRAM's derates are those of the corner, as in the
 # block's constraints.
-set corner $::env(CORNER)
-create_clock -name gclk -period 889 [get_ports gclk]
-create_clock -name rclk -period 10000 [get_ports rclk]
-set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-set sram [get_lib_cells -quiet */fakeregfile_128x64]
-if {[llength $sram]} {
-    lassign [dict get {ss {1.5 0.9} tt {1.1 0.9} ff {1.1 0.7}} $corner] late early
-    set_timing_derate -cell_delay -late $late $sram
-    set_timing_derate -cell_delay -early $early $sram
-}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+constrain_design
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
