@@ -213,6 +213,31 @@ proc check_legal_placement {} {
     }
 }
 
+# pins over their slew limit, each with its slack
+proc slew_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
+    set violators {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            lappend violators $pin $slack
+        }
+    }
+    return $violators
+}
+
+# the nets of pins or ports given by name
+proc nets_of {names} {
+    set nets {}
+    foreach name $names {
+        set object [get_pins -quiet $name]
+        if {$object eq ""} {
+            set object [get_ports $name]
+        }
+        dict set nets [get_full_name [get_nets -of_objects $object]] 1
+    }
+    return [dict keys $nets]
+}
+
 # reports
 proc report_stage {name {paths 5}} {
     global results_dir

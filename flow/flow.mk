@@ -175,7 +175,7 @@ top_inputs = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB
 	TYPICAL_LIB_FILES="$(TT_LIB_FILES)"
 top_stamp = @$(call stamp_update,sha256sum $(1); $(PNR) -version)
 
-.PHONY: top-scan top-cts top-global-route top-route top-eco top-final top-gds
+.PHONY: top-scan top-cts top-global-route top-route top-eco top-final top-gds detour-list
 
 top-scan: $(TOP_PNR)/3_scan.odb
 top-place: $(TOP_PNR)/4_place.odb
@@ -199,7 +199,7 @@ $(TOP_PNR)/3_scan.sha: $(TOP_PNR)/2_grid.odb FORCE
 	$(call top_stamp,$(TOP_PNR)/2_grid.sha $(TOP_SCRIPTS) flow/top/scan.tcl)
 
 $(TOP_PNR)/4_place.sha: $(TOP_PNR)/3_scan.odb FORCE
-	$(call top_stamp,$(TOP_PNR)/3_scan.sha $(TOP_SCRIPTS) flow/top/place.tcl)
+	$(call top_stamp,$(TOP_PNR)/3_scan.sha $(TOP_SCRIPTS) flow/top/place.tcl flow/top/detours_b18.txt)
 
 $(TOP_PNR)/5_cts.sha: $(TOP_PNR)/4_place.odb FORCE
 	$(call top_stamp,$(TOP_PNR)/4_place.sha $(TOP_SCRIPTS) flow/top/clock.tcl flow/top/cts.tcl $(FF_LIB_FILES) \
@@ -252,6 +252,14 @@ $(TOP_PNR)/6_3_eco.odb: $(TOP_PNR)/6_3_eco.sha
 
 $(TOP_PNR)/6_final.odb: $(TOP_PNR)/6_final.sha
 	$(call pnr_stage,top/final,$(top_inputs))
+
+# nets of a routed top that came out longer than their pins' spanning tree, which placement repairs for slew;
+# flow/top/detours_b18.txt was written so from the routed top of run B18
+DETOUR_DB ?= $(TOP_PNR)/6_2_route.odb
+DETOUR_SOURCE ?= $(DETOUR_DB)
+detour-list:
+	ROUTED_DB=$(DETOUR_DB) SOURCE="$(DETOUR_SOURCE)" MIN_RATIO=1.3 MIN_LENGTH=50 OUT=$(TOP_PNR)/detours.txt \
+	  $(PNR) -no_init -exit flow/top/detours.tcl
 
 # map of the global routes' use, from the segments that the stage writes
 $(TOP_PNR)/6_1_grt_congestion.png: $(TOP_PNR)/6_1_grt.odb flow/top/congestion.py

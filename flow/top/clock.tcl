@@ -78,3 +78,13 @@ proc report_tile_clocks {name corners} {
     close $file
     puts $text
 }
+
+# hold from the input ports
+# The repairs before the routed ECO hold paths from input ports to a wider margin than the rest, as the ECO does.
+# The difference comes off those ports' minimum input delay for the rest of the session.
+proc widen_port_hold {margin port_margin} {
+    set extra [expr {$port_margin - $margin}]
+    set_input_delay {*}$::gclk_edge -min [expr {-$extra}] \
+        [concat $::triangle_inputs $::credit_inputs $::bus_inputs $::test_inputs]
+    set_input_delay {*}$::rclk_edge -min [expr {-$extra}] [concat $::rclk_test_inputs $::ring_inputs]
+}

@@ -207,9 +207,14 @@ puts "clock: [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName
     [llength $tiles] tile pins on $column_count taps, $copies gate copies, $relocated gates moved to their registers"
 puts "clock: $moved registers on $column_count register roots"
 
-# The copies' enable and scan_en pins lie in other columns than the gates' own, so those nets are repaired again.
+# The copies' enable and scan_en pins lie in other columns than the gates' own, so those nets are repaired again,
+# with the wire length bound of placement. The test controls are freed from case analysis meanwhile: held, their
+# nets get no slew, and in run B18 the scan_en nets of the copies spanned up to 365 um and reached 1.4 ns of slew
+# at SS after routing.
 estimate_parasitics -placement
-repair_design_all_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_all_ports -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 foreach inst [$block getInsts] {
     if {[string match clock_trunk* [$inst getName]] || [string match clock_tap* [$inst getName]]} {
@@ -432,6 +437,7 @@ report_tile_clocks 5_cts_balanced {ss ff}
 # Setup is repaired at SS with a small margin for the routes to come. Hold is repaired at both corners with a
 # margin, since hold inside a tile reads a few ps worse in flat timing than its view tells.
 repair_timing -setup -setup_margin $setup_margin
+widen_port_hold $hold_margin $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_legal_placement

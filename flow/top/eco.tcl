@@ -74,11 +74,7 @@ foreach corner {ss ff} {
             set slew_limit [lindex $line 1]
             continue
         }
-        set pin [get_pins -quiet [lindex $line 0]]
-        if {$pin eq ""} {
-            set pin [get_ports [lindex $line 0]]
-        }
-        dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+        dict set slew_nets [nets_of [list [lindex $line 0]]] 1
     }
     close $file
 }
@@ -174,7 +170,12 @@ if {[dict size $needed] || [dict size $slew_nets]} {
             incr rerouted
         }
     }
-    puts "eco: $added hold buffers added, [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells in all, $rerouted nets to route"
+    set cells [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
+    puts "eco: $added hold buffers added, $cells cells in all, $rerouted nets to route"
+    if {$cells > $eco_cells_max || $rerouted > $eco_nets_max} {
+        fail "the ECO adds $cells cells and reroutes $rerouted nets, over its ceiling of $eco_cells_max and\
+            $eco_nets_max: the repairs belong ahead of detailed routing"
+    }
     global_route -end_incremental -congestion_report_file $results_dir/6_3_eco_congestion.rpt
     detailed_route -output_drc $results_dir/6_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
     # In a 73.44 um spine the incremental route stopped between 17 and 755 violations beside the SRAM pins of

@@ -82,6 +82,17 @@ set trunk_nets [lmap net [$block getNets] {
 # dropped the trunk's wider wires and detoured it, and the tiles' clock pins came 70 to 150 ps late (run B16).
 route_first M6-M7 [lmap name $trunk_nets { $block findNet $name }]
 
+# track reserve over the worst SRAM column, across the spine's rows
+set dbu [$block getDbUnitsPerMicron]
+set rows_y {}
+foreach row [$block getRows] {
+    lappend rows_y [[$row getBBox] yMin] [[$row getBBox] yMax]
+}
+set rows_y [lsort -integer $rows_y]
+set_global_routing_region_adjustment [list [lindex $track_reserve_x 0] [expr {double([lindex $rows_y 0]) / $dbu}] \
+    [lindex $track_reserve_x 1] [expr {double([lindex $rows_y end]) / $dbu}]] \
+    -layer $track_reserve_layer -adjustment $track_reserve
+
 # global route
 # The route must end without overflow: a top that does not route here will not route in detail.
 global_route -congestion_report_file $results_dir/6_1_grt_congestion.rpt -verbose
@@ -90,18 +101,42 @@ estimate_parasitics -global_routing
 report_corners 6_1_grt_routed {ss ff}
 report_tile_clocks 6_1_grt_routed {ss ff}
 
-
 # repair on the routes
 # The routes move setup and hold from the placement's estimate, so both are repaired again with the same margins,
-# and the cells that the repair moves or adds are routed anew. Slew, load and fanout were repaired at placement.
-# A second repair of them here buffers most nets that cross the tiles against crosstalk, which no limit asks for:
-# it took 42,000 buffers, resized the clock tree, and the hold repair and the route that followed failed.
+# and the cells that the repair moves or adds are routed anew. Slew, load and fanout were repaired at placement,
+# and only the nets over a slew limit are repaired again. A repair of every net here buffers most nets that cross
+# the tiles, which no limit asks for: it took 42,000 buffers, resized the clock tree, and the hold repair and the
+# route that followed failed.
 global_route -start_incremental
 # The routes move the top's trees apart (in run B8 the top's registers spread from 51 to 127 ps at SS), which
 # turned thousands of scan and SRAM inputs into hold misses, so the trees are evened out on the routes first.
 even_clock_trees $tree_skew
+
+# Nets over the routed ECO's slew limit on these routes are repaired here, every other net held, so that their
+# buffers are placed and routed with the rest. In run B18 the ECO had 346 pins over the cells' limit to repair
+# after detailed routing, and its routes did not close. The test controls are freed from case analysis meanwhile,
+# since their nets get no slew while held.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition $eco_slew_limit [current_design]
+set slew_nets [nets_of [dict keys [slew_violators]]]
+set before [llength [$block getInsts]]
+if {[llength $slew_nets]} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $slew_nets]
+    repair_design_all_ports
+    unset_dont_touch [get_nets *]
+}
+set_max_transition $cell_slew_limit [current_design]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "slew: [llength $slew_nets] nets over $eco_slew_limit ps repaired, [expr {[llength [$block getInsts]] - $before}] cells added"
+
 repair_timing -setup -setup_margin $setup_margin
+widen_port_hold $hold_margin $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+# Setup is repaired once more after hold: the hold buffers ahead of long beats cost up to 25 ps once rerouted, and
+# the ECO can repair hold but not setup.
+repair_timing -setup -setup_margin $setup_margin
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/6_1_grt_congestion.rpt
 

@@ -30,21 +30,17 @@ foreach end [find_timing_paths -path_delay min -slack_max [expr {max($eco_hold_m
 close $file
 puts "hold list $corner: $count endpoints below their margin"
 
-# pins over their slew limit, the test controls' nets among them
-# The limit is taken 50 ps below the cells' own 320 ps, since the ECO's new routes can add a few ps to a net that
-# was just inside it, and sign-off's own extraction read two pins at 325 and 331 ps that this timer put under
-# 300 ps (run B12). The list's first line gives that limit to the ECO.
-set slew_limit 270
+# pins over the ECO's slew limit, the test controls' nets among them
+# The list's first line gives that limit to the ECO. Sign-off's own extraction read two pins at 325 and 331 ps
+# that this timer put under 300 ps (run B12).
+set slew_limit $eco_slew_limit
 set_max_transition $slew_limit [current_design]
-with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
 set file [open $results_dir/6_3_slew_$corner.txt w]
 puts $file "limit $slew_limit"
 set count 0
-foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-        puts $file "$pin $slack"
-        incr count
-    }
+foreach {pin slack} [slew_violators] {
+    puts $file "$pin $slack"
+    incr count
 }
 close $file
 puts "slew list $corner: $count pins over their limit"

@@ -129,6 +129,48 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # layers of the crowded spine, where a 130 um bus segment reached 790 ps of slew in run B8.
 estimate_parasitics -placement
 repair_design_all_ports -max_wire_length $max_wire_length
+
+# nets that detoured in run B18
+# Their routes came out up to three times their pins' spanning tree, and the routed ECO could not route the slew
+# repairs that followed. Each net that reaches one of their load pins is repaired against the ECO's slew limit
+# divided by that ratio, one limit at a time, with every other net held.
+set block [ord::get_db_block]
+set limits {}
+set file [open $::env(FLOW_DIR)/top/$detour_list]
+foreach line [split [string trim [read $file]] \n] {
+    if {[string match #* $line]} continue
+    set ratio [lindex $line 0]
+    set limit [expr {max($detour_slew_floor, 10 * int($eco_slew_limit / $ratio / 10))}]
+    foreach load [lrange $line 4 end] {
+        set cut [string last / $load]
+        set inst [$block findInst [string range $load 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm [string range $load [expr {$cut + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $limits $name] || $limit < [dict get $limits $name]} {
+            dict set limits $name $limit
+        }
+    }
+}
+close $file
+set by_limit {}
+dict for {name limit} $limits {
+    dict lappend by_limit $limit $name
+}
+set before [llength [$block getInsts]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach limit [lsort -integer -decreasing [dict keys $by_limit]] {
+    set_max_transition $limit [current_design]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets [dict get $by_limit $limit]]
+    repair_design_all_ports
+    unset_dont_touch [get_nets *]
+}
+set_max_transition $cell_slew_limit [current_design]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "detours: [dict size $limits] nets repaired against [join [lsort -integer [dict keys $by_limit]] {, }] ps,\
+    [expr {[llength [$block getInsts]] - $before}] cells added"
 detailed_placement
 improve_placement
 

@@ -14,9 +14,10 @@ set spine_gap 1.0
 set utilization 0.52
 
 # spine
-# A multiple of the row step, or "ceiling" for the most that the die area ceiling leaves. 73.44 um routed clean,
-# but the ECO's repairs on it could not be routed (run B18), so the spine keeps the ceiling.
-set spine_height ceiling
+# A multiple of the row step, or "ceiling" for the most that the die area ceiling leaves. 73.44 um routed clean in
+# run B18, whose routed ECO then could not route its hold and slew repairs. Those repairs now come ahead of
+# detailed routing (timing repair below).
+set spine_height 73.44
 
 # macros in the spine
 set sram_halo 1.08
@@ -39,6 +40,11 @@ set north_stretch 200.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_restarts 6
+# Global routing leaves a share of M6 free over the SRAMs of the worst column (92.7 and 106.5 um across, 2,080
+# wires in run B18), where the last violations of B18's routes and its ECO's sat.
+set track_reserve_layer M6
+set track_reserve 0.15
+set track_reserve_x {85.0 114.0}
 
 # power grid
 set strap_m5 {0.12 0.072 4.32 1.08}
@@ -59,6 +65,9 @@ set sram_bump_pitch 20.0
 
 # placement and scan
 set max_wire_length 80
+# nets that came out longer than their pins' spanning tree in run B18, and the lowest slew limit that they get
+set detour_list detours_b18.txt
+set detour_slew_floor 130
 # The top's rclk flops take its last chain, as the constraints time them, and its gclk flops every chain before it.
 set place_density 0.65
 set chain_max 300
@@ -84,10 +93,18 @@ set balance_rounds 8
 set balance_sample 7
 
 # timing repair
+# Hold is repaired at the clock tree and at global route to the margins of the routed ECO, which keeps what
+# sign-off's own extraction reads a few ps below this flow's. A path from an input port has no common clock path
+# to cancel the difference on the trunk's long wires, so those paths get a wider margin.
 set setup_margin 5
-set hold_margin 10
-# hold left after extraction, which the ECO on the routed top repairs
-# Sign-off's own extraction reads hold a few ps below this flow's, and a path from an input port has no common clock
-# path to cancel the difference on the trunk's long wires, so those paths get a wider margin.
-set eco_hold_margin 12
-set eco_port_margin 20
+set hold_margin 12
+set port_hold_margin 20
+# The routed ECO takes the endpoints still under these margins after extraction, and the pins over a slew limit
+# 50 ps below the cells' own 320 ps, since its new routes can add a few ps to a net that was just inside it (run
+# B12). Its repairs must fit in the routed top, so it stops when they exceed a ceiling.
+set eco_hold_margin $hold_margin
+set eco_port_margin $port_hold_margin
+set cell_slew_limit 320
+set eco_slew_limit 270
+set eco_cells_max 150
+set eco_nets_max 600
