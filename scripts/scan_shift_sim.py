@@ -232,12 +232,18 @@ def main():
                 handle.write("`verilator_config\nhier_block -module \"mtb_tile\"\n")
             hierarchy = ["--hierarchical", config]
         build = os.path.join(args.out, "obj")
-        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        command = ["verilator", "--main", "--exe", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb", "-Mdir", build,
-                   "-j", str(args.threads), "--build-jobs", str(args.threads),
-                   "--MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-                   ] + hierarchy + [cells, bench] + netlists
+                   "-j", str(args.threads)] + hierarchy + [cells, bench] + netlists
         run(command, os.path.join(args.out, "compile.log"), timeout=args.timeout)
+
+        # Compile in a make of its own once the verilation has ended. The simulator's own parallel build of the
+        # hierarchical makefile verilates the tile twice into one folder while its library compiles, which once
+        # left a truncated tile header.
+        run(["make", "-C", build, "-f", "Vscan_shift_tb.mk", "-j", str(args.threads),
+             "OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"], os.path.join(args.out, "build.log"),
+            timeout=args.timeout)
+
         log_path = os.path.join(args.out, "run.log")
         run([os.path.join(build, "Vscan_shift_tb")], log_path, timeout=args.timeout)
 
