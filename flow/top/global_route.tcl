@@ -112,12 +112,12 @@ global_route -start_incremental
 # turned thousands of scan and SRAM inputs into hold misses, so the trees are evened out on the routes first.
 even_clock_trees $tree_skew
 
-# Nets over the routed ECO's slew limit on these routes are repaired here, every other net held, so that their
+# Nets over a slew limit under the routed ECO's are repaired on these routes, every other net held, so that their
 # buffers are placed and routed with the rest. In run B18 the ECO had 346 pins over the cells' limit to repair
 # after detailed routing, and its routes did not close. The test controls are freed from case analysis meanwhile,
 # since their nets get no slew while held.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_transition $eco_slew_limit [current_design]
+set_max_transition $grt_slew_limit [current_design]
 set slew_nets [nets_of [dict keys [slew_violators]]]
 set before [llength [$block getInsts]]
 if {[llength $slew_nets]} {
@@ -128,14 +128,15 @@ if {[llength $slew_nets]} {
 }
 set_max_transition $cell_slew_limit [current_design]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts "slew: [llength $slew_nets] nets over $eco_slew_limit ps repaired, [expr {[llength [$block getInsts]] - $before}] cells added"
+puts "slew: [llength $slew_nets] nets over $grt_slew_limit ps repaired, [expr {[llength [$block getInsts]] - $before}] cells added"
 
 repair_timing -setup -setup_margin $setup_margin
 widen_port_hold $hold_margin $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
-# Setup is repaired once more after hold: the hold buffers ahead of long beats cost up to 25 ps once rerouted, and
-# the ECO can repair hold but not setup.
-repair_timing -setup -setup_margin $setup_margin
+# Setup is repaired once more after hold, since the hold buffers ahead of long beats cost up to 25 ps once
+# rerouted and the ECO can repair hold but not setup. Only the cells of failing paths change: a repair of all cells
+# here took the hold slack of the bus inputs from 20 ps to 5 ps (run B27).
+repair_timing -setup -setup_margin $setup_margin -few_cells
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/6_1_grt_congestion.rpt

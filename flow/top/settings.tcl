@@ -93,17 +93,21 @@ set balance_rounds 8
 set balance_sample 7
 
 # timing repair
-# Hold is repaired at the clock tree and at global route to the margins of the routed ECO, which keeps what
-# sign-off's own extraction reads a few ps below this flow's. A path from an input port has no common clock path
-# to cancel the difference on the trunk's long wires, so those paths get a wider margin.
+# Hold is repaired at the clock tree and at global route to the margins of the routed ECO below, plus the 3 ps by
+# which extraction read hold under the global routes' estimate at the median of the ECO's list in run B27. Slew at
+# global route is repaired against a limit 30 ps under the ECO's, since extraction read the listed pins' slew 1.15
+# times the global routes' estimate at the median (B27).
 set setup_margin 5
-set hold_margin 12
-set port_hold_margin 20
-# The routed ECO takes the endpoints still under these margins after extraction, and the pins over a slew limit
-# 50 ps below the cells' own 320 ps, since its new routes can add a few ps to a net that was just inside it (run
-# B12). Its repairs must fit in the routed top, so it stops when they exceed a ceiling.
-set eco_hold_margin $hold_margin
-set eco_port_margin $port_hold_margin
+set hold_margin 15
+set port_hold_margin 23
+set grt_slew_limit 240
+# The routed ECO takes the endpoints under its margins after extraction, and the pins over a slew limit 50 ps below
+# the cells' own 320 ps, since its new routes can add a few ps to a net that was just inside it (run B12).
+# Sign-off's own extraction reads hold a few ps below this flow's, and a path from an input port has no common
+# clock path to cancel the difference on the trunk's long wires, so those paths get a wider margin. The ECO's
+# repairs must fit in the routed top, so it stops when they exceed a ceiling.
+set eco_hold_margin 12
+set eco_port_margin 20
 set cell_slew_limit 320
 set eco_slew_limit 270
 set eco_cells_max 150
