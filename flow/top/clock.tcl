@@ -88,3 +88,34 @@ proc widen_port_hold {margin port_margin} {
         [concat $::triangle_inputs $::credit_inputs $::bus_inputs $::test_inputs]
     set_input_delay {*}$::rclk_edge -min [expr {-$extra}] [concat $::rclk_test_inputs $::ring_inputs]
 }
+
+# cells and nets from the input ports up to the first registers
+proc input_cones {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port [concat $::triangle_inputs $::credit_inputs $::bus_inputs $::test_inputs $::rclk_test_inputs \
+            $::ring_inputs] {
+        lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+    }
+    set insts {}
+    set nets {}
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] ||
+                [dict exists $insts [$inst getName]]} continue
+            dict set insts [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [list [dict keys $insts] [dict keys $nets]]
+}

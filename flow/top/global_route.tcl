@@ -134,9 +134,15 @@ repair_timing -setup -setup_margin $setup_margin
 widen_port_hold $hold_margin $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 # Setup is repaired once more after hold, since the hold buffers ahead of long beats cost up to 25 ps once
-# rerouted and the ECO can repair hold but not setup. Only the cells of failing paths change: a repair of all cells
-# here took the hold slack of the bus inputs from 20 ps to 5 ps (run B27).
-repair_timing -setup -setup_margin $setup_margin -few_cells
+# rerouted and the ECO can repair hold but not setup. This repair sizes cells on paths that met too, which took the
+# hold of a bus input from 20 ps to 4.6 ps in run B27, so the cells and nets from the input ports to their first
+# registers are held meanwhile. Kept to failing paths alone, it left setup 52 to 90 ps short (B28, B29).
+lassign [input_cones] cone_insts cone_nets
+set_dont_touch [get_cells $cone_insts]
+set_dont_touch [get_nets $cone_nets]
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch [get_cells $cone_insts]
+unset_dont_touch [get_nets $cone_nets]
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/6_1_grt_congestion.rpt
