@@ -48,6 +48,60 @@ proc worst_hold {pin} {
     return $worst
 }
 
+# threshold flavours of a cell, slowest first
+# A cell and its flavours share their layout and pins, so a swap leaves every wire in place.
+set flavours {R L SL}
+proc footprint {master} {
+    regsub {_(R|L|SL)$} $master {} base
+    return $base
+}
+proc swap_flavour {cell step} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_)(R|L|SL)$} $master -> base flavour] || ![string match *_ASAP7_75t_* $master]} {
+        return 0
+    }
+    set index [expr {[lsearch $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return 0
+    }
+    set target [get_lib_cells -quiet */$base[lindex $::flavours $index]]
+    if {$target eq "" || [catch {replace_cell $cell [lindex $target 0]}]} {
+        return 0
+    }
+    return 1
+}
+proc worst_setup_through {pin} {
+    set paths [find_timing_paths -through $pin -path_delay max -scenes ss]
+    if {![llength $paths]} {
+        return inf
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# the combinational cells on an endpoint's worst hold path, nearest the endpoint first, with their output pins
+proc hold_path_cells {pin} {
+    set worst ""
+    foreach corner {ss ff} {
+        foreach end [find_timing_paths -to $pin -path_delay min -scenes $corner] {
+            if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+                set worst $end
+            }
+        }
+    }
+    set cells {}
+    if {$worst eq ""} {
+        return $cells
+    }
+    foreach point [get_property $worst points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output" || [get_property $point_pin is_port]} continue
+        set cell [get_cells -of_objects $point_pin]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+        set cells [linsert $cells 0 [list $cell $point_pin]]
+    }
+    return $cells
+}
+
 # endpoints and the slack that each needs
 set needed {}
 foreach corner {ss ff} {
@@ -93,8 +147,32 @@ if {[dict size $needed] || [dict size $slew_nets]} {
     }
     global_route -start_incremental
 
-    # Each endpoint gets delay buffers ahead of its pin, placed beside it, while setup at SS keeps its floor.
+    # Slew is repaired first by swapping each listed net's driver to the fastest flavour, which needs no new
+    # routes. The test controls are freed from case analysis here, since their nets are timed only then.
+    set swapped 0
+    if {[dict size $slew_nets]} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        set_max_transition $slew_limit [current_design]
+        foreach net [dict keys $slew_nets] {
+            foreach driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+                while {[swap_flavour $cell 1]} {
+                    incr swapped
+                }
+            }
+        }
+        set slew_nets {}
+        foreach net [nets_of [dict keys [slew_violators]]] {
+            dict set slew_nets $net 1
+        }
+    }
+    puts "eco: $swapped flavour swaps for slew, [dict size $slew_nets] nets still over $slew_limit ps"
+
+    # Each endpoint first gets the cells of its worst hold path swapped to slower flavours, nearest the endpoint
+    # first, and then delay buffers ahead of its pin, placed beside it, while setup at SS keeps its floor.
     set added 0
+    set slowed 0
     dict for {name gain} $needed {
         set cut [string last / $name]
         if {$cut < 0} {
@@ -102,11 +180,22 @@ if {[dict size $needed] || [dict size $slew_nets]} {
             continue
         }
         set pin [get_pins $name]
+        set start [worst_hold $pin]
+        foreach item [hold_path_cells $pin] {
+            lassign $item cell output
+            while {[worst_hold $pin] - $start < $gain && [swap_flavour $cell -1]} {
+                if {[worst_setup_through $output] < $eco_setup_floor ||
+                    [get_property $output slew_max] > $slew_limit} {
+                    swap_flavour $cell 1
+                    break
+                }
+                incr slowed
+            }
+        }
         set iterm [[$block findInst [string map {\\ ""} [string range $name 0 [expr {$cut - 1}]]]] \
             findITerm [string map {\\ ""} [string range $name [expr {$cut + 1}] end]]]
         set box [$iterm getBBox]
         set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-        set start [worst_hold $pin]
         for {set count 0} {$count < $eco_buffers_max} {incr count} {
             if {[worst_hold $pin] - $start >= $gain} break
             set setup [find_timing_paths -to $pin -path_delay max -scenes ss]
@@ -120,11 +209,8 @@ if {[dict size $needed] || [dict size $slew_nets]} {
         }
     }
 
-    # Slew is repaired on the listed nets alone, every other net being held. The test controls are freed from
-    # case analysis here, since their nets are timed only then.
+    # The nets still over the slew limit are repaired alone, every other net being held.
     if {[dict size $slew_nets]} {
-        unset_case_analysis [get_ports {scan_en test_mode}]
-        set_max_transition $slew_limit [current_design]
         set_dont_touch [get_nets *]
         unset_dont_touch [get_nets [dict keys $slew_nets]]
         repair_design_all_ports
@@ -133,8 +219,8 @@ if {[dict size $needed] || [dict size $slew_nets]} {
 
     set held {}
     foreach inst [$block getInsts] {
-        if {[dict exists $old_insts [$inst getName]] && [dict get $old_insts [$inst getName]] eq
-                [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $old_insts [$inst getName]] && [footprint [dict get $old_insts [$inst getName]]] eq
+                [footprint [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -149,7 +235,8 @@ if {[dict size $needed] || [dict size $slew_nets]} {
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]} continue
+        if {[dict exists $old_insts $name] && [footprint [dict get $old_insts $name]] eq
+            [footprint [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -171,7 +258,7 @@ if {[dict size $needed] || [dict size $slew_nets]} {
         }
     }
     set cells [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
-    puts "eco: $added hold buffers added, $cells cells in all, $rerouted nets to route"
+    puts "eco: $slowed flavour swaps and $added buffers for hold, $cells cells in all, $rerouted nets to route"
     if {$cells > $eco_cells_max || $rerouted > $eco_nets_max} {
         fail "the ECO adds $cells cells and reroutes $rerouted nets, over its ceiling of $eco_cells_max and\
             $eco_nets_max: the repairs belong ahead of detailed routing"

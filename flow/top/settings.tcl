@@ -93,14 +93,13 @@ set balance_rounds 8
 set balance_sample 7
 
 # timing repair
-# Hold is repaired at the clock tree and at global route to the margins of the routed ECO below, plus the 3 ps by
-# which extraction read hold under the global routes' estimate at the median of the ECO's list in run B27. Slew at
-# global route is repaired against a limit 30 ps under the ECO's, since extraction read the listed pins' slew 1.15
-# times the global routes' estimate at the median (B27).
+# Hold is repaired at the clock tree and at global route to the routed ECO's own margins below, and slew at global
+# route to the ECO's limit. With 3 ps more hold margin and slew at 240 ps there, 1,596 slew buffers and the hold
+# buffers left the beats and the bus outputs 90 to 168 ps short of setup (runs B28, B30).
 set setup_margin 5
-set hold_margin 15
-set port_hold_margin 23
-set grt_slew_limit 240
+set hold_margin 12
+set port_hold_margin 20
+set grt_slew_limit 270
 # The routed ECO takes the endpoints under its margins after extraction, and the pins over a slew limit 50 ps below
 # the cells' own 320 ps, since its new routes can add a few ps to a net that was just inside it (run B12).
 # Sign-off's own extraction reads hold a few ps below this flow's, and a path from an input port has no common
