@@ -70,6 +70,31 @@ proc swap_flavour {cell step} {
     }
     return 1
 }
+# the next larger drive of a cell in its own flavour, or nothing
+proc larger_drive {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_(R|L|SL))$} $master -> family suffix]} {
+        return ""
+    }
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set best ""
+    foreach candidate [get_lib_cells -quiet */${family}x*$suffix] {
+        set name [get_property $candidate name]
+        if {![regexp "^${family}x\[0-9p\]+f?$suffix\$" $name] || [get_property $candidate dont_use]} continue
+        set size [get_property $candidate area]
+        if {$size > $area && ($best eq "" || $size < [get_property $best area])} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+proc net_slew {net} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
 proc worst_setup_through {pin} {
     set paths [find_timing_paths -through $pin -path_delay max -scenes ss]
     if {![llength $paths]} {
@@ -168,6 +193,29 @@ if {[dict size $needed] || [dict size $slew_nets]} {
         }
     }
     puts "eco: $swapped flavour swaps for slew, [dict size $slew_nets] nets still over $slew_limit ps"
+
+    # Then the drivers still short grow to larger drives of their flavour, which reroutes their nets but adds no
+    # cell, as long as setup keeps its floor.
+    set grown 0
+    foreach net [dict keys $slew_nets] {
+        foreach driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            while {[net_slew $net] > $slew_limit} {
+                set original [get_property $cell ref_name]
+                set larger [larger_drive $cell]
+                if {$larger eq "" || [catch {replace_cell $cell $larger}]} break
+                if {[worst_setup_through $driver] < $eco_setup_floor} {
+                    replace_cell $cell [lindex [get_lib_cells */$original] 0]
+                    break
+                }
+                incr grown
+            }
+        }
+        if {[net_slew $net] <= $slew_limit} {
+            dict unset slew_nets $net
+        }
+    }
+    puts "eco: $grown drives raised for slew, [dict size $slew_nets] nets still over $slew_limit ps"
 
     # Each endpoint first gets the cells of its worst hold path swapped to slower flavours, nearest the endpoint
     # first, and then delay buffers ahead of its pin, placed beside it, while setup at SS keeps its floor.
