@@ -28,6 +28,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 set eco_buffers_max 3
 set eco_setup_floor 40.0
 set eco_hold_cell BUFx2_ASAP7_75t_R
+# The repairs must fit in the routed top. An ECO of 561 cells and 1,225 nets routed clean on run B27's 73.44 um
+# top after a full route again from the guides, so the ECO stops before routing when it would exceed that.
+set eco_cells_max 600
+set eco_nets_max 1300
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -103,11 +103,8 @@ set grt_slew_limit 270
 # The routed ECO takes the endpoints under its margins after extraction, and the pins over a slew limit 50 ps below
 # the cells' own 320 ps, since its new routes can add a few ps to a net that was just inside it (run B12).
 # Sign-off's own extraction reads hold a few ps below this flow's, and a path from an input port has no common
-# clock path to cancel the difference on the trunk's long wires, so those paths get a wider margin. The ECO's
-# repairs must fit in the routed top, so it stops when they exceed a ceiling.
+# clock path to cancel the difference on the trunk's long wires, so those paths get a wider margin.
 set eco_hold_margin 12
 set eco_port_margin 20
 set cell_slew_limit 320
 set eco_slew_limit 270
-set eco_cells_max 150
-set eco_nets_max 600
