@@ -14,10 +14,11 @@ set spine_gap 1.0
 set utilization 0.52
 
 # spine
-# A multiple of the row step, or "ceiling" for the most that the die area ceiling leaves. 73.44 um routed clean in
-# run B18, whose routed ECO then could not route its hold and slew repairs. Those repairs now come ahead of
-# detailed routing (timing repair below).
-set spine_height 73.44
+# A multiple of the row step, or "ceiling" for the most that the die area ceiling leaves. With the repairs ahead of
+# detailed routing, 73.44 um routed clean and took its ECO (runs B27 and B31), but the routes left queue 0's read
+# data 23 ps short of setup before the ECO and 70 ps after it, and 75.60 um missed setup by 53 ps at global route
+# (B32), so the spine keeps the ceiling.
+set spine_height ceiling
 
 # macros in the spine
 set sram_halo 1.08
