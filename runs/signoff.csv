@@ -2,19 +2,19 @@ name,figure,value
 mtb,bench_tri_per_kcycle,1659
 mtb,bench_window_end_ns,5872.7
 mtb,bench_window_start_ns,2316.7
-mtb,cell_area_um2,10355.2
+mtb,cell_area_um2,10400.6
 mtb,core_area_um2,31357.5
 mtb,die_area_um2,134856
 mtb,excepted_endpoints,952
 mtb,exceptions,8
-mtb,hold_slack_ns,0.010992
+mtb,hold_slack_ns,0.010727
 mtb,max_delays_ns,10.889
 mtb,period_ns,0.889
-mtb,power_mw,294.082
-mtb,setup_slack_ns,0.06384
+mtb,power_mw,294.386
+mtb,setup_slack_ns,0.097585
 mtb,synth_cells,33185
-mtb,timed_endpoints,82856
-mtb,wire_length_um,1.38615e+06
+mtb,timed_endpoints,82854
+mtb,wire_length_um,1.38964e+06
 mtb_tile,bench_tri_per_kcycle,1659
 mtb_tile,bench_window_end_ns,5872.7
 mtb_tile,bench_window_start_ns,2316.7
