@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each fault
 below was fixed in the plan, and the last column names the test, assertion or run that shows the fix. Rows R1 to R12
 come from the first review and S1 to S5 from a second one. V1 to V5 come from the review of the revision to ten
-tiles, below. Test names refer to runs of the top-level testbench
+tiles, W1 to W5 and X1 to X4 from those of the revisions for releases 1.1 and 1.2, below. Test names refer to runs of the top-level testbench
 (``tb/mtb_tb.sv``, ``+test=NAME``).
 
 .. list-table::
@@ -240,9 +240,9 @@ the release.
        hold at FF on the tile's port paths.
      - M7 count per tile before such a run, detailed route of the band, and the coupling estimate for setup at SS
        and hold at FF
-     - passes: no lane left the spine, since both lanes stay held to M4 to M7, so the M7 count was not needed.
-       The coupling estimate (integration notes) keeps every check positive: the walker loop +75.3 ps at SS and
-       the hold of the tile's port paths +15.3 ps at FF in the worst instance
+     - M7 count and band route not run, because no lane left the spine (both lanes stay held to M4 to M7). The
+       coupling estimate was run on the release layout (integration notes) and keeps every check positive: the
+       walker loop +75.3 ps at SS and the hold of the tile's port paths +15.3 ps at FF in the worst instance
    * - W3
      - Every SRAM column carries the bus and both lanes, 1,172 wires, so at 58.32 um about 350 tracks are left
        for everything else.
@@ -269,3 +269,58 @@ the release.
      - passes: the floorplan check's ``top chains in columns`` holds every top chain inside its column with its
        ports, and fails on release 1.0's west-edge chains. The chains took 3.5% of the wire out of the spine (B16
        against B17). The scan shift on the release's layout is in the README
+
+Revision for release 1.2
+------------------------
+
+Release 1.2 signs off the smallest spine that closes with the repairs moved ahead of detailed routing. A review of
+the plan's first revision, which also served each lane to one half of the block, found the faults below. The result
+column refers to the runs of release 1.2 in ``runs/runs.rst`` (B27 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - X1
+     - Lanes by half hardly moves the worst column: at B18's worst column the lanes counted 430, since part of
+       each ran on M6 over its own row's edge, and the column would carry about 1,974 wires. The lane serving
+       tile 7 would also run west of the distributor.
+     - high
+     - Lanes by half is withdrawn. The 52% stays open with the count as its cause, and the spine is the smallest
+       that closes. Nothing under 70 um is tried until the plan names further groups to move.
+     - cut table of the release layout at global route, worst column, cited in the pending row with the runs of
+       the other moves
+     - done, and the fault stands: the release layout's cut table (B34, 86.40 um) puts 2,331 wires at its worst
+       SRAM column (193.8 um), and the 73.44 um layouts 2,040 and 2,041 (B27, B31). The pending row cites these
+       counts with the runs of the moves tried (B10, B17 and B18, B19), and lanes by half was not built
+   * - X2
+     - The early repairs aim at the wrong cause: the routed ECO's hold endpoints came from its own margins, not
+       from detours, and a slew repair of all global routes took 42,000 buffers and failed.
+     - high
+     - Hold is repaired at the clock tree and global route to the ECO's margins, slew is tightened at placement
+       only on the nets that detoured in B18, a track reserve is kept at the worst column, and the routed ECO has
+       a ceiling on the cells it adds and the nets it reroutes.
+     - the 73.44 um layout rebuilt with these repairs, its ECO routed clean, with its size in the run record
+     - done, the ECO's part passes and the spine does not close: the 73.44 um layout with these repairs routed
+       clean and its ECO of 252 cells and 605 nets routed clean (B31), against B18's 533 cells and 2,716
+       violations. Its routes left queue 0's read data 22.7 ps short of setup before the ECO and 69.8 ps after
+       the ECO's full route, so the release keeps 86.40 um, where the same flow's ECO took 29 cells and 68 nets
+       (B34)
+   * - X3
+     - Lane branches across the spine are invisible to the cut table, and would load queue 0's SRAM columns.
+     - high
+     - Withdrawn with X1. A later move that sends wires across the spine counts them per gcell first.
+     - none while no lane crosses the spine
+     - not run: no lane crosses the spine in release 1.2
+   * - X4
+     - The longer lane paths of lanes by half had no timing budget.
+     - medium
+     - Withdrawn with X1.
+     - none while the lanes stay by row
+     - not run: the lanes stay by row

@@ -36,8 +36,9 @@ Outline and pins
 
 The plan's floorplan section derives these sizes. The channels are the narrowest step of at least 5 um that keeps
 the tiles on the tracks of the top, and the spine takes the height that the specification's die area ceiling of
-135,000 um2 leaves, since the crossings of the SRAM row did not fit a smaller one with the repairs of the routed top.
-The LEF abstract in the hand-off carries the outline.
+135,000 um2 leaves, since on the smaller spines tried the routes over the SRAM row left a read path of triangle queue
+0 short of setup. The LEF abstract in the hand-off carries the outline, and release 1.2's is byte-identical to
+release 1.1's, so the outline and the pins below are unchanged.
 
 The block is square rather than the 3:2 of the requirements, because the requirements accept ten tiles and ten 1:2
 tiles in two rows of five are 1.41:1 before the spine is added. A 3:2 block at this height would be 551 um wide, far
@@ -442,10 +443,10 @@ the kit's extraction rules for that pair of layers, except where a shape on a la
 added capacitance becomes delay through each driver's Liberty tables at the slew and load of the flat timing report
 and through the wire resistance of the tile's SPEF. The block's signal wires count twice where the added delay hurts
 the check, as for a neighbour switching the other way, and not at all where it would help, while its supply shapes
-count once everywhere. The paths come from flat timing of the release's layouts (runs T7 and B26), the 200 worst
-walker paths and up to 1,200 hold paths of each kind in each instance (``runs/excerpts/coupling_b26.txt``).
+count once everywhere. The paths come from flat timing of the release's layouts (runs T8 and B34), the 200 worst
+walker paths and up to 1,200 hold paths of each kind in each instance (``runs/excerpts/coupling_b34.txt``).
 
-.. list-table:: Coupling of the block's wires onto the tile's paths, runs T7 and B26, slack in ps
+.. list-table:: Coupling of the block's wires onto the tile's paths, runs T8 and B34, slack in ps
    :header-rows: 1
 
    * - Paths
@@ -457,29 +458,29 @@ walker paths and up to 1,200 hold paths of each kind in each instance (``runs/ex
    * - walker loop, setup
      - SS
      - +96.9
-     - +75.3 (tile 6)
-     - +82.6
-     - -42.2 (tile 6)
+     - +75.1 (tile 7)
+     - +82.1
+     - -41.0 (tile 6)
    * - from the tile's inputs, hold
      - FF
-     - +29.1
-     - +15.3 (tile 8)
-     - +22.2
-     - -17.0 (tile 6)
+     - +32.8
+     - +19.6 (tile 8)
+     - +26.9
+     - -17.1 (tile 8)
    * - to the tile's outputs, hold
      - FF
-     - +27.9
-     - +29.5 (tile 2)
-     - +32.7
-     - -9.3 (tile 7)
+     - +33.4
+     - +32.9 (tile 2)
+     - +36.1
+     - -9.1 (tile 7)
    * - inside the tile, hold
      - FF
      - +10.0
-     - +5.0 (tile 7)
-     - +7.7
-     - -6.9 (tile 7)
+     - +5.1 (tile 8)
+     - +7.6
+     - -6.8 (tile 8)
 
-Every check stays positive. The walker loop keeps 75.3 ps at SS in its worst instance, and the thinnest hold is inside
+Every check stays positive. The walker loop keeps 75.1 ps at SS in its worst instance, and the thinnest hold is inside
 the tile, where the capture clock's branches run under the block's wires. These are upper estimates: on the nets of
 four paths of run B15, the flow's own extraction of the same geometry added only 35 to 51% of the estimate's
 capacitance. The estimate leaves out the coupling onto the block's own wires (the clock taps of tiles 2 and 7 run
@@ -519,7 +520,7 @@ At the block the ports are a triangle input to its first register (``tri0_data[0
 the texture bus into its first stage (``tex_in_data[0]``) and out of its second (``tex_out_data[0]``). None of these
 paths passes an SRAM, so none of the figures below is an estimate.
 
-.. list-table:: Block model minus flat timing, slack in ps, runs T7 and B26
+.. list-table:: Block model minus flat timing, slack in ps, runs T8 and B34
    :header-rows: 1
 
    * - Port
@@ -530,57 +531,57 @@ paths passes an SRAM, so none of the figures below is an estimate.
      - Hold, FF
    * - ``tri0_data[0]``
      - ``u_tri_queue0.pending_data[0]``
-     - -0.1
-     - -0.7
-     - +0.3
+     - -1.0
+     - -0.8
+     - +0.4
      - -0.5
    * - ``tri0_valid``
      - ``u_tri_queue0.u_input_gate.u_icg_column1``
-     - +0.6
-     - -0.7
+     - +0.7
+     - -0.8
      - +0.4
-     - -0.4
+     - -0.5
    * - ``stamp0_credit``
      - ``g_group[0].u_stamp_queue.credit_in``
      - +0.6
-     - -0.8
-     - +0.5
-     - -0.4
+     - -0.7
+     - +0.3
+     - -0.5
    * - ``tex_in_data[0]``
      - ``u_tex_stage1.out_data[0]``
-     - +1.0
-     - -0.9
+     - +0.7
+     - -0.5
      - +0.4
-     - -0.3
+     - -0.5
    * - ``tri0_ready``
      - ``u_tri_queue0.in_ready``
      - -1.1
-     - +0.2
-     - -0.7
-     - +0.3
+     - +0.4
+     - -0.8
+     - +0.4
    * - ``stamp0_valid``
      - ``g_group[0].u_stamp_queue.stamp_valid``
-     - -1.2
-     - +0.1
-     - -0.7
-     - +0.2
-   * - ``stamp0_data[0]``
-     - ``g_group[0].u_stamp_queue.stamp_data[0]``
      - -1.1
      - +0.2
      - -0.8
-     - +0.1
+     - +0.2
+   * - ``stamp0_data[0]``
+     - ``g_group[0].u_stamp_queue.stamp_data[0]``
+     - -1.2
+     - +0.3
+     - -0.9
+     - +0.2
    * - ``ovs_valid``
      - ``u_ovs_port.ovs_valid``
-     - -1.2
-     - +0.4
-     - -0.9
+     - -1.1
      - +0.3
+     - -0.8
+     - +0.2
    * - ``tex_out_data[0]``
      - ``u_tex_stage2.out_data[0]``
      - -1.0
      - +0.3
-     - -0.8
+     - -0.7
      - +0.3
 
 The block's first model, as written, timed each input path 4 to 9 ps later than flat timing (release 1.0), which is

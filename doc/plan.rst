@@ -690,6 +690,53 @@ with attempt 2's chains. A spine under 80 um needs fewer wires over the SRAM row
 before detailed routing, and not a different height. No spine under 60 um was tried, so the lane band of the review
 case W4 was never short.
 
+Release 1.2 rebuilt 73.44 um with the repairs ahead of detailed routing. Placement repairs the slew of the nets
+that came out over 1.3 times their pins' spanning tree in B18's routes, against 270 ps divided by that ratio. The
+clock tree stage repairs the ``scan_en`` nets of the clock gates' copies, which case analysis had hidden from every
+repair. Global route repairs slew on the nets over 270 ps alone and hold to the ECO's margins, keeps 15% of M6 free
+over the worst column, and holds the input ports' cones through its last setup repair. The ECO swaps threshold
+flavours and grows drives before it adds any buffer, and stops above 600 cells or 1,300 nets.
+
+.. list-table:: Spine attempts of release 1.2
+   :header-rows: 1
+
+   * - Run
+     - Spine
+     - Change
+     - Worst column
+     - Setup at global route
+     - Detailed route and ECO
+   * - B27
+     - 73.44 um
+     - repairs ahead of routing
+     - 2,040
+     - +11.0 ps
+     - clean in six calls; the ECO (561 cells, 1,225 nets) over its ceiling
+   * - B31
+     - 73.44 um
+     - input cones held, the ECO by swaps
+     - 2,041
+     - +18.2 ps
+     - clean in six calls; the ECO (252 cells, 605 nets) clean after a full route; setup -69.8 ps, hold -13.6 ps
+   * - B32
+     - 75.60 um
+     - as B31
+     - not counted
+     - -53.0 ps
+     - not tried
+   * - B34
+     - 86.40 um
+     - as B31
+     - 2,331
+     - +78.5 ps
+     - clean in three calls; the ECO (29 cells, 68 nets) clean in one
+
+The repairs did what the review asked of them: the 73.44 um ECO routed. The routes themselves did not hold timing.
+The read data of triangle queue 0 crosses the worst column from bank 4 to the slot registers over more than 400 um
+of wire, met setup by 18 ps at global route and missed by 23 ps on the detailed routes. With a further 47 ps
+lost in the ECO's full route, release 1.2 keeps 86.40 um. A smaller spine needs that read path shortened in
+the floorplan, with the queue's banks nearer its slot registers, before the height can fall.
+
 The die is 367.25 x 367.20 um, 134,856 um2, with an aspect of 1.00:1. The requirements' 3:2 belongs to rows of six
 tiles. Ten 1:2 tiles in two rows of five are 1.41:1 before any spine, and 3:2 at this height would need 551 um of
 width, far over the area ceiling, so the aspect follows from the tile count that the requirements accept.
