@@ -723,7 +723,7 @@ flavours and grows drives before it adds any buffer, and stops above 600 cells o
      - as B31
      - not counted
      - -53.0 ps
-     - not tried
+     - 7,020 violations in the sixth call, most on M6 over queue 1's banks, stopped
    * - B34
      - 86.40 um
      - as B31

@@ -21,7 +21,7 @@ passed but for the spine's starting utilization, 31.6% against 52%, which stays 
 design is not signed off and `signoff run --release` was not run. Release 1.2 moved the top's hold and slew repairs
 ahead of detailed routing and taught the ECO to repair by threshold swaps. At 73.44 um the layout then routed clean
 and its ECO routed too (run B31), but the routes left a read path of triangle queue 0 22.7 ps short of setup, and
-75.60 um missed setup at global route (B32), so the die stays at 134,856 um2 with the 86.40 um spine. On that spine
+75.60 um missed setup at global route and did not converge in detailed routing (B32), so the die stays at 134,856 um2 with the 86.40 um spine. On that spine
 the same flow met setup by 97.6 ps at sign-off, and its ECO shrank from 1,372 cells to 29. Commits after 0077ab9
 change documents, records, pictures and the pending rows only. Releases 1.1 (commit c4ffd00, runs T7 and B26) and
 1.0 (commit 7b5a3e7, runs T6 and B15) are still buildable from their commits.
@@ -80,8 +80,8 @@ Closed in release 1.2:
 - On the release layout: `make handoff` (23 views, manifest PASS), `make liberty-compare` (the block's inputs within
   1.0 ps of flat timing), `make coupling-estimate` (walker loop +75.1 ps at SS in the worst instance, every hold
   check positive) and flat timing of all ten instances (`doc/integration.rst`).
-- CI on a clean clone with an empty HOME: `ci: 3 passed, 0 failed` at commit 0077ab9 in 16.6 minutes, while the
-  release run shared the machine.
+- CI on a clean clone with an empty HOME: `ci: 3 passed, 0 failed` at commit bb57eab in 12.6 minutes, and at
+  0077ab9 in 16.6 minutes while the release run shared the machine.
 
 Open:
 
