@@ -168,3 +168,23 @@ $(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
 
 # proofs of the mutant survivors
 include tools/mutants/mutants.mk
+
+# synthesis of the patched tile for the ECO of release 1.3
+ECO_DIR ?= build/eco
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_TILE_NETLIST := $(ECO_SYNTH_DIR)/mtb_tile/synth.v
+
+.PHONY: eco-synth-tile eco-equiv-tile
+
+eco-synth-tile: $(ECO_TILE_NETLIST)
+
+$(ECO_SYNTH_DIR)/mtb_tile/inputs.sha: $(ECO_DIR)/src.applied FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum $(ECO_RTL_FILES) $(TILE_SDC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl $(SS_LIB_FILES); gatesyn --version)
+
+$(ECO_TILE_NETLIST): $(ECO_SYNTH_DIR)/mtb_tile/inputs.sha
+	rm -rf $(@D)/stages
+	SYNTH_TOP=mtb_tile SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=$(TILE_SDC) \
+	SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_MACRO_LIBS= SYNTH_BLACKBOX= THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/summary.txt
