@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
+
 
 SIGNOFF_OUT ?= build/signoff
 TOP_PICTURE_DEF ?= $(TOP_PNR)/6_final.def

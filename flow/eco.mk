@@ -1,0 +1,102 @@
+# included from the project's Makefile after flow/flow.mk and scripts/checks.mk; paths count from the project's root
+
+# release 1.3, a functional ECO on release 1.2's routed databases
+# The patches of eco/ apply in this order to a copy of the released sources under ECO_SRC. The released rtl/, tb/,
+# model/ and tests/cases/ stay as they are.
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch cases.patch tb.patch))
+ECO_BASE := rtl tb model tests/cases
+ECO_NEW_RTL := mtb_event_count.sv
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES)) $(addprefix $(ECO_SRC)/rtl/,$(ECO_NEW_RTL))
+
+.PHONY: eco-src eco-patch-check
+
+eco-src: $(ECO_DIR)/src.applied
+
+$(ECO_DIR)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,find $(ECO_BASE) -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES))
+
+# A patch that does not apply exactly, with no fuzz and no offset taken as a match, stops the build.
+define apply_patches
+	rm -rf $(1) && mkdir -p $(1)
+	tar -cf - $(ECO_BASE) | tar -xf - -C $(1)
+	for patch in $(2); do \
+	  echo "applying $$patch"; \
+	  patch -d $(1) -p1 -F0 -N -s --no-backup-if-mismatch -r - < $$patch \
+	    || { echo "ERROR: $$patch does not apply to release 1.2's sources"; exit 1; }; \
+	done
+endef
+
+$(ECO_DIR)/src.applied: $(ECO_DIR)/src.sha
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
+	touch $@
+
+# the apply stops on a patch whose context no longer matches the released sources
+eco-patch-check:
+	@rm -rf $(ECO_DIR)/patch_check && mkdir -p $(ECO_DIR)/patch_check
+	@if ( $(call apply_patches,$(ECO_DIR)/patch_check/tree,tests/faults/eco_stale_context.patch) ) \
+	  > $(ECO_DIR)/patch_check/apply.log 2>&1; then \
+	  echo "FAIL: the stale patch applied"; exit 1; fi
+	@grep -q "does not apply to release 1.2" $(ECO_DIR)/patch_check/apply.log \
+	  || { echo "FAIL: the apply stopped for another reason"; tail -5 $(ECO_DIR)/patch_check/apply.log; exit 1; }
+	@echo "PASS: $$(grep ERROR $(ECO_DIR)/patch_check/apply.log)"
+
+# tile
+# The ECO stage writes its database under the routing stage's name, so that the final stage, the GDS and the views
+# of the tile's own flow run on it unchanged.
+ECO_TILE_PNR := $(ECO_DIR)/pnr/mtb_tile
+ECO_TILE_VIEWS := $(ECO_TILE_PNR)/mtb_tile.lef $(foreach corner,ss tt ff,$(ECO_TILE_PNR)/mtb_tile_$(corner).lib)
+ECO_TILE_GDS := $(ECO_TILE_PNR)/6_final.gds
+eco_tile_inputs = $(subst $(TILE_NETLIST),$(ECO_TILE_NETLIST),$(tile_inputs))
+
+.PHONY: eco-tile eco-tile-route eco-tile-final
+
+eco-tile: $(ECO_TILE_VIEWS) $(ECO_TILE_GDS)
+eco-tile-route: $(ECO_TILE_PNR)/6_2_route.odb
+eco-tile-final: $(ECO_TILE_PNR)/6_final.odb
+
+$(ECO_TILE_PNR)/eco_edits.sha: $(ECO_TILE_NETLIST) $(TILE_PNR)/6_final.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp_update,sha256sum $(ECO_TILE_NETLIST) $(TILE_PNR)/6_final.sha flow/tile/eco_patch.py scripts/layout_db.py)
+
+$(ECO_TILE_PNR)/eco_edits.tcl: $(ECO_TILE_PNR)/eco_edits.sha
+	$(PYTHON) flow/tile/eco_patch.py --new $(ECO_TILE_NETLIST) --old $(TILE_PNR)/mtb_tile.v --platform $(PLATFORM_DIR) \
+	  --out $@ --summary $(ECO_TILE_PNR)/eco_patch.txt
+
+$(ECO_TILE_PNR)/6_2_route.sha: $(ECO_TILE_PNR)/eco_edits.tcl FORCE
+	$(call tile_stamp,$(ECO_TILE_PNR)/eco_edits.sha $(TILE_SCRIPTS) flow/tile/eco.tcl $(TILE_PNR)/scan_chains.txt)
+
+$(ECO_TILE_PNR)/6_2_route.odb: $(ECO_TILE_PNR)/6_2_route.sha
+	$(call pnr_stage,tile/eco,$(eco_tile_inputs) BASE_DB=$(TILE_PNR)/6_final.odb \
+	  BASE_CHAINS=$(TILE_PNR)/scan_chains.txt EDITS=$(ECO_TILE_PNR)/eco_edits.tcl)
+
+$(ECO_TILE_PNR)/6_final.sha: $(ECO_TILE_PNR)/6_2_route.odb FORCE
+	$(call tile_stamp,$(ECO_TILE_PNR)/6_2_route.sha $(TILE_SCRIPTS) flow/tile/final.tcl \
+	  $(PLATFORM_DIR)/rcx_patterns.rules $(TT_LIB_FILES))
+
+$(ECO_TILE_PNR)/6_final.odb: $(ECO_TILE_PNR)/6_final.sha
+	$(call pnr_stage,tile/final,$(eco_tile_inputs))
+
+$(ECO_TILE_PNR)/6_final_gds.sha: $(ECO_TILE_PNR)/6_final.odb FORCE
+	@$(call stamp_update,sha256sum $(ECO_TILE_PNR)/6_final.sha flow/gds.py $(ASAP7_CELL_GDS) \
+	  $(PLATFORM_DIR)/lef/*.lef; $(KLAYOUT) -v)
+
+$(ECO_TILE_GDS): $(ECO_TILE_PNR)/6_final_gds.sha
+	DEF=$(ECO_TILE_PNR)/6_final.def GDS=$@ TOP=mtb_tile CELL_GDS="$(ASAP7_CELL_GDS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(KLAYOUT) -zz -r flow/gds.py > $(ECO_TILE_PNR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(ECO_TILE_PNR)/6_final_gds.log; exit 1; }
+
+$(ECO_TILE_PNR)/views.sha: $(ECO_TILE_PNR)/6_final.odb FORCE
+	$(call tile_stamp,$(ECO_TILE_PNR)/6_final.sha $(TILE_SCRIPTS) flow/tile/abstract.tcl flow/tile/timing_model.tcl)
+
+$(ECO_TILE_VIEWS) &: $(ECO_TILE_PNR)/views.sha
+	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(ECO_TILE_PNR) $(PNR) -no_init -exit flow/tile/abstract.tcl \
+	  > $(ECO_TILE_PNR)/mtb_tile_lef.log 2>&1 || { tail -20 $(ECO_TILE_PNR)/mtb_tile_lef.log; exit 1; }
+	for corner in ss tt ff; do \
+	  $(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(ECO_TILE_PNR) CORNER=$$corner $(PNR) -no_init -exit \
+	    flow/tile/timing_model.tcl > $(ECO_TILE_PNR)/mtb_tile_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_TILE_PNR)/mtb_tile_$$corner.log; exit 1; }; \
+	done
+	cmp $(TILE_LEF) $(ECO_TILE_PNR)/mtb_tile.lef || { echo "ERROR: the ECO changed the tile's LEF"; exit 1; }
