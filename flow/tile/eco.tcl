@@ -1,0 +1,685 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/tile/settings.tcl
+
+read_corner_libraries [list ss $::env(LIB_FILES) ff $::env(FAST_LIB_FILES)]
+read_db $::env(BASE_DB)
+link_corners
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+use_extraction_rules $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_hold_margin 10
+set eco_chain_max 290
+set eco_cluster_max 20
+set eco_rounds 2
+set eco_density 0.75
+
+proc pin_names {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+
+proc is_filler {inst} {
+    string match FILLER* [[$inst getMaster] getName]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] || [string match ICG* [$master getName]]}
+}
+
+proc iterm_of {inst_name pin} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        fail "no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "$inst_name has no pin $pin"
+    }
+    return $iterm
+}
+
+proc net_named {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        fail "no net $name"
+    }
+    return $net
+}
+
+# the start, as release 1.2 left it
+set start_insts {}
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} continue
+    dict set start_insts [$inst getName] [list [[$inst getMaster] getName] [location $inst]]
+}
+set start_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_nets [$net getName] [pin_names $net]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[location $inst] [$inst getOrient]]
+    }
+}
+puts "eco: [dict size $start_insts] cells, [llength $fillers] fillers, [dict size $start_nets] nets at the start"
+
+source $::env(EDITS)
+remove_fillers
+global_route -start_incremental
+
+# new nets, cells and registers
+foreach name $eco_nets {
+    odb::dbNet_create $block $name
+}
+foreach item $eco_pin_nets {
+    lassign $item inst pin name
+    [iterm_of $inst $pin] connect [net_named $name]
+}
+foreach item $eco_cells {
+    lassign $item name master
+    odb::dbInst_create $block [[ord::get_db] findMaster $master] $name
+}
+set new_flops {}
+foreach item $eco_flops {
+    lassign $item name master clock
+    odb::dbInst_create $block [[ord::get_db] findMaster $master] $name
+    dict set new_flops $name $clock
+}
+foreach item $eco_connections {
+    lassign $item inst pin name
+    [iterm_of $inst $pin] connect [net_named $name]
+}
+
+# changed registers take their new cones, and what fed only the old ones goes
+set swept_from {}
+foreach item $eco_retargeted {
+    lassign $item inst pin name
+    set iterm [iterm_of $inst $pin]
+    lappend swept_from [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [net_named $name]
+}
+set removed {}
+while {[llength $swept_from]} {
+    set net [$block findNet [lindex $swept_from 0]]
+    set swept_from [lrange $swept_from 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads || $driver eq "NULL" || [is_register $driver]} continue
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend swept_from [[$iterm getNet] getName]
+        }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [llength $eco_cells] cone cells and [dict size $new_flops] registers added, [llength $removed] dead cells swept"
+
+# first places: each new cell at the middle of the placed cells it joins, repeated so that the places spread
+# along chains of new cells; nets of many pins, such as the reset's, pull nothing
+set new_insts [concat [lmap item $eco_cells { $block findInst [lindex $item 0] }] \
+    [lmap name [dict keys $new_flops] { $block findInst $name }]]
+set placed {}
+for {set round 0} {$round < 14} {incr round} {
+    # the last rounds let nets of many pins pull too, for cells that join nothing else
+    set fanout_limit [expr {$round < 12 ? 24 : 1000000}]
+    foreach inst $new_insts {
+        if {$round >= 12 && [dict exists $placed [$inst getName]]} continue
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $fanout_limit} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $start_insts [$neighbour getName]] || [dict exists $placed [$neighbour getName]]} {
+                    lassign [location $neighbour] x y
+                    set xs [expr {$xs + $x}]
+                    set ys [expr {$ys + $y}]
+                    incr count
+                }
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+            $inst setPlacementStatus PLACED
+            dict set placed [$inst getName] 1
+        }
+    }
+}
+foreach inst $new_insts {
+    if {![dict exists $placed [$inst getName]]} {
+        fail "new cell [$inst getName] ([[$inst getMaster] getName]) joins no placed cell"
+    }
+}
+
+# spread
+# Placed at the middle of their neighbours, the new cells would crowd the ring node's rows past what the router
+# can wire. Each goes to the nearest bin whose cells, old and new, stay under the density limit.
+set bin_size [expr {4 * 1.08 * $dbu}]
+set core [$block getCoreArea]
+set columns [expr {int(ceil(double([$core dx]) / $bin_size))}]
+set rows [expr {int(ceil(double([$core dy]) / $bin_size))}]
+set room {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        dict set room "$column $row" [expr {$eco_density * $bin_size * $bin_size}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]]} continue
+    set box [$inst getBBox]
+    set column [expr {int(([$box xMin] - [$core xMin]) / $bin_size)}]
+    set row [expr {int(([$box yMin] - [$core yMin]) / $bin_size)}]
+    if {[dict exists $room "$column $row"]} {
+        dict set room "$column $row" [expr {[dict get $room "$column $row"] - double([$box dx]) * [$box dy]}]
+    }
+}
+foreach inst $new_insts {
+    lassign [location $inst] x y
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set home_column [expr {($x - [$core xMin]) / $bin_size}]
+    set home_row [expr {($y - [$core yMin]) / $bin_size}]
+    set best ""
+    dict for {bin free} $room {
+        if {$free < $area} continue
+        lassign $bin column row
+        set distance [expr {hypot($column + 0.5 - $home_column, $row + 0.5 - $home_row)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $bin
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "no room for [$inst getName] under a density of $eco_density"
+    }
+    dict set room $best [expr {[dict get $room $best] - $area}]
+    lassign $best column row
+    set left [expr {[$core xMin] + $column * $bin_size}]
+    set bottom [expr {[$core yMin] + $row * $bin_size}]
+    set x [expr {round(min(max($x, $left), $left + $bin_size - [$master getWidth]))}]
+    set y [expr {round(min(max($y, $bottom), $bottom + $bin_size - [$master getHeight]))}]
+    $inst setLocation $x $y
+}
+
+# clocks
+# Each new register hangs on a new leaf buffer whose input joins the net ahead of the nearest free-running leaf of
+# its own clock. The gated leaves stay as they are, since a register there would count only while its gate is
+# open, and no existing leaf takes a load.
+proc free_running_leaves {port} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$registers && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend leaves $driver
+        }
+    }
+    return $leaves
+}
+
+proc split_cluster {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+set clock_buffers {}
+set moved_clock_nets {}
+foreach clock {gclk rclk} {
+    set leaves [free_running_leaves $clock]
+    if {![llength $leaves]} {
+        fail "no free-running leaf buffer of $clock"
+    }
+    set items {}
+    dict for {name flop_clock} $new_flops {
+        if {$flop_clock ne $clock} continue
+        set inst [$block findInst $name]
+        lappend items [list $inst {*}[location $inst]]
+    }
+    set index 0
+    foreach cluster [split_cluster $items $eco_cluster_max] {
+        set cx [expr {round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / double([llength $cluster]))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / double([llength $cluster]))}]
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [location $leaf] x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+        set parent [[$nearest findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$nearest getMaster] eco_clkbuf_${clock}_$index]
+        set net [odb::dbNet_create $block eco_clknet_${clock}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        foreach item $cluster {
+            [[lindex $item 0] findITerm CLK] connect $net
+        }
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        lappend clock_buffers [list [$buffer getName] [$nearest getName] [llength $cluster]]
+        dict set moved_clock_nets [$parent getName] 1
+        puts [format "eco: %s drives %d registers from the net ahead of %s, %.1f um away" [$buffer getName] \
+            [llength $cluster] [$nearest getName] [expr {$best / double($dbu)}]]
+        incr index
+    }
+}
+
+# scan
+# Each new register goes into a chain of its own clock, ahead of the nearest register there, in chains that stay
+# under the limit, so that no chain comes to end on it.
+set chains {}
+set chain_clock {}
+set file [open $::env(BASE_CHAINS)]
+foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock length]} {
+        set current $index
+        dict set chain_clock $index $clock
+        dict set chains $index {}
+        continue
+    }
+    dict lappend chains $current [string map {\\ ""} $line]
+}
+close $file
+set member {}
+dict for {index names} $chains {
+    foreach name $names {
+        dict set member $name $index
+    }
+}
+set positions {}
+dict for {name index} $member {
+    dict set positions $name [location [$block findInst $name]]
+}
+dict for {name clock} $new_flops {
+    set flop [$block findInst $name]
+    lassign [location $flop] fx fy
+    set nearest ""
+    dict for {other index} $member {
+        if {[dict get $chain_clock $index] ne $clock || [llength [dict get $chains $index]] >= $eco_chain_max} continue
+        lassign [dict get $positions $other] x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $other
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        fail "no chain of $clock has room for $name"
+    }
+    set after [$block findInst $nearest]
+    set scan_in [$after findITerm SI]
+    set link [$scan_in getNet]
+    $scan_in disconnect
+    [$flop findITerm SI] connect $link
+    $scan_in connect [[$flop findITerm QN] getNet]
+    [$flop findITerm SE] connect [[$after findITerm SE] getNet]
+    set index [dict get $member $nearest]
+    set names [dict get $chains $index]
+    dict set chains $index [linsert $names [lsearch -exact $names $nearest] $name]
+    dict set member $name $index
+    dict set positions $name [list $fx $fy]
+}
+set file [open $results_dir/scan_chains.txt w]
+dict for {index names} $chains {
+    puts $file "chain $index [dict get $chain_clock $index] [llength $names]"
+    foreach name $names {
+        puts $file [string map {[ \\[ ] \\]} $name]
+    }
+}
+close $file
+set lengths {}
+dict for {index names} $chains {
+    dict lappend lengths [dict get $chain_clock $index] [llength $names]
+}
+dict for {clock counts} $lengths {
+    puts "eco: $clock chains of [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] registers"
+}
+global_connect
+
+# legal places for the new cells, every start cell held where it is
+# repairs change only new cells and the nets they are given
+proc hold_all_but {nets} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets [lmap name $nets { string map {[ \\[ ] \\]} $name }]]
+    set_dont_touch [get_cells *]
+    set new {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::start_insts [$inst getName]] && ![is_filler $inst]} {
+            lappend new [string map {[ \\[ ] \\]} [$inst getName]]
+        }
+    }
+    unset_dont_touch [get_cells $new]
+}
+proc release_all {} {
+    unset_dont_touch [get_nets *]
+    unset_dont_touch [get_cells *]
+}
+
+# Only the start cells that were free to move are locked around each legalization and set free again after it;
+# fixed ones, such as the taps, keep their own status.
+proc legalize {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize
+
+# nets that the ECO changed: the new ones, those whose pins changed, and the start nets they reach
+proc changed_nets {} {
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::start_nets $name] || [dict get $::start_nets $name] ne [pin_names $net]} {
+            dict set changed $name $net
+        }
+    }
+    return $changed
+}
+
+# new and changed nets are repaired alone
+estimate_parasitics -placement
+hold_all_but [dict keys [changed_nets]]
+repair_design
+release_all
+legalize
+
+# Endpoints whose clock or data the ECO moved: the new and changed registers, each register after a new one in
+# its chain, every register under a leaf whose net ahead took a new buffer, the loads of every changed net, and the
+# endpoints downstream of a start net that lost a pin, whose arrival can come earlier.
+proc moved_endpoints {} {
+    set block [ord::get_db_block]
+    set endpoints {}
+    foreach net [dict values [changed_nets]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
+                dict set endpoints "[$inst getName]/[[$iterm getMTerm] getName]" 1
+            }
+        }
+        set name [$net getName]
+        if {![dict exists $::start_nets $name]} continue
+        set now [pin_names $net]
+        if {![llength [lmap pin [dict get $::start_nets $name] { if {$pin in $now} continue; set pin }]]} continue
+        foreach pin [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} $name]] \
+                -filter "direction == output"] {
+            foreach end [get_fanout -from $pin -endpoints_only -flat] {
+                if {[get_property $end direction] eq "input" && ![get_property $end is_port]} {
+                    dict set endpoints [get_full_name $end] 1
+                }
+            }
+        }
+    }
+    foreach name [dict keys $::moved_clock_nets] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set leaf [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$leaf getMaster] getName]]} continue
+            foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+                set inst [$sink getInst]
+                if {![is_register $inst]} continue
+                foreach pin [$inst getITerms] {
+                    if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "CLK"} {
+                        dict set endpoints "[$inst getName]/[[$pin getMTerm] getName]" 1
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $endpoints]
+}
+
+# Hold of those endpoints is repaired to the tile's margin, with every other net held, so that no endpoint
+# outside the list takes a buffer.
+proc repair_moved_hold {endpoints margin} {
+    set nets {}
+    foreach name $endpoints {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} continue
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    hold_all_but [dict keys $nets]
+    repair_timing -hold -hold_margin $margin
+    release_all
+    legalize
+}
+
+proc worst_hold_of {endpoints} {
+    set worst inf
+    set name ""
+    foreach end $endpoints {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
+        if {$pin eq ""} continue
+        foreach corner {ss ff} {
+            foreach path [find_timing_paths -to $pin -path_delay min -scenes $corner] {
+                set slack [get_property $path slack]
+                if {$slack < $worst} {
+                    set worst $slack
+                    set name "$end ($corner)"
+                }
+            }
+        }
+    }
+    return [list $worst $name]
+}
+
+set endpoints [moved_endpoints]
+puts "eco: [llength $endpoints] endpoints whose clock or data moved"
+set file [open $results_dir/eco_endpoints.txt w]
+puts $file [join [lsort $endpoints] \n]
+close $file
+
+# routes
+# A net whose pins changed loses its wires, and the router draws it again from the incremental global route.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [pin_names $net]
+        }
+    }
+    return $pins
+}
+proc route_changed {reference} {
+    global results_dir
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $reference $name] && [dict get $reference $name] eq [pin_names $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    global_route -end_incremental -congestion_report_file $results_dir/6_3_eco_congestion.rpt
+    detailed_route -output_drc $results_dir/6_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+    return $rerouted
+}
+proc drc_count {report} {
+    set file [open $report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
+}
+
+set rerouted [route_changed $start_nets]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {[drc_count $results_dir/6_3_eco_drc.rpt]} {
+        write_db $results_dir/6_3_eco_drc.odb
+        fail "[drc_count $results_dir/6_3_eco_drc.rpt] routing violations after the ECO's round $round, see\
+            6_3_eco_drc.rpt"
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    lassign [worst_hold_of $endpoints] worst where
+    puts [format "eco: round %d, worst hold of the moved endpoints %.1f ps at %s" $round $worst $where]
+    if {$worst >= $eco_hold_margin || $round == $eco_rounds} break
+    set routed [net_pins]
+    global_route -start_incremental
+    repair_moved_hold $endpoints $eco_hold_margin
+    set rerouted [expr {$rerouted + [route_changed $routed]}]
+}
+if {$worst < $eco_hold_margin} {
+    fail [format "hold of the moved endpoints is %.1f ps at %s, under the margin of %d ps" $worst $where \
+        $eco_hold_margin]
+}
+
+check_routes $results_dir/6_3_eco_drc.rpt
+set violations [drc_count $results_dir/6_3_eco_drc.rpt]
+if {$violations} {
+    write_db $results_dir/6_3_eco_drc.odb
+    fail "$violations routing violations after the ECO, see 6_3_eco_drc.rpt"
+}
+
+# fill
+# The start's fillers stay wherever no new cell took their sites, and the gaps left get fillers of their own.
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set dropped {}
+foreach item $fillers {
+    lassign $item name master x y orient
+    set master [[ord::get_db] findMaster $master]
+    set right [expr {$x + [$master getWidth]}]
+    set clash 0
+    if {[dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+            lassign $span left end
+            if {$left < $right && $x < $end} {
+                set clash 1
+                break
+            }
+        }
+    }
+    if {$clash} {
+        lappend dropped $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+filler_placement -prefix ECO_FILLER_ [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_legal_placement
+check_supplies
+set faults [wiring_faults]
+if {$faults} {
+    fail "$faults wiring faults"
+}
+
+# size of the ECO
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $start_insts $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start_insts $name] master place
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+    if {$place ne [location $inst]} {
+        incr moved
+    }
+}
+set file [open $results_dir/eco_size.txt w]
+puts $file "cells_added $added"
+puts $file "cells_removed [llength $removed]"
+puts $file "cells_resized $resized"
+puts $file "cells_moved $moved"
+puts $file "nets_rerouted $rerouted"
+puts $file "fillers_removed [llength $dropped]"
+puts $file "fillers_added [expr {[llength [lsearch -all -glob [lmap i [$block getInsts] { $i getName }] ECO_FILLER_*]]}]"
+puts $file "clock_buffers [llength $clock_buffers]"
+close $file
+set file [open $results_dir/eco_removed.txt w]
+puts $file [join [concat $removed $dropped] \n]
+close $file
+set file [open $results_dir/eco_clock_buffers.txt w]
+puts $file [join $clock_buffers \n]
+close $file
+puts "eco: $added cells added, [llength $removed] removed, $resized resized, $moved moved, $rerouted nets rerouted"
+save_stage 6_2_route
