@@ -16,27 +16,16 @@ eco-src: $(ECO_DIR)/src.applied
 
 $(ECO_DIR)/src.sha: FORCE
 	@mkdir -p $(@D)
-	@$(call stamp_update,find $(ECO_BASE) -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES))
-
-# A patch that does not apply exactly, with no fuzz and no offset taken as a match, stops the build.
-define apply_patches
-	rm -rf $(1) && mkdir -p $(1)
-	tar -cf - $(ECO_BASE) | tar -xf - -C $(1)
-	for patch in $(2); do \
-	  echo "applying $$patch"; \
-	  patch -d $(1) -p1 -F0 -N -s --no-backup-if-mismatch -r - < $$patch \
-	    || { echo "ERROR: $$patch does not apply to release 1.2's sources"; exit 1; }; \
-	done
-endef
+	@$(call stamp_update,find $(ECO_BASE) -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES) scripts/apply_patches.sh)
 
 $(ECO_DIR)/src.applied: $(ECO_DIR)/src.sha
-	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
+	bash scripts/apply_patches.sh $(ECO_SRC) $(ECO_PATCHES)
 	touch $@
 
 # the apply stops on a patch whose context no longer matches the released sources
 eco-patch-check:
 	@rm -rf $(ECO_DIR)/patch_check && mkdir -p $(ECO_DIR)/patch_check
-	@if ( $(call apply_patches,$(ECO_DIR)/patch_check/tree,tests/faults/eco_stale_context.patch) ) \
+	@if bash scripts/apply_patches.sh $(ECO_DIR)/patch_check/tree tests/faults/eco_stale_context.patch \
 	  > $(ECO_DIR)/patch_check/apply.log 2>&1; then \
 	  echo "FAIL: the stale patch applied"; exit 1; fi
 	@grep -q "does not apply to release 1.2" $(ECO_DIR)/patch_check/apply.log \

@@ -18,8 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 set eco_hold_margin 10
 set eco_chain_max 290
 set eco_cluster_max 20
-set eco_rounds 2
+set eco_rounds 3
 set eco_density 0.75
+set eco_setup_margin 30
 
 proc pin_names {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -77,6 +78,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [dict size $start_insts] cells, [llength $fillers] fillers, [dict size $start_nets] nets at the start"
+
+# The start cells that were free to move are locked for the whole stage, so that no repair or legalization moves
+# them, and set free again at its end; fixed ones, such as the taps, keep their own status.
+set held {}
+foreach inst [$block getInsts] {
+    if {![is_filler $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held [$inst getName]
+    }
+}
 
 source $::env(EDITS)
 remove_fillers
@@ -141,6 +152,9 @@ while {[llength $swept_from]} {
     }
 }
 puts "eco: [llength $eco_cells] cone cells and [dict size $new_flops] registers added, [llength $removed] dead cells swept"
+
+# read again, since the constraints name the synchronizers' first stages by pattern
+read_constraints $::env(SDC)
 
 # first places: each new cell at the middle of the placed cells it joins, repeated so that the places spread
 # along chains of new cells; nets of many pins, such as the reset's, pull nothing
@@ -419,22 +433,9 @@ proc release_all {} {
     unset_dont_touch [get_cells *]
 }
 
-# Only the start cells that were free to move are locked around each legalization and set free again after it;
-# fixed ones, such as the taps, keep their own status.
 proc legalize {} {
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
     detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
 }
-legalize
 
 # nets that the ECO changed: the new ones, those whose pins changed, and the start nets they reach
 proc changed_nets {} {
@@ -453,6 +454,7 @@ proc changed_nets {} {
 estimate_parasitics -placement
 hold_all_but [dict keys [changed_nets]]
 repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
 release_all
 legalize
 
@@ -483,17 +485,25 @@ proc moved_endpoints {} {
             }
         }
     }
-    foreach name [dict keys $::moved_clock_nets] {
-        foreach iterm [[$block findNet $name] getITerms] {
-            set leaf [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match BUF* [[$leaf getMaster] getName]]} continue
-            foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
-                set inst [$sink getInst]
-                if {![is_register $inst]} continue
-                foreach pin [$inst getITerms] {
-                    if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "CLK"} {
-                        dict set endpoints "[$inst getName]/[[$pin getMTerm] getName]" 1
+    set queue [lmap name [dict keys $::moved_clock_nets] { $block findNet $name }]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
                     }
+                }
+            }
+            if {![is_register $inst]} continue
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal] && [[$pin getMTerm] getName] ni {CLK}} {
+                    dict set endpoints "[$inst getName]/[[$pin getMTerm] getName]" 1
                 }
             }
         }
@@ -516,23 +526,34 @@ proc repair_moved_hold {endpoints margin} {
     legalize
 }
 
-proc worst_hold_of {endpoints} {
+proc worst_of {endpoints delay} {
+    set pins [get_pins -quiet [lmap end $endpoints { string map {[ \\[ ] \\]} $end }]]
     set worst inf
     set name ""
-    foreach end $endpoints {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
-        if {$pin eq ""} continue
-        foreach corner {ss ff} {
-            foreach path [find_timing_paths -to $pin -path_delay min -scenes $corner] {
-                set slack [get_property $path slack]
+    foreach corner {ss ff} {
+        with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -to $pins \
+            -group_path_count 1 -format end -digits 2]
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
                 if {$slack < $worst} {
                     set worst $slack
-                    set name "$end ($corner)"
+                    set name "$pin ($corner)"
                 }
             }
         }
     }
+    if {$name eq ""} {
+        fail "no $delay path to the moved endpoints was reported"
+    }
     return [list $worst $name]
+}
+
+# the timer sees extracted wires only through a parasitics file
+proc extract_routes {} {
+    global platform_dir results_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results_dir/6_3_eco.spef
+    read_spef $results_dir/6_3_eco.spef
 }
 
 set endpoints [moved_endpoints]
@@ -583,18 +604,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         fail "[drc_count $results_dir/6_3_eco_drc.rpt] routing violations after the ECO's round $round, see\
             6_3_eco_drc.rpt"
     }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    lassign [worst_hold_of $endpoints] worst where
-    puts [format "eco: round %d, worst hold of the moved endpoints %.1f ps at %s" $round $worst $where]
-    if {$worst >= $eco_hold_margin || $round == $eco_rounds} break
+    extract_routes
+    lassign [worst_of $endpoints min] hold hold_at
+    lassign [worst_of $endpoints max] setup setup_at
+    puts [format "eco: round %d, moved endpoints' worst hold %.1f ps at %s, worst setup %.1f ps at %s" $round \
+        $hold $hold_at $setup $setup_at]
+    if {($hold >= $eco_hold_margin && $setup >= 0) || $round == $eco_rounds} break
     set routed [net_pins]
     global_route -start_incremental
-    repair_moved_hold $endpoints $eco_hold_margin
+    if {$setup < $eco_setup_margin} {
+        hold_all_but [dict keys [changed_nets]]
+        repair_timing -setup -setup_margin $eco_setup_margin
+        release_all
+        legalize
+    }
+    if {$hold < $eco_hold_margin} {
+        repair_moved_hold $endpoints $eco_hold_margin
+    }
     set rerouted [expr {$rerouted + [route_changed $routed]}]
 }
-if {$worst < $eco_hold_margin} {
-    fail [format "hold of the moved endpoints is %.1f ps at %s, under the margin of %d ps" $worst $where \
-        $eco_hold_margin]
+if {$hold < $eco_hold_margin || $setup < 0} {
+    write_db $results_dir/6_3_eco_failed.odb
+    fail [format "the moved endpoints' hold is %.1f ps at %s (margin %d ps) and setup %.1f ps at %s" $hold $hold_at \
+        $eco_hold_margin $setup $setup_at]
 }
 
 check_routes $results_dir/6_3_eco_drc.rpt
@@ -644,6 +676,13 @@ check_supplies
 set faults [wiring_faults]
 if {$faults} {
     fail "$faults wiring faults"
+}
+
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # size of the ECO
