@@ -55,11 +55,16 @@ $(ECO_TILE_PNR)/eco_edits.tcl: $(ECO_TILE_PNR)/eco_edits.sha
 	  --out $@ --summary $(ECO_TILE_PNR)/eco_patch.txt
 
 $(ECO_TILE_PNR)/6_2_route.sha: $(ECO_TILE_PNR)/eco_edits.tcl FORCE
-	$(call tile_stamp,$(ECO_TILE_PNR)/eco_edits.sha $(TILE_SCRIPTS) flow/tile/eco.tcl $(TILE_PNR)/scan_chains.txt)
+	$(call tile_stamp,$(ECO_TILE_PNR)/eco_edits.sha $(TILE_SCRIPTS) flow/tile/eco.tcl flow/tile/eco_hold.tcl \
+	  flow/tile/eco_procs.tcl $(TILE_PNR)/scan_chains.txt)
 
+# the edits, placement, setup and routing at the slow corner, then hold at the fast corner alone
 $(ECO_TILE_PNR)/6_2_route.odb: $(ECO_TILE_PNR)/6_2_route.sha
-	$(call pnr_stage,tile/eco,$(eco_tile_inputs) BASE_DB=$(TILE_PNR)/6_final.odb \
-	  BASE_CHAINS=$(TILE_PNR)/scan_chains.txt EDITS=$(ECO_TILE_PNR)/eco_edits.tcl)
+	$(pnr_env) $(eco_tile_inputs) BASE_DB=$(TILE_PNR)/6_final.odb BASE_CHAINS=$(TILE_PNR)/scan_chains.txt \
+	  EDITS=$(ECO_TILE_PNR)/eco_edits.tcl RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/tile/eco.tcl \
+	  > $(@D)/6_3_eco.log 2>&1 || { tail -20 $(@D)/6_3_eco.log; exit 1; }
+	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/tile/eco_hold.tcl \
+	  > $(@D)/6_2_route.log 2>&1 || { tail -20 $(@D)/6_2_route.log; exit 1; }
 
 $(ECO_TILE_PNR)/6_final.sha: $(ECO_TILE_PNR)/6_2_route.odb FORCE
 	$(call tile_stamp,$(ECO_TILE_PNR)/6_2_route.sha $(TILE_SCRIPTS) flow/tile/final.tcl \
@@ -89,3 +94,40 @@ $(ECO_TILE_VIEWS) &: $(ECO_TILE_PNR)/views.sha
 	    || { tail -20 $(ECO_TILE_PNR)/mtb_tile_$$corner.log; exit 1; }; \
 	done
 	cmp $(TILE_LEF) $(ECO_TILE_PNR)/mtb_tile.lef || { echo "ERROR: the ECO changed the tile's LEF"; exit 1; }
+
+# top
+# The top keeps release 1.2's routed database. It is timed with the tile's new views, its DEF must come out
+# unchanged, and its GDS is merged again with the tile's.
+ECO_TOP_PNR := $(ECO_DIR)/pnr/mtb
+ECO_TOP_GDS := $(ECO_TOP_PNR)/6_final.gds
+eco_top_inputs = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TILE_LEF=$(ECO_TILE_PNR)/mtb_tile.lef \
+	TILE_LIB=$(ECO_TILE_PNR)/mtb_tile_ss.lib TILE_FAST_LIB=$(ECO_TILE_PNR)/mtb_tile_ff.lib \
+	TILE_TYPICAL_LIB=$(ECO_TILE_PNR)/mtb_tile_tt.lib FAST_LIB_FILES="$(FF_LIB_FILES)" \
+	TYPICAL_LIB_FILES="$(TT_LIB_FILES)"
+
+.PHONY: eco-top
+
+eco-top: $(ECO_TOP_GDS)
+
+$(ECO_TOP_PNR)/6_final.sha: $(TOP_PNR)/6_final.odb $(ECO_TILE_VIEWS) FORCE
+	@mkdir -p $(@D)
+	$(call top_stamp,$(TOP_PNR)/6_final.sha $(TOP_SCRIPTS) flow/top/tile_eco.tcl $(ECO_TILE_VIEWS))
+
+$(ECO_TOP_PNR)/6_final.odb: $(ECO_TOP_PNR)/6_final.sha
+	$(call pnr_stage,top/tile_eco,$(eco_top_inputs) BASE_DB=$(TOP_PNR)/6_final.odb BASE_SPEF_PREFIX=$(TOP_PNR)/mtb)
+	cmp $(TOP_PNR)/6_final.def $(ECO_TOP_PNR)/6_final.def || { echo "ERROR: the top's DEF changed"; exit 1; }
+	cp $(TOP_PNR)/mtb.v $(foreach corner,ss tt ff,$(TOP_PNR)/mtb_$(corner).spef) $(TOP_PNR)/scan_chains.txt $(@D)/
+
+$(ECO_TOP_PNR)/6_final_gds.sha: $(ECO_TOP_PNR)/6_final.odb $(ECO_TILE_GDS) FORCE
+	@$(call stamp_update,sha256sum $(ECO_TOP_PNR)/6_final.sha flow/top/gds.py $(ECO_TILE_GDS) $(ASAP7_CELL_GDS) \
+	  $(PLATFORM_DIR)/lef/*.lef $(ECO_TILE_PNR)/mtb_tile.lef $(SRAM_LEF_FILE); $(KLAYOUT) -v)
+
+$(ECO_TOP_GDS): $(ECO_TOP_PNR)/6_final_gds.sha
+	DEF=$(ECO_TOP_PNR)/6_final.def GDS=$@ TOP=mtb CELL_GDS="$(ASAP7_CELL_GDS)" BLOCK_GDS=$(ECO_TILE_GDS) \
+	  BLOCK_LEFS="$(ECO_TILE_PNR)/mtb_tile.lef $(SRAM_LEF_FILE)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(KLAYOUT) -zz -r flow/top/gds.py > $(ECO_TOP_PNR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_PNR)/6_final_gds.log; exit 1; }
+
+# the [frozen] table of the tile's ECO sign-off, which lists the cells that the ECO removed
+$(ECO_TILE_PNR)/frozen.toml: $(ECO_TILE_PNR)/6_2_route.odb flow/tile/eco_frozen.py
+	$(PYTHON) flow/tile/eco_frozen.py --removed $(ECO_TILE_PNR)/eco_removed.txt --start $(TILE_PNR)/6_final.def --out $@

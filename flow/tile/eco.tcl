@@ -13,32 +13,16 @@ use_extraction_rules $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
+source $::env(FLOW_DIR)/tile/eco_procs.tcl
+set eco_corners ss
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set eco_hold_margin 10
 set eco_chain_max 290
 set eco_cluster_max 20
 set eco_rounds 3
 set eco_density 0.75
 set eco_setup_margin 30
-
-proc pin_names {net} {
-    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-}
-
-proc location {inst} {
-    lassign [$inst getLocation] x y
-    return [list $x $y]
-}
-
-proc is_filler {inst} {
-    string match FILLER* [[$inst getMaster] getName]
-}
-
-proc is_register {inst} {
-    set master [$inst getMaster]
-    expr {[$master isSequential] || [string match ICG* [$master getName]]}
-}
 
 proc iterm_of {inst_name pin} {
     set inst [[ord::get_db_block] findInst $inst_name]
@@ -415,41 +399,6 @@ dict for {clock counts} $lengths {
 global_connect
 
 # legal places for the new cells, every start cell held where it is
-# repairs change only new cells and the nets they are given
-proc hold_all_but {nets} {
-    set_dont_touch [get_nets *]
-    unset_dont_touch [get_nets [lmap name $nets { string map {[ \\[ ] \\]} $name }]]
-    set_dont_touch [get_cells *]
-    set new {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $::start_insts [$inst getName]] && ![is_filler $inst]} {
-            lappend new [string map {[ \\[ ] \\]} [$inst getName]]
-        }
-    }
-    unset_dont_touch [get_cells $new]
-}
-proc release_all {} {
-    unset_dont_touch [get_nets *]
-    unset_dont_touch [get_cells *]
-}
-
-proc legalize {} {
-    detailed_placement
-}
-
-# nets that the ECO changed: the new ones, those whose pins changed, and the start nets they reach
-proc changed_nets {} {
-    set changed {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $::start_nets $name] || [dict get $::start_nets $name] ne [pin_names $net]} {
-            dict set changed $name $net
-        }
-    }
-    return $changed
-}
-
 # new and changed nets are repaired alone
 estimate_parasitics -placement
 hold_all_but [dict keys [changed_nets]]
@@ -469,14 +418,14 @@ proc moved_endpoints {} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[is_register $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
-                dict set endpoints "[$inst getName]/[[$iterm getMTerm] getName]" 1
+                dict set endpoints "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]" 1
             }
         }
         set name [$net getName]
         if {![dict exists $::start_nets $name]} continue
         set now [pin_names $net]
         if {![llength [lmap pin [dict get $::start_nets $name] { if {$pin in $now} continue; set pin }]]} continue
-        foreach pin [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} $name]] \
+        foreach pin [get_pins -quiet -of_objects [get_nets [sta_name $name]] \
                 -filter "direction == output"] {
             foreach end [get_fanout -from $pin -endpoints_only -flat] {
                 if {[get_property $end direction] eq "input" && ![get_property $end is_port]} {
@@ -503,57 +452,12 @@ proc moved_endpoints {} {
             if {![is_register $inst]} continue
             foreach pin [$inst getITerms] {
                 if {[$pin isInputSignal] && [[$pin getMTerm] getName] ni {CLK}} {
-                    dict set endpoints "[$inst getName]/[[$pin getMTerm] getName]" 1
+                    dict set endpoints "[string map {\\ ""} [$inst getName]]/[[$pin getMTerm] getName]" 1
                 }
             }
         }
     }
     return [dict keys $endpoints]
-}
-
-# Hold of those endpoints is repaired to the tile's margin, with every other net held, so that no endpoint
-# outside the list takes a buffer.
-proc repair_moved_hold {endpoints margin} {
-    set nets {}
-    foreach name $endpoints {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} continue
-        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-    hold_all_but [dict keys $nets]
-    repair_timing -hold -hold_margin $margin
-    release_all
-    legalize
-}
-
-proc worst_of {endpoints delay} {
-    set pins [get_pins -quiet [lmap end $endpoints { string map {[ \\[ ] \\]} $end }]]
-    set worst inf
-    set name ""
-    foreach corner {ss ff} {
-        with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -to $pins \
-            -group_path_count 1 -format end -digits 2]
-        foreach line [split $text \n] {
-            if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
-                if {$slack < $worst} {
-                    set worst $slack
-                    set name "$pin ($corner)"
-                }
-            }
-        }
-    }
-    if {$name eq ""} {
-        fail "no $delay path to the moved endpoints was reported"
-    }
-    return [list $worst $name]
-}
-
-# the timer sees extracted wires only through a parasitics file
-proc extract_routes {} {
-    global platform_dir results_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $results_dir/6_3_eco.spef
-    read_spef $results_dir/6_3_eco.spef
 }
 
 set endpoints [moved_endpoints]
@@ -563,40 +467,6 @@ puts $file [join [lsort $endpoints] \n]
 close $file
 
 # routes
-# A net whose pins changed loses its wires, and the router draws it again from the incremental global route.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial]} {
-            dict set pins [$net getName] [pin_names $net]
-        }
-    }
-    return $pins
-}
-proc route_changed {reference} {
-    global results_dir
-    set rerouted 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {[dict exists $reference $name] && [dict get $reference $name] eq [pin_names $net]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-    global_route -end_incremental -congestion_report_file $results_dir/6_3_eco_congestion.rpt
-    detailed_route -output_drc $results_dir/6_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
-    return $rerouted
-}
-proc drc_count {report} {
-    set file [open $report]
-    set count [regexp -all {violation type} [read $file]]
-    close $file
-    return $count
-}
-
 set rerouted [route_changed $start_nets]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[drc_count $results_dir/6_3_eco_drc.rpt]} {
@@ -605,120 +475,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             6_3_eco_drc.rpt"
     }
     extract_routes
-    lassign [worst_of $endpoints min] hold hold_at
     lassign [worst_of $endpoints max] setup setup_at
-    puts [format "eco: round %d, moved endpoints' worst hold %.1f ps at %s, worst setup %.1f ps at %s" $round \
-        $hold $hold_at $setup $setup_at]
-    if {($hold >= $eco_hold_margin && $setup >= 0) || $round == $eco_rounds} break
+    puts [format "eco: round %d, moved endpoints' worst setup %.1f ps at %s" $round $setup $setup_at]
+    if {$setup >= 0 || $round == $eco_rounds} break
     set routed [net_pins]
     global_route -start_incremental
-    if {$setup < $eco_setup_margin} {
-        hold_all_but [dict keys [changed_nets]]
-        repair_timing -setup -setup_margin $eco_setup_margin
-        release_all
-        legalize
-    }
-    if {$hold < $eco_hold_margin} {
-        repair_moved_hold $endpoints $eco_hold_margin
-    }
+    hold_all_but [dict keys [changed_nets]]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    release_all
+    legalize
     set rerouted [expr {$rerouted + [route_changed $routed]}]
 }
-if {$hold < $eco_hold_margin || $setup < 0} {
+if {$setup < 0} {
     write_db $results_dir/6_3_eco_failed.odb
-    fail [format "the moved endpoints' hold is %.1f ps at %s (margin %d ps) and setup %.1f ps at %s" $hold $hold_at \
-        $eco_hold_margin $setup $setup_at]
+    fail [format "the moved endpoints' setup is %.1f ps at %s" $setup $setup_at]
 }
 
-check_routes $results_dir/6_3_eco_drc.rpt
-set violations [drc_count $results_dir/6_3_eco_drc.rpt]
-if {$violations} {
-    write_db $results_dir/6_3_eco_drc.odb
-    fail "$violations routing violations after the ECO, see 6_3_eco_drc.rpt"
+# Hold is repaired at the fast corner in a session of its own, since with both corners loaded the fast corner's
+# registers are timed with a slower clock to output, which hides hold misses.
+set file [open $results_dir/eco_state.tcl w]
+foreach name {start_insts start_nets fillers held removed rerouted clock_buffers endpoints} {
+    puts $file [list set $name [set $name]]
 }
-
-# fill
-# The start's fillers stay wherever no new cell took their sites, and the gaps left get fillers of their own.
-set taken {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set dropped {}
-foreach item $fillers {
-    lassign $item name master x y orient
-    set master [[ord::get_db] findMaster $master]
-    set right [expr {$x + [$master getWidth]}]
-    set clash 0
-    if {[dict exists $taken $y]} {
-        foreach span [dict get $taken $y] {
-            lassign $span left end
-            if {$left < $right && $x < $end} {
-                set clash 1
-                break
-            }
-        }
-    }
-    if {$clash} {
-        lappend dropped $name
-        continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-filler_placement -prefix ECO_FILLER_ [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-global_connect
-check_legal_placement
-check_supplies
-set faults [wiring_faults]
-if {$faults} {
-    fail "$faults wiring faults"
-}
-
-foreach name $held {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# size of the ECO
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-    if {[is_filler $inst]} continue
-    set name [$inst getName]
-    if {![dict exists $start_insts $name]} {
-        incr added
-        continue
-    }
-    lassign [dict get $start_insts $name] master place
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {$place ne [location $inst]} {
-        incr moved
-    }
-}
-set file [open $results_dir/eco_size.txt w]
-puts $file "cells_added $added"
-puts $file "cells_removed [llength $removed]"
-puts $file "cells_resized $resized"
-puts $file "cells_moved $moved"
-puts $file "nets_rerouted $rerouted"
-puts $file "fillers_removed [llength $dropped]"
-puts $file "fillers_added [expr {[llength [lsearch -all -glob [lmap i [$block getInsts] { $i getName }] ECO_FILLER_*]]}]"
-puts $file "clock_buffers [llength $clock_buffers]"
 close $file
-set file [open $results_dir/eco_removed.txt w]
-puts $file [join [concat $removed $dropped] \n]
-close $file
-set file [open $results_dir/eco_clock_buffers.txt w]
-puts $file [join $clock_buffers \n]
-close $file
-puts "eco: $added cells added, [llength $removed] removed, $resized resized, $moved moved, $rerouted nets rerouted"
-save_stage 6_2_route
+write_db $results_dir/6_3_eco.odb
