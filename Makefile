@@ -14,7 +14,7 @@ TOP_PICTURE_DEF ?= $(TOP_PNR)/6_final.def
 PYTHON ?= python3
 
 .PHONY: all cases model-check bench bench-tile early ci ci-flow signoff signoff-tile signoff-block doc-pictures clean \
-	handoff
+	handoff signoff-base signoff-tile-eco signoff-block-eco
 
 all: pnr-tile pnr-top
 
@@ -73,13 +73,26 @@ doc/pictures/mtb_tile_under_top.png: $(TOP_PICTURE_DEF) flow/picture.tcl
 
 doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png doc/pictures/mtb_tile_under_top.png
 
-# every level from a clean checkout to GDS, the full sign-off of each, then the project's own checks
+# release 1.3 from a clean checkout: release 1.2's layouts of both levels, the ECO of each, the full sign-off of each
+# ECO configuration, the project's own checks on the changed layouts and the hand-off of the changed views
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, after a change that moves them
 SIGNOFF_RECORD ?=
 
 # The tile's sign-off runs beside the top's layout, which needs only the tile's views; the block's sign-off waits for
 # both, so that one sign-off runs at a time.
 signoff:
+	$(MAKE) -j2 signoff-tile-eco signoff-block-eco
+	$(MAKE) -k eco-checks
+	$(MAKE) eco-handoff
+
+signoff-tile-eco: eco-tile $(ECO_DIR)/pnr/mtb_tile/frozen.toml eco-src
+	signoff run signoff/mtb_tile_eco.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_tile_eco
+
+signoff-block-eco: eco-top signoff-tile-eco
+	signoff run signoff/mtb_eco.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_eco
+
+# release 1.2's configurations, which the release run leaves out; release 1.2's record stands for them
+signoff-base:
 	$(MAKE) -j2 signoff-tile signoff-block
 	$(MAKE) -k floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check
 

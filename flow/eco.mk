@@ -56,15 +56,22 @@ $(ECO_TILE_PNR)/eco_edits.tcl: $(ECO_TILE_PNR)/eco_edits.sha
 
 $(ECO_TILE_PNR)/6_2_route.sha: $(ECO_TILE_PNR)/eco_edits.tcl FORCE
 	$(call tile_stamp,$(ECO_TILE_PNR)/eco_edits.sha $(TILE_SCRIPTS) flow/tile/eco.tcl flow/tile/eco_hold.tcl \
-	  flow/tile/eco_procs.tcl $(TILE_PNR)/scan_chains.txt)
+	  flow/tile/eco_procs.tcl flow/tile/eco_hold_list.tcl $(TILE_PNR)/scan_chains.txt)
 
 # the edits, placement, setup and routing at the slow corner, then hold at the fast corner alone
 $(ECO_TILE_PNR)/6_2_route.odb: $(ECO_TILE_PNR)/6_2_route.sha
 	$(pnr_env) $(eco_tile_inputs) BASE_DB=$(TILE_PNR)/6_final.odb BASE_CHAINS=$(TILE_PNR)/scan_chains.txt \
 	  EDITS=$(ECO_TILE_PNR)/eco_edits.tcl RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/tile/eco.tcl \
 	  > $(@D)/6_3_eco.log 2>&1 || { tail -20 $(@D)/6_3_eco.log; exit 1; }
+	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) STAGE=6_3_eco HOLD_MARGIN=10 $(SIGNOFF_TIMER) -no_init -exit \
+	  flow/tile/eco_hold_list.tcl > $(@D)/6_3_eco_hold.log 2>&1 || { tail -20 $(@D)/6_3_eco_hold.log; exit 1; }
 	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/tile/eco_hold.tcl \
 	  > $(@D)/6_2_route.log 2>&1 || { tail -20 $(@D)/6_2_route.log; exit 1; }
+	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) STAGE=6_2_route HOLD_MARGIN=10 $(SIGNOFF_TIMER) -no_init -exit \
+	  flow/tile/eco_hold_list.tcl > $(@D)/6_2_route_hold.log 2>&1 || { tail -20 $(@D)/6_2_route_hold.log; exit 1; }
+	tail -1 $(@D)/6_2_route_hold.log
+	test ! -s $(@D)/6_2_route_hold.txt || { echo "ERROR: moved endpoints under the hold margin after the ECO"; \
+	  cat $(@D)/6_2_route_hold.txt; exit 1; }
 
 $(ECO_TILE_PNR)/6_final.sha: $(ECO_TILE_PNR)/6_2_route.odb FORCE
 	$(call tile_stamp,$(ECO_TILE_PNR)/6_2_route.sha $(TILE_SCRIPTS) flow/tile/final.tcl \
@@ -131,3 +138,35 @@ $(ECO_TOP_GDS): $(ECO_TOP_PNR)/6_final_gds.sha
 # the [frozen] table of the tile's ECO sign-off, which lists the cells that the ECO removed
 $(ECO_TILE_PNR)/frozen.toml: $(ECO_TILE_PNR)/6_2_route.odb flow/tile/eco_frozen.py
 	$(PYTHON) flow/tile/eco_frozen.py --removed $(ECO_TILE_PNR)/eco_removed.txt --start $(TILE_PNR)/6_final.def --out $@
+
+# the project's own checks on the changed layouts
+# The checks take the ECO's folders in place of the layout's. Their own targets have no prerequisites, and the
+# hand-off's are held with -o to the ECO's finished databases and views, so that nothing of the base flow is made
+# in the ECO's folders.
+ECO_CHECKS_DIR ?= build/checks_eco
+ECO_HANDOFF_DIR ?= build/eco/handoff
+eco_levels = PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_CHECKS_DIR)
+eco_finished = $(addprefix -o ,$(ECO_TILE_PNR)/6_final.odb $(ECO_TILE_GDS) $(ECO_TILE_VIEWS) $(ECO_TOP_PNR)/6_final.odb \
+	$(ECO_TOP_GDS))
+
+.PHONY: eco-checks eco-four-state eco-handoff eco-liberty-compare
+
+eco-four-state: $(ECO_DIR)/src.applied
+	@rc=0; for top in mtb_tile mtb; do \
+	  $(PYTHON) scripts/four_state_reset.py --top $$top --rtl-dir $(ECO_SRC)/rtl --extra-rtl $(ECO_NEW_RTL) \
+	    --out $(ECO_CHECKS_DIR)/four_state_$$top --simulator '$(FOUR_STATE_SIM)' || rc=1; \
+	done; exit $$rc
+
+eco-checks: eco-tile eco-top
+	$(MAKE) -k eco-equiv-tile eco-four-state
+	$(MAKE) -k scan-sim-tile scan-sim-top flat-timing coupling-estimate targets-check $(eco_levels)
+
+eco-handoff: eco-tile eco-top
+	$(MAKE) handoff liberty-compare $(eco_levels) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_DIR)/h_handoff \
+	  $(eco_finished)
+
+# the tile after its ECO, the added cells highlighted
+doc/pictures/mtb_tile_eco.png: $(ECO_TILE_PNR)/6_final.def flow/tile/eco_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< ADDED=$(ECO_TILE_PNR)/eco_added.txt \
+	  IMAGE=$@ RESOLUTION=0.1 openroad -no_init -exit flow/tile/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1

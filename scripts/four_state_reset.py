@@ -137,6 +137,7 @@ def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation of the RTL")
     parser.add_argument("--top", choices=sorted(CONTROLS), required=True)
     parser.add_argument("--rtl-dir", default=os.path.join(ROOT, "rtl"), help="RTL folder (a mutated copy for a fault)")
+    parser.add_argument("--extra-rtl", nargs="*", default=[], help="files of the RTL folder that design.json lacks")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--simulator", default=os.environ.get("FOUR_STATE_SIM", ""),
                         help="four-state simulator command, with {files} (an option file) and {top}")
@@ -149,7 +150,8 @@ def main():
         os.makedirs(args.out, exist_ok=True)
         with open(os.path.join(ROOT, "design.json")) as handle:
             design = json.load(handle)
-        sources = [os.path.join(args.rtl_dir, os.path.relpath(path, "rtl")) for path in design["files"]]
+        sources = [os.path.join(args.rtl_dir, name) for name in args.extra_rtl]
+        sources += [os.path.join(args.rtl_dir, os.path.relpath(path, "rtl")) for path in design["files"]]
         sources += [os.path.join(args.rtl_dir, "model", "fakeregfile_128x64.sv"),
                     os.path.join(ROOT, "tb", "cells", "ICGx1_ASAP7_75t_R.sv")]
         missing = [path for path in sources if not os.path.isfile(path)]

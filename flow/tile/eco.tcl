@@ -377,9 +377,10 @@ dict for {name clock} $new_flops {
     [$flop findITerm SE] connect [[$after findITerm SE] getNet]
     set index [dict get $member $nearest]
     set names [dict get $chains $index]
-    dict set chains $index [linsert $names [lsearch -exact $names $nearest] $name]
-    dict set member $name $index
-    dict set positions $name [list $fx $fy]
+    set plain [string map {\\ ""} $name]
+    dict set chains $index [linsert $names [lsearch -exact $names $nearest] $plain]
+    dict set member $plain $index
+    dict set positions $plain [list $fx $fy]
 }
 set file [open $results_dir/scan_chains.txt w]
 dict for {index names} $chains {
@@ -498,4 +499,4 @@ foreach name {start_insts start_nets fillers held removed rerouted clock_buffers
     puts $file [list set $name [set $name]]
 }
 close $file
-write_db $results_dir/6_3_eco.odb
+save_stage 6_3_eco

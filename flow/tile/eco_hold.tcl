@@ -18,27 +18,51 @@ source $results_dir/eco_state.tcl
 set block [ord::get_db_block]
 set eco_corners ff
 set eco_hold_margin 10
-set eco_rounds 3
+set eco_buffers_max 4
+set eco_hold_cell BUFx2_ASAP7_75t_R
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {[drc_count $results_dir/6_3_eco_drc.rpt]} {
-        write_db $results_dir/6_3_eco_drc.odb
-        fail "[drc_count $results_dir/6_3_eco_drc.rpt] routing violations after the ECO's round $round, see\
-            6_3_eco_drc.rpt"
+# Each endpoint that sign-off's timer puts under the margin gets delay buffers ahead of its pin, placed beside it,
+# until this timer has seen the slack rise by what that one asked for, and 2 ps more.
+proc hold_slack {pin} {
+    set worst inf
+    foreach path [find_timing_paths -to $pin -path_delay min] {
+        set worst [expr {min($worst, [get_property $path slack])}]
     }
-    extract_routes
-    lassign [worst_of $endpoints min] hold hold_at
-    puts [format "eco: round %d, moved endpoints' worst hold %.1f ps at %s" $round $hold $hold_at]
-    if {$hold >= $eco_hold_margin || $round == $eco_rounds} break
-    set routed [net_pins]
-    global_route -start_incremental
-    repair_moved_hold $endpoints $eco_hold_margin
-    set rerouted [expr {$rerouted + [route_changed $routed]}]
+    return $worst
 }
-if {$hold < $eco_hold_margin} {
-    write_db $results_dir/6_3_eco_failed.odb
-    fail [format "the moved endpoints' hold is %.1f ps at %s, under the margin of %d ps" $hold $hold_at \
-        $eco_hold_margin]
+
+read_spef $results_dir/6_3_eco.spef
+set file [open $results_dir/6_3_eco_hold.txt]
+set misses [split [string trim [read $file]] \n]
+close $file
+set routed [net_pins]
+global_route -start_incremental
+set buffers 0
+foreach line $misses {
+    if {$line eq ""} continue
+    lassign $line name slack
+    set pin [get_pins [sta_name $name]]
+    set needed [expr {$eco_hold_margin + 2 - $slack}]
+    set start [hold_slack $pin]
+    set iterm [[$block findInst [string map {\\ ""} [file dirname $name]]] findITerm [file tail $name]]
+    lassign [$iterm getAvgXY] ok x y
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    for {set count 0} {$count < $eco_buffers_max && [hold_slack $pin] - $start < $needed} {incr count} {
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold$buffers \
+            -net_name eco_hold$buffers -location $location
+        incr buffers
+    }
+    if {[hold_slack $pin] - $start < $needed} {
+        fail [format "%s gains %.1f ps of hold from %d buffers, short of %.1f ps" $name \
+            [expr {[hold_slack $pin] - $start}] $eco_buffers_max $needed]
+    }
+}
+puts "eco: [llength $misses] moved endpoints under $eco_hold_margin ps in sign-off's timer, $buffers delay buffers"
+legalize
+set rerouted [expr {$rerouted + [route_changed $routed]}]
+if {[drc_count $results_dir/6_3_eco_drc.rpt]} {
+    write_db $results_dir/6_3_eco_drc.odb
+    fail "[drc_count $results_dir/6_3_eco_drc.rpt] routing violations after the hold buffers, see 6_3_eco_drc.rpt"
 }
 
 check_routes $results_dir/6_3_eco_drc.rpt
@@ -101,11 +125,13 @@ foreach name $held {
 set added 0
 set resized 0
 set moved 0
+set added_names {}
 foreach inst [$block getInsts] {
     if {[is_filler $inst]} continue
     set name [$inst getName]
     if {![dict exists $start_insts $name]} {
         incr added
+        lappend added_names $name
         continue
     }
     lassign [dict get $start_insts $name] master place
@@ -126,6 +152,9 @@ puts $file "fillers_removed [llength $dropped]"
 puts $file "fillers_added [expr {[llength [lsearch -all -glob [lmap i [$block getInsts] { $i getName }] ECO_FILLER_*]]}]"
 puts $file "clock_buffers [llength $clock_buffers]"
 close $file
+set file [open $results_dir/eco_added.txt w]
+puts $file [join $added_names \n]
+close $file
 set file [open $results_dir/eco_removed.txt w]
 puts $file [join [concat $removed $dropped] \n]
 close $file
@@ -134,3 +163,5 @@ puts $file [join $clock_buffers \n]
 close $file
 puts "eco: $added cells added, [llength $removed] removed, $resized resized, $moved moved, $rerouted nets rerouted"
 save_stage 6_2_route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_2_route.spef

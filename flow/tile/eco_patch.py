@@ -48,6 +48,11 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def escaped(name):
+    """A register's name as the layout database keeps the synthesized registers' names."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -198,16 +203,16 @@ def main():
         clock = pins["CLK"]
         if clock not in ("gclk", "rclk"):
             raise SystemExit(f"ERROR: new register {name} is clocked by {clock}, not by a clock port")
-        flops.append((name, f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}", clock))
+        flops.append((escaped(name), f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}", clock))
         target, unconnected = mapped(pins[data_pin])
         if unconnected:
             pin_nets.add(unconnected + (target,))
         if target.startswith("eco_"):
             nets.add(target)
-        connections.append((name, data_pin, target))
+        connections.append((escaped(name), data_pin, target))
         output = new_net(pins["QN"])
         nets.add(output)
-        connections.append((name, "QN", output))
+        connections.append((escaped(name), "QN", output))
 
     retargeted = []
     for name in changed:
