@@ -188,3 +188,35 @@ $(ECO_TILE_NETLIST): $(ECO_SYNTH_DIR)/mtb_tile/inputs.sha
 	SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_MACRO_LIBS= SYNTH_BLACKBOX= THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/summary.txt
+
+# equivalence of the tile after its ECO, the routed netlist with its scan, against the patched RTL in functional mode
+ECO_EQUIV_DIR := $(EQUIV_DIR)/mtb_tile_eco
+
+eco-equiv-tile: $(ECO_EQUIV_DIR)/passed
+
+$(ECO_EQUIV_DIR)/passed: $(ECO_DIR)/pnr/mtb_tile/6_final.odb $(ECO_TILE_NETLIST)
+	rm -rf $(@D) && mkdir -p $(@D)/ref $(@D)/net
+	$(PYTHON) tools/drop_output_port.py scan_out $(ECO_DIR)/pnr/mtb_tile/mtb_tile.v $(@D)/net/routed.v
+	gatesyn ref --top mtb_tile $(addprefix --lib ,$(SS_LIB_FILES)) --threads $(THREADS) --remove-port scan_out \
+	  --findings $(@D)/ref/findings.txt -o $(@D)/ref/ref.v $(ECO_RTL_FILES) > $(@D)/ref/ref.log 2>&1
+	cp -r $(ECO_SYNTH_DIR)/mtb_tile/stages $(@D)/stages
+	printf '%s\n' \
+	  'input_paths:' \
+	  '  - [ref/ref.v, ref/ref.v.boxes]' \
+	  '  - [net/routed.v, ref/ref.v.boxes]' \
+	  'verilog_design1_top: mtb_tile' \
+	  'verilog_design2_top: mtb_tile' \
+	  'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIB_FILES)))]' \
+	  'mode: replace' \
+	  'golden_x: free' \
+	  'coarse_cells: true' \
+	  'clock: [gclk, rclk]' \
+	  'control_rule: off' \
+	  'constants: {scan_en: 0, test_mode: 0}' \
+	  'hints: [stages]' \
+	  'threads: $(THREADS)' \
+	  'budget_wall_s: 3600' \
+	  'report_json: report.json' \
+	  'log_file: eqcheck.log' > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; rc=$$?; tail -5 run.log; exit $$rc
+	touch $@
