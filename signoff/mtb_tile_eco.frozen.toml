@@ -3,7 +3,6 @@
 start = "build/pnr/mtb_tile/6_final.def"
 keep = ["pins", "outline", "placement"]
 except = [
-    "FILLER_*",
     "_29148_",
     "_29149_",
     "_29151_",
@@ -281,4 +280,4 @@ except = [
     "rebuffer968",
     "rebuffer969",
 ]
-reason = "the 276 gates that fed only the ring node's old read path are swept as dead once the read data registers take their new cones, and 6833 of the start's fillers give their sites to the new cells; every other start cell keeps its place"
+reason = "the 276 gates that fed only the ring node's old read path are swept as dead once the read data registers take their new cones; every other start cell keeps its place, and the fillers that gave their sites to the new cells (6833) are not compared"

@@ -17,10 +17,10 @@ with open(args.out, "w") as handle:
     handle.write("[frozen]\n")
     handle.write(f'start = "{args.start}"\n')
     handle.write('keep = ["pins", "outline", "placement"]\n')
-    handle.write('except = [\n    "FILLER_*",\n')
+    handle.write('except = [\n')
     for name in gates:
         handle.write(f'    "{name}",\n')
     handle.write("]\n")
     handle.write(f'reason = "the {len(gates)} gates that fed only the ring node\'s old read path are swept as dead once the '
-                 f'read data registers take their new cones, and {len(fillers)} of the start\'s fillers give their sites '
-                 'to the new cells; every other start cell keeps its place"\n')
+                 'read data registers take their new cones; every other start cell keeps its place, and the fillers '
+                 f'that gave their sites to the new cells ({len(fillers)}) are not compared"\n')
