@@ -71,7 +71,7 @@ port_loads_env = DESIGN=mtb NETLISTS=$(TOP_PNR)/mtb.v PORTS_FILE=$(PORT_LOADS)/p
 $(HANDOFF_WORK)/mtb/views.sha: $(TOP_PNR)/6_final.odb $(TILE_VIEWS) FORCE
 	@mkdir -p $(@D)
 	@$(call stamp_update,sha256sum $(TOP_PNR)/6_final.sha $(TILE_VIEWS) $(TOP_SDC) /opt/signoff/sdc.tcl $(TOP_SCRIPTS) \
-	  flow/top/abstract.tcl flow/top/timing_model.tcl scripts/port_loads.tcl scripts/port_setup.tcl \
+	  flow/top/abstract.tcl flow/top/timing_model.tcl scripts/port_loads.tcl scripts/port_setup.tcl scripts/verdict.tcl \
 	  scripts/port_loads.py; \
 	  echo $(PORT_LOAD_DRIVERS); $(PNR) -version)
 
@@ -146,7 +146,7 @@ loop_env = LIB_FILES="$(1)" SRAM_LIB=$(SRAM_LIB_FILE) TOP_NETLIST=$(TOP_HANDOFF)
 
 $(LOOP_WORK)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@$(call stamp_update,sha256sum scripts/loop_report.tcl $(TOP_SDC) /opt/signoff/sdc.tcl rtl/mtb.sv; \
+	@$(call stamp_update,sha256sum scripts/loop_report.tcl scripts/verdict.tcl $(TOP_SDC) /opt/signoff/sdc.tcl rtl/mtb.sv; \
 	  echo $(SS_LIB_FILES) $(FF_LIB_FILES) $(SRAM_LIB_FILE); $(PNR) -version)
 
 $(TOP_HANDOFF)/mtb_walker_loop.rpt: $(LOOP_WORK)/inputs.sha $(TOP_HANDOFF)/mtb.v $(TILE_HANDOFF)/mtb_tile.v \
@@ -186,7 +186,7 @@ define port_paths
 endef
 
 $(COMPARE_WORK)/mtb_tile_flat_%.txt: $(TILE_HANDOFF)/mtb_tile.v $(TILE_HANDOFF)/mtb_tile_%.spef scripts/port_paths.tcl \
-		scripts/port_setup.tcl
+		scripts/port_setup.tcl scripts/verdict.tcl
 	$(call port_paths,mtb_tile,$(TILE_HANDOFF)/mtb_tile.v,. $(TILE_HANDOFF)/mtb_tile_$*.spef,$(TILE_COMPARE_PORTS))
 
 $(COMPARE_WORK)/mtb_tile_model_%.txt: $(COMPARE_WORK)/mtb_tile_flat_%.txt $(TILE_HANDOFF)/mtb_tile_%.lib
@@ -194,7 +194,7 @@ $(COMPARE_WORK)/mtb_tile_model_%.txt: $(COMPARE_WORK)/mtb_tile_flat_%.txt $(TILE
 	  MODEL=$(TILE_HANDOFF)/mtb_tile_$*.lib FLAT_REPORT=$<)
 
 $(COMPARE_WORK)/mtb_flat_%.txt: $(TOP_HANDOFF)/mtb.v $(TOP_HANDOFF)/mtb_%.spef $(TILE_HANDOFF)/mtb_tile.v \
-		$(TILE_HANDOFF)/mtb_tile_%.spef scripts/port_paths.tcl scripts/port_setup.tcl
+		$(TILE_HANDOFF)/mtb_tile_%.spef scripts/port_paths.tcl scripts/port_setup.tcl scripts/verdict.tcl
 	$(call port_paths,mtb,$(TILE_HANDOFF)/mtb_tile.v $(TOP_HANDOFF)/mtb.v,\
 	  . $(TOP_HANDOFF)/mtb_$*.spef g_tile* $(TILE_HANDOFF)/mtb_tile_$*.spef,$(TOP_COMPARE_PORTS))
 

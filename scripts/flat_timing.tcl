@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] verdict.tcl]
+
 set corner $::env(CORNER)
 set report_file $::env(REPORT)
 set insertion_max 595.0
@@ -17,17 +19,7 @@ proc fault {text} {
 }
 
 proc finish {} {
-    if {[llength $::faults]} {
-        set verdict "FAIL flat timing $::corner: [llength $::faults] failed ([join $::faults {; }])"
-    } else {
-        set verdict "PASS flat timing $::corner: $::summary"
-    }
-    set file [open $::report_file w]
-    puts $file [join $::lines \n]
-    puts $file $verdict
-    close $file
-    puts $verdict
-    exit [expr {[llength $::faults] > 0}]
+    report_verdict "flat timing $::corner" $::faults $::summary
 }
 
 foreach name {LIB_FILES SRAM_LIB TOP_NETLIST TILE_NETLIST SDC} {

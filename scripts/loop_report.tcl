@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] verdict.tcl]
+
 set corner $::env(CORNER)
 set report_file $::env(REPORT)
 set tile_count $::env(TILE_COUNT)
@@ -15,18 +17,7 @@ proc fault {text} {
 }
 
 proc finish {summary} {
-    if {[llength $::faults]} {
-        set verdict "FAIL walker loop $::corner: [llength $::faults] failed ([join $::faults {; }])"
-    } else {
-        set verdict "PASS walker loop $::corner: $summary"
-    }
-    file mkdir [file dirname $::report_file]
-    set file [open $::report_file w]
-    puts $file [join $::lines \n]
-    puts $file $verdict
-    close $file
-    puts $verdict
-    exit [expr {[llength $::faults] > 0}]
+    report_verdict "walker loop $::corner" $::faults $summary
 }
 
 note "walker loop setup slack per tile instance at $corner, flat timing of mtb with every mtb_tile instance linked"

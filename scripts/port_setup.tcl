@@ -5,22 +5,8 @@ set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : ""}]
 set faults {}
 set lines {}
 
-# The script that sources this file defines note, fault and finish, and its finish ends here. The verdict counts
-# every fault and lists those given.
-proc report_verdict {name listed passed} {
-    if {[llength $::faults]} {
-        set verdict "FAIL $name: [llength $::faults] failed ([join $listed {; }])"
-    } else {
-        set verdict "PASS $name: $passed"
-    }
-    file mkdir [file dirname $::report_file]
-    set file [open $::report_file w]
-    puts $file [join $::lines \n]
-    puts $file $verdict
-    close $file
-    puts $verdict
-    exit [expr {[llength $::faults] > 0}]
-}
+# The script that sources this file defines note, fault and finish, and its finish ends in report_verdict.
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc check_inputs {{others {}}} {
     foreach path [concat $::env(LIB_FILES) $::env(NETLISTS) [lmap {instance spef} $::env(SPEFS) { set spef }] \
