@@ -786,6 +786,92 @@ to the columns that took them, so that each chain lies inside its column and end
      - 270 ps against the cells' 320 ps
      - Sign-off's extraction read two pins at 325 and 331 ps that the ECO's timer put under 300 ps (run B12).
 
+Repairs carried over from run B18
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release flow keeps two repairs that were measured on run B18 at a 73.44 um spine. Placement tightens the slew
+limit of the nets in ``flow/top/detours_b18.txt``, and global route holds back 15% of M6 over x 85 to 114 um, where
+B18's worst column stood. Their effect on the 86.40 um layout was measured on run B34. Its placement was run again
+from B34's scan database with an empty detour list, and its global route from B34's clock tree database without the
+reserve, and each rerun was carried through detailed routing, the ECO and the final stage with the flow otherwise
+unchanged. Run the same way with both repairs in place, placement and global route reproduce B34's databases byte
+for byte. A reserve of 0% is not the same as none, since the router still took 0.08% of M6 at the region's edges and
+left 9 gcell edges over capacity there, so the rerun leaves the reserve's command out. ``flow/top/detour_slew.tcl``
+gives the slew at the listed load pins at SS, and ``flow/top/column_use.py`` the M6 wires across the spine at every
+1.08 um column of the global route, against the tracks that the supply stripes leave.
+
+The list names each net by its load pins, since 1,851 of its 2,416 net names were made by B18's own repairs. Of the
+listed nets, 2,397 reach a load pin in B34, and at placement those pins lie on 2,936 nets, which get limits of 130
+to 200 ps (475 of them at the 130 ps floor). The repair against these limits resized 307 cells and added 422 buffers
+on 410 nets (``4_place.log`` of B34), and the placement without the list has 422 cells fewer than B34's. At the
+placement's estimate 117 of the 4,432 listed pins are over their tightened limit without the list and 6 with it, and
+none is over 270 ps either way (243 ps at the worst without the list). On B34's routes only 202 of the listed nets
+come out 50 um long and 1.3 times their spanning tree or more (``flow/top/detours.tcl``), among 515 such nets.
+
+The worst SRAM column of B34 is at 193.8 um, the column of queue 1's bank 0 with 2,331 wires
+(``runs/excerpts/cuts_b34.txt``), 80 um east of the reserve. The reserve covers queue 0's banks 4 and 3, whose
+columns carry 2,086 and 2,198 wires. Inside the reserve M6 carries 60.5% of its free tracks on average and 70.8% in
+its busiest column, against 57.2% over 56 to 85 um, 58.2% over 114 to 143 um and 79.2% over the worst column. All 50
+gcell edges that B34's global route left over the router's adjusted capacity lie inside the reserve, each with
+tracks free. Without the reserve M6 in those columns rises to 67.8% and 79.2%, no gcell edge is over capacity, and
+the worst column stays at 193.8 um.
+
+.. list-table:: Run B34 and its reruns without each repair
+   :header-rows: 1
+
+   * - Figure
+     - B34
+     - Without the detour list
+     - Without the M6 reserve
+   * - setup at SS after global route
+     - +78.5 ps
+     - +54.6 ps
+     - +69.9 ps
+   * - gcell edges over capacity after global route
+     - 50, all in the reserve
+     - 99, all in the reserve
+     - none
+   * - M6 use in the reserve's columns, mean and busiest
+     - 60.5%, 70.8%
+     - 61.5%, 71.8%
+     - 67.8%, 79.2%
+   * - worst SRAM column at global route
+     - 2,331 at 193.8 um
+     - 2,386 at 193.8 um
+     - 2,324 at 193.8 um
+   * - detailed route: violations after the first call, calls to 0
+     - 2,008, 3
+     - 2,012, 3
+     - 2,161, 2
+   * - listed load pins over 270 ps at SS on the routes
+     - 11 on 7 nets
+     - 21 on 18 nets
+     - 17 on 11 nets
+   * - ECO lists: hold endpoints, nets over 270 ps
+     - 23, 19
+     - 80, 45
+     - 34, 34
+   * - ECO: cells added, nets rerouted
+     - 29, 68
+     - 92, 211
+     - 45, 102
+   * - setup at SS, hold at FF after the ECO
+     - +73.5 ps, +12.0 ps
+     - +62.7 ps, +11.9 ps
+     - +78.5 ps, +12.0 ps
+
+The release layout needs neither repair. In each rerun detailed routing closes in at most three calls, the ECO
+stays far under its ceiling of 600 cells and 1,300 nets and routes in one call, and timing after it meets in the
+flow's own extraction (sign-off was not run on the reruns). One rerun cannot separate what the list does after
+placement from the spread that any change ahead of the clock tree brings, since every later repair moves with it.
+The global route added 8,628 hold buffers without the list against 5,415 in B34, and the rerun without the reserve,
+which keeps the list, also raised the ECO's nets over 270 ps from 19 to 34 and the listed pins over 270 ps from 11
+to 17. The reserve holds back M6 over columns that are not the worst at this height, it is the only place where
+B34's global route runs over capacity, and the router named queue 0's bank 2 (141 to 150 um) or queue 1's bank 0
+(190 to 198 um) as the place of most of its last violations in all three runs. Release 1.2 keeps both repairs,
+since its flow is frozen. A later base release can drop the reserve or move it to the worst column of its own
+layout, and a spine under 86.40 um needs a detour list measured on its own routes.
+
 Top wires over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
