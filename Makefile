@@ -14,7 +14,7 @@ TOP_PICTURE_DEF ?= $(TOP_PNR)/6_final.def
 PYTHON ?= python3
 
 .PHONY: all cases model-check bench bench-tile early ci ci-flow signoff signoff-tile signoff-block doc-pictures clean \
-	handoff signoff-base signoff-tile-eco signoff-block-eco
+	handoff signoff-base signoff-tile-eco signoff-block-eco bench-eco
 
 all: pnr-tile pnr-top
 
@@ -33,6 +33,11 @@ bench:
 
 bench-tile:
 	signoff run signoff/mtb_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-mtb_tile
+
+# the patched testbench of release 1.3 on the patched RTL, with the check that a stale patch stops the apply
+bench-eco: eco-src
+	$(MAKE) eco-patch-check
+	signoff run signoff/mtb_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-mtb_eco
 
 # constraints and taps before routing
 early: $(TILE_PNR)/4_place.def $(TOP_NETLIST)

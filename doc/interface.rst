@@ -325,11 +325,41 @@ Tile registers (node 1 to 10, 15)
      - RO
      - 0
      - bits 15:0 triangles dropped for w <= 0 since the last gclk reset, modulo 2^16
+   * - 0x11
+     - ``cull_count``
+     - RO
+     - 0
+     - bits 31:0 triangles culled as empty boxes since the last gclk reset, modulo 2^32 (from release 1.3)
+   * - 0x12
+     - ``oversize_count``
+     - RO
+     - 0
+     - bits 31:0 triangles sent on the oversize port since the last gclk reset, modulo 2^32, flags[0] and
+       out-of-range cases included (from release 1.3)
 
 The addresses 0x00 to 0x06 are the staging registers, reset by ``rrst_n``. The committed registers have no reset of
 their own. They are loaded by each commit, including the one that the top sends after a power-on reset, so they hold
-the staging reset values until the host commits. ``drop_count`` crosses from gclk as a Gray code and may lag the count
-by a few ``rclk`` cycles.
+the staging reset values until the host commits.
+
+Every triangle that a tile accepts ends in exactly one of four outcomes, in the precedence of the plan: dropped for
+w <= 0, culled as an empty box, sent whole on the oversize port, or sent as stamps. The first three are counted once,
+in the ``gclk`` cycle in which the tile writes the bounds result of the triangle, whatever the stalls before or after
+it. Which tile takes a triangle depends on credits and stalls, so only the sum of a count over the ten tiles follows
+from the triangles offered.
+
+The three counts are kept in ``gclk`` and cross into ``rclk`` as Gray codes through two-stage synchronizers, so a read
+may lag the count by three ``rclk`` cycles. A gclk reset alone clears them, and a ring reset alone leaves them counting.
+
+A gclk reset clears a whole Gray word in one edge, so the word can change in many bits at once, and the first
+synchronizer stage can capture a mix of the old and the cleared word at the first ``rclk`` edge after the clear.
+Such a mix decodes to a value that the count never held (at 65,536 the word is 0x0001_8000, and a capture of
+0x0001_0000 decodes to 131,071). A read of ``drop_count``, ``cull_count`` or ``oversize_count`` is therefore undefined
+when the node takes its address byte (byte 1) at any of the first five ``rclk`` edges at the tile after the gclk reset
+is asserted there. At the tile the reset asserts with the block's ``grst_n`` (the reset tree clears its stages
+asynchronously), and the counts clear at the next ``gclk`` edge, within 1.2 ns. Only the third ``rclk`` edge after
+the assertion can take a mixed value into a read (first stage at the first edge, second stage at the second, read
+register at the third); the window adds two edges on each side for clock skew and the settling of the first stage.
+Every other read returns a value that the count held at most three ``rclk`` cycles before.
 
 Top registers (node 0)
 ----------------------
@@ -382,14 +412,17 @@ Requests that meet
    * - Write to a staging register after the commit has passed its node
      - Affects the next commit only.
    * - ``grst_n`` alone
-     - Both ``triK_ready`` and every output valid fall at the first gclk edge after ``grst_n`` falls. Queues, tiles, credits, collector, ``drop_count`` and the gclk side of the apply are cleared. Triangles in the
+     - Both ``triK_ready`` and every output valid fall at the first gclk edge after ``grst_n`` falls. Queues, tiles, credits, collector, the three counts and the gclk side of the apply are cleared. Triangles in the
        block and outputs not yet sent are lost. The gclk shadows of the configuration keep their values, and the ring
        is not affected. An apply still pending on the ring side is carried out after the reset. ``triK_ready`` rises
        within 16 cycles of the release of ``grst_n`` unless such an apply is pending.
    * - ``rrst_n`` alone
      - Ring transport, staging registers and top registers are reset, bytes in flight are lost. Committed registers,
-       shadows and all gclk traffic are unchanged. An apply not yet started is abandoned. ``ring_ready`` rises within
+       shadows, the three counts and all gclk traffic are unchanged. An apply not yet started is abandoned. ``ring_ready`` rises within
        8 ``rclk`` cycles of the release of ``rrst_n``.
+   * - Read of ``drop_count``, ``cull_count`` or ``oversize_count`` that meets a gclk reset
+     - Undefined if the node takes the address byte at any of the first five ``rclk`` edges after the reset's
+       assertion at the tile (see the tile registers). A read after that window returns the cleared count.
    * - ``grst_n`` and ``rrst_n`` low at the same time (power-on)
      - As both of the above. After release the top sends a commit of the staging reset values on its own and applies
        it. ``ring_ready`` and ``triK_ready`` rise when that apply has finished.

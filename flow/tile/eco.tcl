@@ -348,6 +348,7 @@ dict for {index names} $chains {
         dict set member $name $index
     }
 }
+set enable_loads {}
 set positions {}
 dict for {name index} $member {
     dict set positions $name [location [$block findInst $name]]
@@ -374,7 +375,26 @@ dict for {name clock} $new_flops {
     $scan_in disconnect
     [$flop findITerm SI] connect $link
     $scan_in connect [[$flop findITerm QN] getNet]
-    [$flop findITerm SE] connect [[$after findITerm SE] getNet]
+    # scan enable from the nearest register whose enable net has taken fewer than three new loads, so that no
+    # start net of the enable tree grows past its slew
+    set enable ""
+    foreach item [lsort -real -index 1 [lmap {other place} $positions {
+        lassign $place x y
+        list $other [expr {abs($x - $fx) + abs($y - $fy)}]
+    }]] {
+        set candidate [[$block findInst [lindex $item 0]] findITerm SE]
+        if {$candidate eq "NULL" || [$candidate getNet] eq "NULL"} continue
+        set net_name [[$candidate getNet] getName]
+        if {![dict exists $enable_loads $net_name] || [dict get $enable_loads $net_name] < 3} {
+            set enable [$candidate getNet]
+            dict incr enable_loads $net_name
+            break
+        }
+    }
+    if {$enable eq ""} {
+        fail "no scan enable net left for $name"
+    }
+    [$flop findITerm SE] connect $enable
     set index [dict get $member $nearest]
     set names [dict get $chains $index]
     set plain [string map {\\ ""} $name]
@@ -403,7 +423,7 @@ global_connect
 # new and changed nets are repaired alone
 estimate_parasitics -placement
 hold_all_but [dict keys [changed_nets]]
-repair_design
+repair_design_all_ports
 repair_timing -setup -setup_margin $eco_setup_margin
 release_all
 legalize
