@@ -56,22 +56,28 @@ $(ECO_TILE_PNR)/eco_edits.tcl: $(ECO_TILE_PNR)/eco_edits.sha
 
 $(ECO_TILE_PNR)/6_2_route.sha: $(ECO_TILE_PNR)/eco_edits.tcl FORCE
 	$(call tile_stamp,$(ECO_TILE_PNR)/eco_edits.sha $(TILE_SCRIPTS) flow/tile/eco.tcl flow/tile/eco_hold.tcl \
-	  flow/tile/eco_procs.tcl flow/tile/eco_hold_list.tcl $(TILE_PNR)/scan_chains.txt)
+	  flow/tile/eco_procs.tcl flow/tile/eco_hold_list.tcl flow/tile/eco_fill.tcl $(TILE_PNR)/scan_chains.txt)
 
-# the edits, placement, setup and routing at the slow corner, then hold at the fast corner alone
+# the edits, placement, setup and routing at the slow corner, then rounds of hold at the fast corner alone, each
+# listed in sign-off's timer, until no moved endpoint is under the margin, and the fill
 $(ECO_TILE_PNR)/6_2_route.odb: $(ECO_TILE_PNR)/6_2_route.sha
 	$(pnr_env) $(eco_tile_inputs) BASE_DB=$(TILE_PNR)/6_final.odb BASE_CHAINS=$(TILE_PNR)/scan_chains.txt \
 	  EDITS=$(ECO_TILE_PNR)/eco_edits.tcl RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/tile/eco.tcl \
 	  > $(@D)/6_3_eco.log 2>&1 || { tail -20 $(@D)/6_3_eco.log; exit 1; }
-	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) STAGE=6_3_eco HOLD_MARGIN=10 $(SIGNOFF_TIMER) -no_init -exit \
-	  flow/tile/eco_hold_list.tcl > $(@D)/6_3_eco_hold.log 2>&1 || { tail -20 $(@D)/6_3_eco_hold.log; exit 1; }
-	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/tile/eco_hold.tcl \
+	stage=6_3_eco; \
+	for round in 1 2 3 4; do \
+	  $(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) STAGE=$$stage HOLD_MARGIN=10 $(SIGNOFF_TIMER) -no_init -exit \
+	    flow/tile/eco_hold_list.tcl > $(@D)/$${stage}_hold.log 2>&1 || { tail -20 $(@D)/$${stage}_hold.log; exit 1; }; \
+	  tail -1 $(@D)/$${stage}_hold.log; \
+	  if [ ! -s $(@D)/$${stage}_hold.txt ]; then break; fi; \
+	  if [ $$round = 4 ]; then echo "ERROR: moved endpoints under the hold margin after three rounds"; \
+	    cat $(@D)/$${stage}_hold.txt; exit 1; fi; \
+	  $(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) IN_STAGE=$$stage OUT_STAGE=6_3_hold$$round $(PNR) -no_init \
+	    -exit flow/tile/eco_hold.tcl > $(@D)/6_3_hold$$round.log 2>&1 || { tail -20 $(@D)/6_3_hold$$round.log; exit 1; }; \
+	  stage=6_3_hold$$round; \
+	done; \
+	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) IN_STAGE=$$stage $(PNR) -no_init -exit flow/tile/eco_fill.tcl \
 	  > $(@D)/6_2_route.log 2>&1 || { tail -20 $(@D)/6_2_route.log; exit 1; }
-	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) STAGE=6_2_route HOLD_MARGIN=10 $(SIGNOFF_TIMER) -no_init -exit \
-	  flow/tile/eco_hold_list.tcl > $(@D)/6_2_route_hold.log 2>&1 || { tail -20 $(@D)/6_2_route_hold.log; exit 1; }
-	tail -1 $(@D)/6_2_route_hold.log
-	test ! -s $(@D)/6_2_route_hold.txt || { echo "ERROR: moved endpoints under the hold margin after the ECO"; \
-	  cat $(@D)/6_2_route_hold.txt; exit 1; }
 
 $(ECO_TILE_PNR)/6_final.sha: $(ECO_TILE_PNR)/6_2_route.odb FORCE
 	$(call tile_stamp,$(ECO_TILE_PNR)/6_2_route.sha $(TILE_SCRIPTS) flow/tile/final.tcl \
@@ -170,3 +176,19 @@ doc/pictures/mtb_tile_eco.png: $(ECO_TILE_PNR)/6_final.def flow/tile/eco_picture
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< ADDED=$(ECO_TILE_PNR)/eco_added.txt \
 	  IMAGE=$@ RESOLUTION=0.1 openroad -no_init -exit flow/tile/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+
+# clock arrival at the tile's registers before and after the ECO, for its run record
+.PHONY: eco-clock-report
+eco-clock-report: $(ECO_TILE_PNR)/6_final.odb
+	for corner in ss ff; do \
+	  $(pnr_env) SDC=$(TILE_SDC) FAST_LIB_FILES="$(FF_LIB_FILES)" CORNER=$$corner RESULTS_DIR=$(ECO_TILE_PNR) \
+	    DEF=$(TILE_PNR)/6_final.def SPEF=$(TILE_PNR)/mtb_tile_$$corner.spef REPORT=$(ECO_TILE_PNR)/clocks_before_$$corner.txt \
+	    $(SIGNOFF_TIMER) -no_init -exit flow/tile/register_clocks.tcl > $(ECO_TILE_PNR)/clocks_before_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_TILE_PNR)/clocks_before_$$corner.log; exit 1; }; \
+	  $(pnr_env) SDC=$(TILE_SDC) FAST_LIB_FILES="$(FF_LIB_FILES)" CORNER=$$corner RESULTS_DIR=$(ECO_TILE_PNR) \
+	    DEF=$(ECO_TILE_PNR)/6_final.def SPEF=$(ECO_TILE_PNR)/mtb_tile_$$corner.spef ADDED=$(ECO_TILE_PNR)/eco_added.txt \
+	    REPORT=$(ECO_TILE_PNR)/clocks_after_$$corner.txt $(SIGNOFF_TIMER) -no_init -exit flow/tile/register_clocks.tcl \
+	    > $(ECO_TILE_PNR)/clocks_after_$$corner.log 2>&1 || { tail -5 $(ECO_TILE_PNR)/clocks_after_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_TILE_PNR)/clocks_before_ss.txt $(ECO_TILE_PNR)/clocks_before_ff.txt $(ECO_TILE_PNR)/clocks_after_ss.txt \
+	  $(ECO_TILE_PNR)/clocks_after_ff.txt

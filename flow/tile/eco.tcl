@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_chain_max 290
 set eco_cluster_max 20
+set eco_enable_cell BUFx4_ASAP7_75t_R
 set eco_rounds 3
 set eco_density 0.75
 set eco_setup_margin 30
@@ -280,6 +281,7 @@ proc split_cluster {items limit} {
 }
 
 set clock_buffers {}
+set clusters {}
 set moved_clock_nets {}
 foreach clock {gclk rclk} {
     set leaves [free_running_leaves $clock]
@@ -318,6 +320,7 @@ foreach clock {gclk rclk} {
         $buffer setPlacementStatus PLACED
         lappend new_insts $buffer
         lappend clock_buffers [list [$buffer getName] [$nearest getName] [llength $cluster]]
+        lappend clusters [list $cx $cy [lmap item $cluster { lindex $item 0 }]]
         dict set moved_clock_nets [$parent getName] 1
         puts [format "eco: %s drives %d registers from the net ahead of %s, %.1f um away" [$buffer getName] \
             [llength $cluster] [$nearest getName] [expr {$best / double($dbu)}]]
@@ -348,7 +351,6 @@ dict for {index names} $chains {
         dict set member $name $index
     }
 }
-set enable_loads {}
 set positions {}
 dict for {name index} $member {
     dict set positions $name [location [$block findInst $name]]
@@ -375,26 +377,6 @@ dict for {name clock} $new_flops {
     $scan_in disconnect
     [$flop findITerm SI] connect $link
     $scan_in connect [[$flop findITerm QN] getNet]
-    # scan enable from the nearest register whose enable net has taken fewer than three new loads, so that no
-    # start net of the enable tree grows past its slew
-    set enable ""
-    foreach item [lsort -real -index 1 [lmap {other place} $positions {
-        lassign $place x y
-        list $other [expr {abs($x - $fx) + abs($y - $fy)}]
-    }]] {
-        set candidate [[$block findInst [lindex $item 0]] findITerm SE]
-        if {$candidate eq "NULL" || [$candidate getNet] eq "NULL"} continue
-        set net_name [[$candidate getNet] getName]
-        if {![dict exists $enable_loads $net_name] || [dict get $enable_loads $net_name] < 3} {
-            set enable [$candidate getNet]
-            dict incr enable_loads $net_name
-            break
-        }
-    }
-    if {$enable eq ""} {
-        fail "no scan enable net left for $name"
-    }
-    [$flop findITerm SE] connect $enable
     set index [dict get $member $nearest]
     set names [dict get $chains $index]
     set plain [string map {\\ ""} $name]
@@ -410,6 +392,43 @@ dict for {index names} $chains {
     }
 }
 close $file
+# Each cluster of new registers takes scan enable from a buffer of its own, fed from the enable net of the nearest
+# start register, which takes one load; a start net of the enable tree that took the registers themselves grew past
+# its slew limit.
+set enable_loads {}
+set index 0
+foreach cluster $clusters {
+    lassign $cluster cx cy flops
+    set nearest ""
+    dict for {other place} $positions {
+        set inst [$block findInst $other]
+        if {$inst eq "NULL" || ![dict exists $start_insts [$inst getName]]} continue
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || [dict exists $enable_loads [$net getName]]} continue
+        lassign $place x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $net
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        fail "no scan enable net for a cluster of new registers"
+    }
+    dict set enable_loads [$nearest getName] 1
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_enable_cell] eco_scan_en_$index]
+    set net [odb::dbNet_create $block eco_scan_en_$index]
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $net
+    foreach flop $flops {
+        [$flop findITerm SE] connect $net
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    incr index
+}
+
 set lengths {}
 dict for {index names} $chains {
     dict lappend lengths [dict get $chain_clock $index] [llength $names]
