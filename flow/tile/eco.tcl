@@ -417,7 +417,7 @@ foreach cluster $clusters {
     }
     dict set enable_loads [$nearest getName] 1
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_enable_cell] eco_scan_en_$index]
-    set net [odb::dbNet_create $block eco_scan_en_$index]
+    set net [odb::dbNet_create $block eco_scan_en_net_$index]
     [$buffer findITerm A] connect $nearest
     [$buffer findITerm Y] connect $net
     foreach flop $flops {

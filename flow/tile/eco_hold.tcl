@@ -39,6 +39,7 @@ close $file
 set routed [net_pins]
 global_route -start_incremental
 set buffers 0
+set prefix eco_$::env(OUT_STAGE)
 foreach line $misses {
     if {$line eq ""} continue
     lassign $line name slack
@@ -49,8 +50,8 @@ foreach line $misses {
     lassign [$iterm getAvgXY] ok x y
     set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     for {set count 0} {$count < $eco_buffers_max && [hold_slack $pin] - $start < $needed} {incr count} {
-        insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold$buffers \
-            -net_name eco_hold$buffers -location $location
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name ${prefix}_$buffers \
+            -net_name ${prefix}_net_$buffers -location $location
         incr buffers
     }
     if {[hold_slack $pin] - $start < $needed} {
