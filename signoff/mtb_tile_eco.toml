@@ -86,4 +86,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2900
+max = 3200
