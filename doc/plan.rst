@@ -975,7 +975,9 @@ Verification
 A Python model (``model/mtb_model.py``) defines the outcome of each triangle for a configuration, bit for bit. Its
 generator (``model/gen_cases.py``) writes the vector sets in ``tests/cases/``, which the top-level testbench
 (``tb/mtb_tb.sv``) reads with ``$readmemh``. Every file of a set starts with a comment line naming its generator. The
-testbench checks every stamp, oversize word and drop count against the set, by sequence number.
+testbench checks every stamp, oversize word and drop count against the set, by sequence number. From release 1.3 it
+also checks the sums of ``cull_count`` and ``oversize_count`` over the ten tiles after every set and around each reset
+alone, since which tile takes a triangle depends on credits and stalls.
 
 .. list-table:: Files of one vector set, ``tests/cases/SET/``
    :header-rows: 1
@@ -985,7 +987,8 @@ testbench checks every stamp, oversize word and drop count against the set, by s
      - Content, in hex, most significant digit first
    * - ``meta.hex``
      - item
-     - line 0 the number of triangles T, line 1 the number of configurations C (32 bits each)
+     - line 0 the number of triangles T, line 1 the number of configurations C (32 bits each); from release 1.3
+       (``eco/cases.patch``) three more lines for each configuration: its drop, cull and oversize totals
    * - ``triangles.hex``
      - triangle
      - the 320-bit triangle word, in the order the testbench offers them. seq is the line number modulo 2^16.

@@ -87,3 +87,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 3200
+
+# the patched testbench catches a cull count that is off by one
+[[fault]]
+patch = "tests/faults/eco_cull_off_by_one.patch"
+build = "make eco-src"
+fails = "bench"
