@@ -155,7 +155,7 @@ eco_levels = PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_CHECKS_DIR)
 eco_finished = $(addprefix -o ,$(ECO_TILE_PNR)/6_final.odb $(ECO_TILE_GDS) $(ECO_TILE_VIEWS) $(ECO_TOP_PNR)/6_final.odb \
 	$(ECO_TOP_GDS))
 
-.PHONY: eco-checks eco-four-state eco-handoff eco-liberty-compare
+.PHONY: eco-checks eco-four-state eco-handoff eco-targets
 
 eco-four-state: $(ECO_DIR)/src.applied
 	@rc=0; for top in mtb_tile mtb; do \
@@ -165,7 +165,15 @@ eco-four-state: $(ECO_DIR)/src.applied
 
 eco-checks: eco-tile eco-top
 	$(MAKE) -k eco-equiv-tile eco-four-state
-	$(MAKE) -k scan-sim-tile scan-sim-top flat-timing coupling-estimate targets-check $(eco_levels)
+	$(MAKE) -k scan-sim-tile scan-sim-top flat-timing coupling-estimate $(eco_levels)
+	$(MAKE) eco-targets
+
+# the targets on the changed layouts, whose floorplans are release 1.2's
+eco-targets:
+	$(PYTHON) scripts/check_targets.py --tile-def $(ECO_TILE_PNR)/6_final.def --top-def $(ECO_TOP_PNR)/6_final.def \
+	  --tile-floorplan-def $(TILE_PNR)/1_floorplan.def --top-floorplan-def $(TOP_PNR)/1_floorplan.def \
+	  --tile-lef $(ECO_TILE_PNR)/mtb_tile.lef --sram-lef $(SRAM_LEF_FILE) \
+	  --flat-timing $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECKS_DIR)/flat_timing/flat_timing_$(corner).txt)
 
 eco-handoff: eco-tile eco-top
 	$(MAKE) handoff liberty-compare $(eco_levels) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_DIR)/h_handoff \
