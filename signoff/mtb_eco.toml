@@ -49,8 +49,10 @@ modes = ["func"]
 reason = "scan inputs reach only the scan flops' SI pins, which scan_en at 0 deselects in functional operation"
 
 # release 1.2's routed top, unchanged, with the tile's new views
+# The start is release 1.2's top as its routed ECO stage left it, since its final DEF, which the ECO's top stage
+# reproduces byte for byte, is the layout under judgement; the final stage only drops the placement guides.
 [frozen]
-start = "build/pnr/mtb/6_final.def"
+start = "build/pnr/mtb/6_3_eco.def"
 keep = ["netlist", "placement", "pins", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the top takes the changed tile as a hardened block and keeps its own layout"
