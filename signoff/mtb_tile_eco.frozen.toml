@@ -280,4 +280,4 @@ except = [
     "rebuffer968",
     "rebuffer969",
 ]
-reason = "the 276 gates that fed only the ring node's old read path are swept as dead once the read data registers take their new cones; every other start cell keeps its place, and the fillers that gave their sites to the new cells (6881) are not compared"
+reason = "the 276 gates that fed only the ring node's old read path are swept as dead once the read data registers take their new cones; every other start cell keeps its place, and the fillers that gave their sites to the new cells are not compared"

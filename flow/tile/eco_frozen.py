@@ -9,7 +9,6 @@ args = parser.parse_args()
 
 with open(args.removed) as handle:
     names = [line.strip() for line in handle if line.strip()]
-fillers = [name for name in names if name.startswith("FILLER_")]
 gates = sorted(name for name in names if not name.startswith("FILLER_"))
 
 with open(args.out, "w") as handle:
@@ -23,4 +22,4 @@ with open(args.out, "w") as handle:
     handle.write("]\n")
     handle.write(f'reason = "the {len(gates)} gates that fed only the ring node\'s old read path are swept as dead once the '
                  'read data registers take their new cones; every other start cell keeps its place, and the fillers '
-                 f'that gave their sites to the new cells ({len(fillers)}) are not compared"\n')
+                 'that gave their sites to the new cells are not compared"\n')
