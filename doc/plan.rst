@@ -1105,7 +1105,7 @@ views run on it unchanged.
        endpoints is judged at SS on the extracted routes, and repaired in up to three rounds.
    * - hold
      - ``flow/tile/eco_hold_list.tcl``, ``flow/tile/eco_hold.tcl``
-     - The moved endpoints' hold is listed at FF in the timer that sign-off uses, and each endpoint under 10 ps gets
+     - Hold is listed at FF in the timer that sign-off uses, and each endpoint under 10 ps that the ECO moved gets
        delay buffers ahead of its pin, placed beside it, until the router's timer has seen its slack rise by what was
        missing and 4 ps more. The router's own timer read a scan link of the ECO 21 ps better than sign-off did, since
        it puts the whole wire capacitance on the driving register. The rounds end when the list is empty, and the
@@ -1114,9 +1114,12 @@ views run on it unchanged.
      - ``flow/tile/eco_fill.tcl``
      - The start's fillers stay wherever no new cell took their sites, and the gaps get fillers of their own.
 
-The moved endpoints are the new and changed registers, each register after a new one in its chain, every register
+An endpoint counts as moved if the ECO's edits reach it or if its hold slack differs from the start's by more than
+0.05 ps. The edits reach the new and changed registers, each register after a new one in its chain, every register
 under the net ahead of a leaf that took a new buffer, followed through clock gates, the loads of every changed net,
-and the endpoints downstream of a start net that lost a pin. The tile's abstract must come out byte-identical to
+and the endpoints downstream of a start net that lost a pin. The comparison with the start also takes in the nets
+that the router drew again as neighbours of the ECO's wires. Endpoints under the margin that the ECO left as they
+were keep their release 1.2 slack. The tile's abstract must come out byte-identical to
 release 1.2's, and the views stage stops otherwise.
 
 Top

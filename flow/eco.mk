@@ -64,10 +64,15 @@ $(ECO_TILE_PNR)/6_2_route.odb: $(ECO_TILE_PNR)/6_2_route.sha
 	$(pnr_env) $(eco_tile_inputs) BASE_DB=$(TILE_PNR)/6_final.odb BASE_CHAINS=$(TILE_PNR)/scan_chains.txt \
 	  EDITS=$(ECO_TILE_PNR)/eco_edits.tcl RESULTS_DIR=$(@D) $(PNR) -no_init -exit flow/tile/eco.tcl \
 	  > $(@D)/6_3_eco.log 2>&1 || { tail -20 $(@D)/6_3_eco.log; exit 1; }
+	$(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) DEF=$(TILE_PNR)/6_final.def SPEF=$(TILE_PNR)/mtb_tile_ff.spef \
+	  BASE_HOLD= OUT=$(@D)/base_hold.txt HOLD_MARGIN=10 $(SIGNOFF_TIMER) -no_init -exit flow/tile/eco_hold_list.tcl \
+	  > $(@D)/base_hold.log 2>&1 || { tail -20 $(@D)/base_hold.log; exit 1; }
 	stage=6_3_eco; \
 	for round in 1 2 3 4; do \
-	  $(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) STAGE=$$stage HOLD_MARGIN=10 $(SIGNOFF_TIMER) -no_init -exit \
-	    flow/tile/eco_hold_list.tcl > $(@D)/$${stage}_hold.log 2>&1 || { tail -20 $(@D)/$${stage}_hold.log; exit 1; }; \
+	  $(pnr_env) $(eco_tile_inputs) RESULTS_DIR=$(@D) DEF=$(@D)/$$stage.def SPEF=$(@D)/$$stage.spef \
+	    BASE_HOLD=$(@D)/base_hold.txt ENDPOINTS=$(@D)/eco_endpoints.txt OUT=$(@D)/$${stage}_hold.txt HOLD_MARGIN=10 \
+	    $(SIGNOFF_TIMER) -no_init -exit flow/tile/eco_hold_list.tcl > $(@D)/$${stage}_hold.log 2>&1 \
+	    || { tail -20 $(@D)/$${stage}_hold.log; exit 1; }; \
 	  tail -1 $(@D)/$${stage}_hold.log; \
 	  if [ ! -s $(@D)/$${stage}_hold.txt ]; then break; fi; \
 	  if [ $$round = 4 ]; then echo "ERROR: moved endpoints under the hold margin after three rounds"; \
