@@ -188,3 +188,19 @@ eco-handoff: eco-tile eco-top
 doc/pictures/mtb_tile_eco.png: $(ECO_TILE_PNR)/6_final.def flow/tile/eco_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/tile/eco_picture.py --def $< --added $(ECO_TILE_PNR)/eco_added.txt --platform $(PLATFORM_DIR) --out $@
+
+# clock arrival at the tile's registers before and after the ECO, for its run record
+.PHONY: eco-clock-report
+eco-clock-report: $(ECO_TILE_PNR)/6_final.odb
+	for corner in ss ff; do \
+	  $(pnr_env) SDC=$(TILE_SDC) FAST_LIB_FILES="$(FF_LIB_FILES)" CORNER=$$corner RESULTS_DIR=$(ECO_TILE_PNR) \
+	    DEF=$(TILE_PNR)/6_final.def SPEF=$(TILE_PNR)/mtb_tile_$$corner.spef REPORT=$(ECO_TILE_PNR)/clocks_before_$$corner.txt \
+	    $(SIGNOFF_TIMER) -no_init -exit flow/tile/register_clocks.tcl > $(ECO_TILE_PNR)/clocks_before_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_TILE_PNR)/clocks_before_$$corner.log; exit 1; }; \
+	  $(pnr_env) SDC=$(TILE_SDC) FAST_LIB_FILES="$(FF_LIB_FILES)" CORNER=$$corner RESULTS_DIR=$(ECO_TILE_PNR) \
+	    DEF=$(ECO_TILE_PNR)/6_final.def SPEF=$(ECO_TILE_PNR)/mtb_tile_$$corner.spef ADDED=$(ECO_TILE_PNR)/eco_added.txt \
+	    REPORT=$(ECO_TILE_PNR)/clocks_after_$$corner.txt $(SIGNOFF_TIMER) -no_init -exit flow/tile/register_clocks.tcl \
+	    > $(ECO_TILE_PNR)/clocks_after_$$corner.log 2>&1 || { tail -5 $(ECO_TILE_PNR)/clocks_after_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_TILE_PNR)/clocks_before_ss.txt $(ECO_TILE_PNR)/clocks_before_ff.txt $(ECO_TILE_PNR)/clocks_after_ss.txt \
+	  $(ECO_TILE_PNR)/clocks_after_ff.txt
