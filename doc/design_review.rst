@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each fault
 below was fixed in the plan, and the last column names the test, assertion or run that shows the fix. Rows R1 to R12
 come from the first review and S1 to S5 from a second one. V1 to V5 come from the review of the revision to ten
-tiles, W1 to W5 and X1 to X4 from those of the revisions for releases 1.1 and 1.2, below. Test names refer to runs of the top-level testbench
+tiles, W1 to W5 and X1 to X4 from those of the revisions for releases 1.1 and 1.2, and Y1 to Y5 from that of
+release 1.3, below. Test names refer to runs of the top-level testbench
 (``tb/mtb_tb.sv``, ``+test=NAME``).
 
 .. list-table::
@@ -324,3 +325,73 @@ column refers to the runs of release 1.2 in ``runs/runs.rst`` (B27 onwards).
      - Withdrawn with X1.
      - none while the lanes stay by row
      - not run: the lanes stay by row
+
+Revision for release 1.3
+------------------------
+
+Release 1.3 adds ``cull_count`` and ``oversize_count`` to each tile's ring node as a functional ECO on release 1.2's
+routed tile, with the top's layout unchanged. A review of the plan for it found the faults below. The result column
+refers to the release run of release 1.3 (runs T10 and B36 in ``runs/runs.rst``) and to the project's checks on
+its layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - Y1
+     - A count of one tile has nothing to compare against: which tile takes a triangle depends on credits, and a
+       cull leaves no output that names its tile.
+     - medium
+     - The testbench checks the sum of each count over the ten tiles against the model's total.
+     - the patched testbench's count checks after every vector set, seen to fail on a count off by one
+     - done: the testbench sums all three counts over the ten tiles after every set, and with every ring node's
+       ``cull_count`` reading one over its count all twelve runs fail (the [[fault]] of both ECO configurations,
+       which passed in T10 and B36)
+   * - Y2
+     - A read that meets a gclk reset can return a value the count never held, since the reset clears the whole
+       Gray word in one edge (0x0001_8000 to 0 can be taken as 0x0001_0000, which decodes to 131,071).
+     - medium
+     - The interface states the window, the first five ``rclk`` edges at the tile after the reset's assertion, in
+       which a read of any of the three counts is undefined, and the testbench reads outside it.
+     - the reset-alone runs, with a read in the first ring cycle after each reset ends
+     - done: the greset, rreset and poweron runs read every count outside the window after an idle reset, and
+       one count in the first ring cycle after each reset ends; the testbench fails any count read that could
+       fall inside the window
+   * - Y3
+     - New registers on the nearest leaf land on a gated leaf and count only on an apply, and extra sinks move an
+       existing leaf's arrival.
+     - medium
+     - New registers hang on new leaf buffers fed from the free-running branch of their own clock, and no existing
+       leaf takes a load.
+     - equivalence of the ECO'd netlist, the patched testbench, and the skew of the tile's registers before and
+       after in the run record
+     - done: 16 new leaf buffers on free-running nets, no existing leaf loaded; the ECO'd netlist equals the
+       patched RTL (``make eco-equiv-tile`` and sign-off's equiv and rtl); gclk arrival at the registers spans
+       211.8 to 241.5 ps at SS against 210.5 to 235.3 ps before, rclk 189.0 to 213.0 ps against 185.8 to 188.9 ps
+   * - Y4
+     - Hold where the ECO works is neither repaired nor estimated again, and an existing register whose clock moves
+       has no changed net.
+     - medium
+     - Hold is repaired to the tile's 10 ps on every endpoint whose clock or data the ECO moved, and the coupling
+       estimate runs on the changed layouts.
+     - ECO sign-off at both levels, flat timing at FF and the coupling estimate on the changed layouts
+     - done: 23 moved endpoints buffered, and every moved endpoint at 10.2 ps or more after the routes, in
+       sign-off's timer on the flow's extraction; sign-off's own hold +9.1 ps at the tile (``u_ring_node.shadow[63]``
+       from its scan input, +9.2 ps in T8, which the ECO's list read as unchanged) and +10.7 ps at the block; flat
+       hold at FF +10.0 ps; with the coupling estimate +4.8 ps inside the tile and +16.8 ps from its inputs
+   * - Y5
+     - Every mutant of the changed RTL cannot be killed: a run offers under 1,024 triangles a tile, so bits 10 to 31
+       of each count never toggle.
+     - low
+     - Survivors of the changed RTL get better tests where a run reaches them, and those on unreachable count bits
+       are listed with that reason and stay within the bars.
+     - the ECO configurations' mutants check, with its survivors listed
+     - done: 29 of 30 and 18 of 20 caught at the tile, 29 of 30 and 16 of 20 at the block; the one survivor in
+       the changed RTL holds bit 29 of ``cull_count`` at 0, which no run reaches, and the others are release 1.2's
+       four

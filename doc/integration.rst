@@ -655,3 +655,47 @@ At the outputs the models agree with flat timing within 1.2 ps.
 The tile's models agree with flat timing within 0.4 ps on every path at both corners. At both levels the FF model's
 clock to output is that of the fast corner (the register-to-output setup slack is 205 to 230 ps larger at the tile
 and 310 to 350 ps larger at the block than at SS), which shows that each model was written with its corner alone.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the tile by a functional ECO and keeps the block's own layout (``doc/plan.rst``, release 1.3).
+The tile's abstract is byte-identical to release 1.2's, so the outline, the pins and the blockages above stay as
+given, and the block's DEF is release 1.2's byte for byte. The tile's netlist, parasitics, Liberty models and GDS are
+new, and so is the block's GDS, which merges the new tile. ``make eco-handoff`` writes the hand-off of release 1.3
+into ``build/eco/handoff/`` with the same 23 views and manifest as above, from the ECO's folders, and runs
+``make liberty-compare`` on them. The figures below come from the release run of release 1.3 (runs T10 and B36 in
+``runs/runs.rst``, commit ceb9aca).
+
+.. list-table:: Release 1.2 and release 1.3 on the same block layout
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (T8, B34)
+     - Release 1.3 (T10, B36)
+   * - walker loop at SS, flat, worst of the ten instances
+     - +96.9 ps
+     - +63.2 ps
+   * - walker loop at SS with the top's wires' coupling
+     - +75.1 ps
+     - +40.0 ps
+   * - flat hold at FF, worst
+     - +10.0 ps
+     - +10.0 ps
+   * - hold with coupling: from the tile's inputs, to its outputs, inside it
+     - +19.6, +32.9, +5.1 ps
+     - +16.8, +33.2, +4.8 ps
+   * - block model minus flat timing, inputs and outputs
+     - within 1.2 ps
+     - within 1.2 ps
+   * - tile model minus flat timing
+     - within 0.4 ps
+     - within 0.4 ps
+   * - block power on the workload (sign-off)
+     - 294.4 mW
+     - 312.7 mW
+
+The walker loop lost 33.7 ps. Its path is unchanged and its clocks moved by under 3 ps, but the router drew two of
+the walker's select nets again as neighbours of the ECO's wires (the fanout of ``u_walker.head``, 1.8 and 3.5 fF
+more), and the data arrived 34 ps later. The loop stays positive in every instance, with and without the coupling
+estimate.
