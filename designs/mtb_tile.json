@@ -14,6 +14,7 @@
     "rtl/mtb_sequencer.sv",
     "rtl/mtb_bounds.sv",
     "rtl/mtb_walker.sv",
+    "rtl/mtb_event_count.sv",
     "rtl/mtb_ring_node.sv",
     "rtl/mtb_tile.sv"
   ],

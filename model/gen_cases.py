@@ -130,12 +130,20 @@ class VectorSet:
         kinds = Counter()
         reasons = Counter()
         expect_lines = []
+        outcomes = []
         for _, _, outcome in self.outcomes():
             kinds[model.KIND_NAMES[outcome.kind]] += 1
             reasons[outcome.reason if outcome.kind != model.STAMPS else "%d stamps %s" % (len(outcome.stamps), outcome.layout)] += 1
             expect_lines.append("%0130x" % model.expect_word(outcome))
+            outcomes.append(outcome)
+
+        # counted totals of each configuration, three lines after the sizes
+        meta_lines = ["%08x" % len(self.triangles), "%08x" % len(self.configs)]
+        count = len(self.triangles)
+        for first in range(0, len(outcomes), count):
+            meta_lines += ["%08x" % total for total in model.outcome_totals(outcomes[first:first + count])]
         files = {
-            "meta.hex": ["%08x" % len(self.triangles), "%08x" % len(self.configs)],
+            "meta.hex": meta_lines,
             "triangles.hex": ["%080x" % model.encode_triangle(triangle) for triangle in self.triangles],
             "configs.hex": ["%056x" % model.encode_config(config) for config in self.configs],
             "expect.hex": expect_lines,

@@ -420,6 +420,15 @@ def evaluate(triangle, config):
     return Outcome(STAMPS, "stamps", stamps, snapped, box, layout, mask)
 
 
+# totals of the outcomes that the tiles count, in the order of drop_count, cull_count and oversize_count
+COUNTED_KINDS = (DROPPED, CULLED, OVERSIZE)
+
+
+def outcome_totals(outcomes):
+    kinds = [outcome.kind for outcome in outcomes]
+    return tuple(kinds.count(kind) for kind in COUNTED_KINDS)
+
+
 def expect_word(outcome):
     word = (outcome.kind << 516) | (len(outcome.stamps) << 512)
     for slot, stamp_word in enumerate(outcome.stamp_words):

@@ -27,6 +27,8 @@ module mtb_input_buffer
   input  logic [3:0][SLOT_W-1:0]                   result_slots,
   input  logic [LOW_W-1:0]                         result_low,
   output logic                                     drop_pulse,
+  output logic                                     cull_pulse,
+  output logic                                     oversize_pulse,
 
   // walker
   output logic [TILE_DEPTH-1:0][TRI_W-1:0]         triangle,
@@ -175,16 +177,20 @@ module mtb_input_buffer
     end
   end
 
-  // credits, drops and idle
+  // credits, outcome counts and idle
   // idle follows the last free one cycle late, which keeps the walker's free out of its path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tin_credit <= 1'b0;
       drop_pulse <= 1'b0;
+      cull_pulse <= 1'b0;
+      oversize_pulse <= 1'b0;
       idle <= 1'b1;
     end else begin
       tin_credit <= |free;
       drop_pulse <= |(result_write & drop);
+      cull_pulse <= |(result_write & ~drop & ~forced) && result_cull;
+      oversize_pulse <= |(result_write & ~drop & (forced | {TILE_DEPTH{result_oversize}}));
       idle <= (valid == '0) && !tin_valid;
     end
   end

@@ -14,6 +14,8 @@ module mtb_ring_node (
   // gclk side
   input  logic        cfg_apply,
   input  logic        drop_pulse,
+  input  logic        cull_pulse,
+  input  logic        oversize_pulse,
   output logic [31:0] scale_x,
   output logic [31:0] scale_y,
   output logic [31:0] offset_x,
@@ -103,6 +105,8 @@ module mtb_ring_node (
   logic [6:0][31:0] staging;
   logic [6:0][31:0] committed;
   logic [15:0]      drop_count_ring;
+  logic [31:0]      cull_count_ring;
+  logic [31:0]      oversize_count_ring;
   logic [31:0]      register_value;
 
   always_comb begin
@@ -122,6 +126,8 @@ module mtb_ring_node (
       8'h0d: register_value = committed[5];
       8'h0e: register_value = committed[6];
       8'h10: register_value = {16'd0, drop_count_ring};
+      8'h11: register_value = cull_count_ring;
+      8'h12: register_value = oversize_count_ring;
       default: register_value = '0;
     endcase
   end
@@ -255,5 +261,26 @@ module mtb_ring_node (
   for (genvar i = 0; i < 16; i++) begin : g_gray
     assign drop_count_ring[i] = ^drop_gray_ring[15:i];
   end
+
+  // cull and oversize counts, crossing to rclk the same way
+  mtb_event_count #(
+    .WIDTH (32)
+  ) u_cull_count (
+    .gclk        (gclk),
+    .grst_n      (grst_n),
+    .rclk        (rclk),
+    .event_pulse (cull_pulse),
+    .count_ring  (cull_count_ring)
+  );
+
+  mtb_event_count #(
+    .WIDTH (32)
+  ) u_oversize_count (
+    .gclk        (gclk),
+    .grst_n      (grst_n),
+    .rclk        (rclk),
+    .event_pulse (oversize_pulse),
+    .count_ring  (oversize_count_ring)
+  );
 
 endmodule

@@ -56,6 +56,8 @@ module mtb_tile
   logic [7:0]  sample_y_low;
   logic [7:0]  sample_y_high;
   logic        drop_pulse;
+  logic        cull_pulse;
+  logic        oversize_pulse;
 
   mtb_ring_node u_ring_node (
     .rclk           (rclk),
@@ -69,6 +71,8 @@ module mtb_tile
     .ring_out_data  (ring_out_data),
     .cfg_apply      (cfg_apply),
     .drop_pulse     (drop_pulse),
+    .cull_pulse     (cull_pulse),
+    .oversize_pulse (oversize_pulse),
     .scale_x        (scale_x),
     .scale_y        (scale_y),
     .offset_x       (offset_x),
@@ -121,6 +125,8 @@ module mtb_tile
     .result_slots    (result_slots),
     .result_low      (result_low),
     .drop_pulse      (drop_pulse),
+    .cull_pulse      (cull_pulse),
+    .oversize_pulse  (oversize_pulse),
     .triangle        (triangle),
     .slots           (slots),
     .low             (low),

@@ -56,6 +56,11 @@ from = ["u_ring_node.drop_gray"]
 reason = "the drop count crosses into rclk as a Gray code through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_cull_count.gray", "u_ring_node.u_oversize_count.gray"]
+reason = "the cull and oversize counts cross into rclk as Gray codes through two-stage synchronizers"
+
+[[crossing]]
 scheme = "static"
 from = ["u_ring_node.committed"]
 to = ["u_ring_node.shadow"]

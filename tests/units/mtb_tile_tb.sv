@@ -62,7 +62,7 @@ module mtb_tile_tb;
 
   // vector set
   string            cases;
-  logic [31:0]      meta [0:1];
+  logic [31:0]      meta [0:3 * MAX_CONFIGS + 1];
   logic [TRI_W-1:0] triangles [0:MAX_TRIANGLES-1];
   logic [223:0]     configs [0:MAX_CONFIGS-1];
   logic [519:0]     expects [0:MAX_EXPECT-1];

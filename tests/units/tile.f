@@ -12,6 +12,7 @@ rtl/mtb_input_buffer.sv
 rtl/mtb_sequencer.sv
 rtl/mtb_bounds.sv
 rtl/mtb_walker.sv
+rtl/mtb_event_count.sv
 rtl/mtb_ring_node.sv
 rtl/mtb_tile.sv
 tests/units/mtb_tile_tb.sv
