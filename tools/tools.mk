@@ -126,29 +126,33 @@ $(EQUIV_DIR)/mtb/passed: $(TOP_NETLIST)
 FOUR_STATE_SIM = poppy sim -f {files} --top {top} --seed 1
 TIMING_TOOL = $(PNR) -no_init -exit
 
-# equivalence of the placed tile
-# The last netlist of the flow that CI runs, after scan swap and stitching, buffering and repair, is proved
-# against the RTL in functional mode. The scan outputs, which the RTL ties low, leave both sides.
+# equivalence of the placed and of the routed tile
+# The last netlist of the flow that CI runs, after scan swap and stitching, buffering and repair, and the routed
+# netlist with its spare cells, are proved against the RTL in functional mode. The scan outputs, which the RTL ties
+# low, leave both sides.
 TILE_PLACED_DB ?= build/pnr/mtb_tile/4_place.odb
+TILE_ROUTED_DB ?= build/pnr/mtb_tile/6_final.odb
 EQUIV_PLACED_DIR := $(EQUIV_DIR)/mtb_tile_placed
+EQUIV_ROUTED_DIR := $(EQUIV_DIR)/mtb_tile_routed
 
-.PHONY: equiv-tile-placed
+.PHONY: equiv-tile-placed equiv-tile-routed
 equiv-tile-placed: $(EQUIV_PLACED_DIR)/passed
+equiv-tile-routed: $(EQUIV_ROUTED_DIR)/passed
 
-$(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
+define tile_netlist_equiv
 	rm -rf $(@D) && mkdir -p $(@D)/ref $(@D)/net
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(SS_LIB_FILES)" SRAM_LEF=$(SRAM_LEF_FILE) \
 	  SRAM_LIB=$(SRAM_LIB_FILE) FLOW_DIR=flow THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) RESULTS_DIR=$(@D)/net \
-	  SOURCE_DB=$(TILE_PLACED_DB) NETLIST_OUT=$(@D)/net/placed_full.v \
+	  SOURCE_DB=$(1) NETLIST_OUT=$(@D)/net/layout_full.v \
 	  $(PNR) -no_init -exit flow/write_netlist.tcl > $(@D)/net/write.log 2>&1 || { tail -5 $(@D)/net/write.log; exit 1; }
-	$(PYTHON) tools/drop_output_port.py scan_out $(@D)/net/placed_full.v $(@D)/net/placed.v
+	$(PYTHON) tools/drop_output_port.py scan_out $(@D)/net/layout_full.v $(@D)/net/layout.v
 	gatesyn ref --top mtb_tile $(addprefix --lib ,$(SS_LIB_FILES)) --threads $(THREADS) --remove-port scan_out \
 	  --findings $(@D)/ref/findings.txt -o $(@D)/ref/ref.v $(RTL_FILES) > $(@D)/ref/ref.log 2>&1
 	cp -r $(TILE_STAGES) $(@D)/stages
 	printf '%s\n' \
 	  'input_paths:' \
 	  '  - [ref/ref.v, ref/ref.v.boxes]' \
-	  '  - [net/placed.v, ref/ref.v.boxes]' \
+	  '  - [net/layout.v, ref/ref.v.boxes]' \
 	  'verilog_design1_top: mtb_tile' \
 	  'verilog_design2_top: mtb_tile' \
 	  'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIB_FILES)))]' \
@@ -165,58 +169,13 @@ $(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
 	  'log_file: eqcheck.log' > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; rc=$$?; tail -5 run.log; exit $$rc
 	touch $@
+endef
+
+$(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
+	$(call tile_netlist_equiv,$(TILE_PLACED_DB))
+
+$(EQUIV_ROUTED_DIR)/passed: $(TILE_ROUTED_DB) $(TILE_NETLIST)
+	$(call tile_netlist_equiv,$(TILE_ROUTED_DB))
 
 # proofs of the mutant survivors
 include tools/mutants/mutants.mk
-
-# synthesis of the patched tile for the ECO of release 1.3
-ECO_DIR ?= build/eco
-ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
-ECO_TILE_NETLIST := $(ECO_SYNTH_DIR)/mtb_tile/synth.v
-
-.PHONY: eco-synth-tile eco-equiv-tile
-
-eco-synth-tile: $(ECO_TILE_NETLIST)
-
-$(ECO_SYNTH_DIR)/mtb_tile/inputs.sha: $(ECO_DIR)/src.applied FORCE
-	@mkdir -p $(@D)
-	@$(call stamp_update,sha256sum $(ECO_RTL_FILES) $(TILE_SDC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl $(SS_LIB_FILES); gatesyn --version)
-
-$(ECO_TILE_NETLIST): $(ECO_SYNTH_DIR)/mtb_tile/inputs.sha
-	rm -rf $(@D)/stages
-	SYNTH_TOP=mtb_tile SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=$(TILE_SDC) \
-	SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_MACRO_LIBS= SYNTH_BLACKBOX= THREADS=$(THREADS) \
-	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	cat $(@D)/summary.txt
-
-# equivalence of the tile after its ECO, the routed netlist with its scan, against the patched RTL in functional mode
-ECO_EQUIV_DIR := $(EQUIV_DIR)/mtb_tile_eco
-
-eco-equiv-tile: $(ECO_EQUIV_DIR)/passed
-
-$(ECO_EQUIV_DIR)/passed: $(ECO_DIR)/pnr/mtb_tile/6_final.odb $(ECO_TILE_NETLIST)
-	rm -rf $(@D) && mkdir -p $(@D)/ref $(@D)/net
-	$(PYTHON) tools/drop_output_port.py scan_out $(ECO_DIR)/pnr/mtb_tile/mtb_tile.v $(@D)/net/routed.v
-	gatesyn ref --top mtb_tile $(addprefix --lib ,$(SS_LIB_FILES)) --threads $(THREADS) --remove-port scan_out \
-	  --findings $(@D)/ref/findings.txt -o $(@D)/ref/ref.v $(ECO_RTL_FILES) > $(@D)/ref/ref.log 2>&1
-	cp -r $(ECO_SYNTH_DIR)/mtb_tile/stages $(@D)/stages
-	printf '%s\n' \
-	  'input_paths:' \
-	  '  - [ref/ref.v, ref/ref.v.boxes]' \
-	  '  - [net/routed.v, ref/ref.v.boxes]' \
-	  'verilog_design1_top: mtb_tile' \
-	  'verilog_design2_top: mtb_tile' \
-	  'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIB_FILES)))]' \
-	  'mode: replace' \
-	  'golden_x: free' \
-	  'coarse_cells: true' \
-	  'clock: [gclk, rclk]' \
-	  'control_rule: off' \
-	  'constants: {scan_en: 0, test_mode: 0}' \
-	  'hints: [stages]' \
-	  'threads: $(THREADS)' \
-	  'budget_wall_s: 3600' \
-	  'report_json: report.json' \
-	  'log_file: eqcheck.log' > $(@D)/job.yaml
-	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; rc=$$?; tail -5 run.log; exit $$rc
-	touch $@

@@ -1,95 +1,0 @@
-# the [frozen] table, written by flow/tile/eco_frozen.py from the ECO's removed cells and rebuilt below
-include = ["signoff/mtb_tile.limits.toml", "signoff/mtb_tile_eco.frozen.toml"]
-name = "mtb_tile_eco"
-design = "designs/mtb_tile_eco.json"
-
-[files]
-synth = "build/eco/synth/mtb_tile/synth.v"
-def = "build/eco/pnr/mtb_tile/6_final.def"
-gds = "build/eco/pnr/mtb_tile/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mtb_tile.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mtb_tile.sdc"]
-
-# port budgets of the tile, 45% of the period each side of the boundary
-[[timing.port]]
-name = ["ring_*", "rrst_n"]
-modes = ["func", "shift"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and stitched in layout, the ECO's flops when they are added"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the tile's resets arrive already synchronized, so no logic in the tile reads test_mode"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.drop_gray"]
-reason = "the drop count crosses into rclk as a Gray code through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.u_cull_count.gray", "u_ring_node.u_oversize_count.gray"]
-reason = "the cull and oversize counts cross into rclk as Gray codes through two-stage synchronizers"
-
-[[crossing]]
-scheme = "static"
-from = ["u_ring_node.committed"]
-to = ["u_ring_node.shadow"]
-reason = "the shadows load the committed copies only on cfg_apply, and no commit can change them before the apply has finished"
-
-[[retimed]]
-registers = ["u_recip.*"]
-reason = "synthesis names the staged arrays of the reciprocal apart from the RTL's reading; the unit is proved equal by the equivalence run of the synthesized and placed tile"
-
-[[rebuilt]]
-committed = "signoff/mtb_tile_eco.frozen.toml"
-built = "build/eco/pnr/mtb_tile/frozen.toml"
-
-# the ECO's size against its estimate in the plan
-[[goal]]
-figure = "cells_added"
-max = 1600
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3200
-
-# the patched testbench catches a cull count that is off by one
-[[fault]]
-patch = "tests/faults/eco_cull_off_by_one.patch"
-build = "make eco-src"
-fails = "bench"
