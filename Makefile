@@ -6,7 +6,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 
 SIGNOFF_OUT ?= build/signoff
@@ -14,7 +13,7 @@ TOP_PICTURE_DEF ?= $(TOP_PNR)/6_final.def
 PYTHON ?= python3
 
 .PHONY: all cases model-check bench bench-tile early ci ci-flow signoff signoff-tile signoff-block doc-pictures clean \
-	handoff signoff-base signoff-tile-eco signoff-block-eco bench-eco
+	handoff
 
 all: pnr-tile pnr-top
 
@@ -33,11 +32,6 @@ bench:
 
 bench-tile:
 	signoff run signoff/mtb_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-mtb_tile
-
-# the patched testbench of release 1.3 on the patched RTL, with the check that a stale patch stops the apply
-bench-eco: eco-src
-	$(MAKE) eco-patch-check
-	signoff run signoff/mtb_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-mtb_eco
 
 # constraints and taps before routing
 early: $(TILE_PNR)/4_place.def $(TOP_NETLIST)
@@ -78,29 +72,18 @@ doc/pictures/mtb_tile_under_top.png: $(TOP_PICTURE_DEF) flow/picture.tcl
 
 doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png doc/pictures/mtb_tile_under_top.png
 
-# release 1.3 from a clean checkout: release 1.2's layouts of both levels, the ECO of each, the full sign-off of each
-# ECO configuration, the project's own checks on the changed layouts and the hand-off of the changed views
+# the release run from a clean checkout: both levels to GDS, the sign-off of each, the hand-off views with the
+# comparison of their timing models, and the project's own checks
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, after a change that moves them
 SIGNOFF_RECORD ?=
 
 # The tile's sign-off runs beside the top's layout, which needs only the tile's views; the block's sign-off waits for
-# both, so that one sign-off runs at a time.
-# The project's checks come last, since the open utilization target fails them and ends the run.
+# both, so that one sign-off runs at a time. The project's checks come last, since an open target fails them.
 signoff:
-	$(MAKE) -j2 signoff-tile-eco signoff-block-eco
-	$(MAKE) eco-handoff
-	$(MAKE) -k eco-checks
-
-signoff-tile-eco: eco-tile $(ECO_DIR)/pnr/mtb_tile/frozen.toml eco-src
-	signoff run signoff/mtb_tile_eco.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_tile_eco
-
-signoff-block-eco: eco-top signoff-tile-eco
-	signoff run signoff/mtb_eco.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_eco
-
-# release 1.2's configurations, which the release run leaves out; release 1.2's record stands for them
-signoff-base:
 	$(MAKE) -j2 signoff-tile signoff-block
-	$(MAKE) -k floorplan-check scan-sim-tile scan-sim-top four-state flat-timing targets-check
+	$(MAKE) handoff liberty-compare
+	$(MAKE) -k floorplan-check scan-sim-tile scan-sim-top four-state equiv-tile-routed flat-timing coupling-estimate \
+	  spare-report targets-check
 
 signoff-tile: pnr-tile
 	signoff run signoff/mtb_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_tile

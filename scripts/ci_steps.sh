@@ -24,8 +24,6 @@ make bench > "$log_dir/function-mtb.log" 2>&1 &
 top_job=$!
 make bench-tile > "$log_dir/function-mtb_tile.log" 2>&1 &
 tile_job=$!
-make bench-eco > "$log_dir/function-mtb_eco.log" 2>&1 &
-eco_job=$!
 
 make ci-flow THREADS=8 > "$log_dir/flow.log" 2>&1
 finish_step flow $?
@@ -34,14 +32,11 @@ wait $top_job
 finish_step function-mtb $?
 wait $tile_job
 finish_step function-mtb_tile $?
-wait $eco_job
-finish_step function-mtb_eco $?
 
-for name in function-mtb function-mtb_tile function-mtb_eco; do
+for name in function-mtb function-mtb_tile; do
   grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF" "$log_dir/$name.log" | sed "s/^/$name: /"
 done
 grep -E "^(PASS|FAIL)|EQUIVALENT|SIGNOFF" "$log_dir/flow.log" | sed "s/^/flow: /"
-grep -E "^(PASS|FAIL): " "$log_dir/function-mtb_eco.log" | sed "s/^/function-mtb_eco: /"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
