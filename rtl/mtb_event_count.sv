@@ -1,7 +1,7 @@
 module mtb_event_count #(
   parameter int WIDTH = 32
 ) (
-  input  logic             gclk,
+  input  logic             count_clk,
   input  logic             grst_n,
   input  logic             rclk,
   input  logic             event_pulse,
@@ -15,7 +15,7 @@ module mtb_event_count #(
 
   assign count_next = count + WIDTH'(event_pulse);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge count_clk) begin
     if (!grst_n) begin
       count <= '0;
       gray <= '0;

@@ -232,6 +232,20 @@ module mtb_ring_node (
   assign sample_y_low = shadow[6][23:16];
   assign sample_y_high = shadow[6][31:24];
 
+  // outcome counts, clocked on an outcome or in reset
+  // The counts reset synchronously, and the outcome pulses stay low in reset, so the reset opens the gate too.
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = drop_pulse || cull_pulse || oversize_pulse || !grst_n;
+
+  mtb_clock_gate u_count_gate (
+    .clk       (gclk),
+    .enable    (count_enable),
+    .test_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
   // drop count, crossing to rclk as a Gray code
   logic [15:0] drop_count;
   logic [15:0] drop_count_next;
@@ -240,7 +254,7 @@ module mtb_ring_node (
 
   assign drop_count_next = drop_count + 16'(drop_pulse);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge count_clk) begin
     if (!grst_n) begin
       drop_count <= '0;
       drop_gray <= '0;
@@ -262,11 +276,11 @@ module mtb_ring_node (
     assign drop_count_ring[i] = ^drop_gray_ring[15:i];
   end
 
-  // cull and oversize counts, crossing to rclk the same way
+  // cull and oversize counts, on the same gated clock and crossing to rclk the same way
   mtb_event_count #(
     .WIDTH (32)
   ) u_cull_count (
-    .gclk        (gclk),
+    .count_clk   (count_clk),
     .grst_n      (grst_n),
     .rclk        (rclk),
     .event_pulse (cull_pulse),
@@ -276,7 +290,7 @@ module mtb_ring_node (
   mtb_event_count #(
     .WIDTH (32)
   ) u_oversize_count (
-    .gclk        (gclk),
+    .count_clk   (count_clk),
     .grst_n      (grst_n),
     .rclk        (rclk),
     .event_pulse (oversize_pulse),

@@ -50,3 +50,8 @@ scheme = "other"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the scan flops' SI pins, which scan_en at 0 deselects in functional operation"
+
+# the testbench catches a count gate that misses the reset
+[[fault]]
+patch = "tests/faults/count_gate_no_reset.patch"
+fails = "bench"

@@ -69,3 +69,16 @@ reason = "the shadows load the committed copies only on cfg_apply, and no commit
 [[retimed]]
 registers = ["u_recip.*"]
 reason = "synthesis names the staged arrays of the reciprocal apart from the RTL's reading; the unit is proved equal by the equivalence run of the synthesized and placed tile"
+
+# the testbench catches a count gate that misses the reset or an outcome, and a count read off by one
+[[fault]]
+patch = "tests/faults/count_gate_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_gate_no_cull.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cull_off_by_one.patch"
+fails = "bench"

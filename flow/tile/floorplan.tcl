@@ -12,7 +12,9 @@ check_macros
 read_constraints $::env(SDC)
 check_constraints
 
-# core size
+# die and starting utilization
+# The die is fixed at the locked outline. Derived from the cell area at the target utilization, it would step
+# to the next size over the outline's area once the cells pass about 5,200 um2.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -29,18 +31,16 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
-set core_target [expr {($cell_area + $scan_growth) / $utilization}]
-set k 1
-while {($k * 0.27 - 2 * $core_margin) * ($k * 0.54 - 2 * $core_margin) < $core_target} {
-    incr k
-}
-set die_width [expr {$k * 0.27}]
-set die_height [expr {$k * 0.54}]
 set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), core %.1f um2 at %.1f%%" \
-    $cell_area $scan_growth $flops $core_area [expr {100 * ($cell_area + $scan_growth) / $core_area}]]
-puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+set starting [expr {($cell_area + $scan_growth) / $core_area}]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), core %.1f um2" \
+    $cell_area $scan_growth $flops $core_area]
+puts [format "floorplan: die %.3f x %.3f um, starting utilization %.1f%% against %.0f +- %.0f points" \
+    $die_width $die_height [expr {100 * $starting}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+if {abs($starting - $utilization) > $utilization_tolerance} {
+    puts "floorplan: WARNING starting utilization outside its target"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site
 make_kit_tracks M5

@@ -2,7 +2,11 @@ set design mtb_tile
 set site asap7sc7p5t
 
 # die and core
+# the outline is locked, and the starting utilization is reported against its target
+set die_width 68.58
+set die_height 137.16
 set utilization 0.58
+set utilization_tolerance 0.02
 set core_margin 1.08
 
 # M5 supply straps
