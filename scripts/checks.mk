@@ -105,3 +105,11 @@ checks-faults:
 	  --top-placed-def $(TOP_PLACED_DEF) --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --top-sdc $(TOP_SDC) \
 	  --flat-timing $(FLAT_REPORTS) --four-state-sim '$(FOUR_STATE_SIM)' --timing-tool '$(TIMING_TOOL)' \
 	  --threads $(THREADS) $(FAULT_CASES)
+
+# the tile's power on the workload split by cause, from sign-off's instance power of the layout it judged
+POWER_SPLIT_OUT ?= $(SIGNOFF_OUT)/mtb_tile
+.PHONY: power-split
+power-split:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/power_split.py --run mtb_tile $(POWER_SPLIT_OUT)/power/instances.tsv $(TILE_PNR)/6_final.def \
+	  --report $(POWER_SPLIT_OUT)/report.json --out $(CHECKS_DIR)/power_split.txt
