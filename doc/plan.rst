@@ -987,8 +987,8 @@ alone, since which tile takes a triangle depends on credits and stalls.
      - Content, in hex, most significant digit first
    * - ``meta.hex``
      - item
-     - line 0 the number of triangles T, line 1 the number of configurations C (32 bits each); from release 1.3
-       (``eco/cases.patch``) three more lines for each configuration: its drop, cull and oversize totals
+     - line 0 the number of triangles T, line 1 the number of configurations C (32 bits each), then three lines for
+       each configuration: its drop, cull and oversize totals
    * - ``triangles.hex``
      - triangle
      - the 320-bit triangle word, in the order the testbench offers them. seq is the line number modulo 2^16.
@@ -1023,141 +1023,11 @@ alone, since which tile takes a triangle depends on credits and stalls.
 Release 1.3: event counts by functional ECO
 -------------------------------------------
 
-Release 1.3 adds ``cull_count`` (0x11) and ``oversize_count`` (0x12) to each tile's ring node (``doc/interface.rst``,
-tile registers) as a functional ECO on the routed databases of release 1.2. Release 1.2 is the base: commit 0077ab9,
-runs T8 and B34. Its ``rtl/``, ``tb/`` and ``tests/cases/`` stay as released, its scripts stay as they are, and make
-rebuilds its routed databases before the ECO starts. The top keeps its layout and takes the changed tile as a block.
-
-Patch
-~~~~~
-
-The change lives in ``eco/`` as patches against release 1.2's sources, which ``make eco-src`` applies in this order
-to a copy under ``build/eco/src``. A patch must apply exactly, with no fuzz, or the build stops
-(``scripts/apply_patches.sh``). ``make eco-patch-check`` shows that on ``tests/faults/eco_stale_context.patch``, whose
-context no longer matches the released ring node.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Patch
-     - Content
-   * - ``rtl.patch``
-     - ``mtb_event_count`` (a 32-bit count in gclk, its Gray register, a two-stage synchronizer into rclk and the
-       decode), two instances in the ring node, the read of 0x11 and 0x12, and the input buffer's ``cull_pulse``
-       and ``oversize_pulse``, registered like ``drop_pulse`` in the cycle in which the bounds result is written
-   * - ``model.patch``
-     - the model's totals of culled and oversize triangles
-   * - ``cases.patch``
-     - the vector sets with those totals
-   * - ``tb.patch``
-     - the testbench's checks of both counts
-
-Each pulse follows the precedence of the outcome section: ``cull_pulse`` for a result that is empty, not forced and
-not dropped, ``oversize_pulse`` for one that is forced or oversize and not dropped. A triangle is counted once, since
-each input entry takes exactly one bounds result.
-
-Tile ECO
-~~~~~~~~
-
-The ECO is a scripted stage on release 1.2's routed tile (``build/pnr/mtb_tile/6_final.odb``). It writes its
-database under the routing stage's name in ``build/eco/pnr/mtb_tile``, where the tile's own final stage, GDS and
-views run on it unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Script
-     - What it does
-   * - patch
-     - ``flow/tile/eco_patch.py``
-     - Compares the patched tile's synthesized netlist with the routed netlist register by register. New registers
-       are those the routed tile lacks, changed registers those whose data cone now reaches a new register (the 32
-       read data registers of the ring node). The cones of both are copied from the synthesized netlist back to
-       registers and ports of the routed tile.
-   * - edits
-     - ``flow/tile/eco.tcl``
-     - Creates the cells and nets, moves the changed registers onto their new cones, and sweeps every gate that then
-       drives nothing. Every start cell is locked for the whole stage.
-   * - placement
-     - ``flow/tile/eco.tcl``
-     - Each new cell starts at the middle of the placed cells it joins and goes to the nearest 4.32 um bin whose
-       cells stay under 75% of its area. Placed at the middle alone, the new cells crowded the ring node's rows past
-       what the router could wire (an overflow of 219 at global route and 841 routing violations).
-   * - clocks
-     - ``flow/tile/eco.tcl``
-     - The new registers of each clock are split into clusters of 20 at most. Each cluster hangs on a new leaf
-       buffer, of the master of the nearest free-running leaf of its clock, whose input joins the net ahead of that
-       leaf. Gated leaves carry two thirds of the gclk registers and the committed copies' rclk registers, and a
-       register there would count only while its gate is open. No existing leaf takes a load.
-   * - scan
-     - ``flow/tile/eco.tcl``
-     - Each new register goes into a chain of its own clock, ahead of the nearest register there, in chains of 290
-       at most against the limit of 300, so no chain comes to end on a new register. Each cluster takes scan enable
-       from a buffer of its own, fed from the enable net of the nearest start register.
-   * - repair
-     - ``flow/tile/eco.tcl``
-     - Slew and setup are repaired on the new and changed nets alone, with every other net and every start cell held.
-       The constraints are read again once the new synchronizers exist, since they name the first stages by pattern.
-   * - routing
-     - ``flow/tile/eco.tcl``
-     - An incremental global route, and detailed routing of each net whose pins changed. Setup of the moved
-       endpoints is judged at SS on the extracted routes, and repaired in up to three rounds.
-   * - hold
-     - ``flow/tile/eco_hold_list.tcl``, ``flow/tile/eco_hold.tcl``
-     - Hold is listed at FF in the timer that sign-off uses, and each endpoint under 10 ps that the ECO moved gets
-       delay buffers ahead of its pin, placed beside it, until the router's timer has seen its slack rise by what was
-       missing and 4 ps more. The router's own timer read a scan link of the ECO 21 ps better than sign-off did, since
-       it puts the whole wire capacitance on the driving register. The rounds end when the list is empty, and the
-       stage fails after three.
-   * - fill
-     - ``flow/tile/eco_fill.tcl``
-     - The start's fillers stay wherever no new cell took their sites, and the gaps get fillers of their own.
-
-An endpoint counts as moved if the ECO's edits reach it or if its hold slack differs from the start's by more than
-0.05 ps. The edits reach the new and changed registers, each register after a new one in its chain, every register
-under the net ahead of a leaf that took a new buffer, followed through clock gates, the loads of every changed net,
-and the endpoints downstream of a start net that lost a pin. The comparison with the start also takes in the nets
-that the router drew again as neighbours of the ECO's wires. Endpoints under the margin that the ECO left as they
-were keep their release 1.2 slack. The tile's abstract must come out byte-identical to
-release 1.2's, and the views stage stops otherwise.
-
-Top
-~~~
-
-``flow/top/tile_eco.tcl`` times release 1.2's routed top with the tile's new views at all three corners, and the stage
-stops if the top misses setup or hold with them or if its DEF differs from release 1.2's by one byte. The top's GDS is
-merged again with the tile's.
-
-Sign-off
-~~~~~~~~
-
-``signoff/mtb_tile_eco.toml`` and ``signoff/mtb_eco.toml`` include the same locked limits as the base configurations,
-and take the patched sources through ``designs/mtb_tile_eco.json`` and ``designs/mtb_eco.json``. Each has a [frozen]
-table against release 1.2's routed DEF as make rebuilds it. The tile keeps pins, outline and placement, and lists
-every gate that the sweep removed (``signoff/mtb_tile_eco.frozen.toml``, written by ``flow/tile/eco_frozen.py`` and
-compared with the rebuilt list). The top keeps netlist, placement, pins, outline and clock tree, and its wiring on
-every layer. New [[crossing]] entries cover the two Gray-coded synchronizers.
-
-The ECO's own targets follow from the patch. The patch adds 258 registers and 955 cone cells, and the clocks and
-scan enables of 16 clusters add 32 buffers. Repair of the new logic was expected at about a tenth of the cone, and hold
-at up to four buffers for each of some 20 endpoints that end under the margin, about 1,400 cells in all. The target
-leaves 15% over that. No start cell may move. The nets whose pins change are the patch's 1,213 new nets, about 150
-repair and hold nets, the ten port nets and the register outputs and scan links that the patch joins, near 2,000, and
-the router rips up and routes again about half as many neighbours besides.
-
-.. list-table:: ECO targets
-   :header-rows: 1
-
-   * - Figure
-     - Tile
-     - Top
-   * - cells added
-     - at most 1,600
-     - 0
-   * - cells moved
-     - 0
-     - 0
-   * - nets rerouted
-     - at most 3,200
-     - 0
+Release 1.3 (commit ceb9aca, runs T10 and B36) added ``cull_count`` (0x11) and ``oversize_count`` (0x12) to each
+tile's ring node as a functional ECO on the routed databases of release 1.2. The RTL, model, vector set and testbench
+changes were patches in ``eco/``, applied to a copy of release 1.2's sources. A scripted stage copied the patched
+registers' cones into the routed tile, swept the dead gates, hung the 258 new registers on 16 new leaf buffers,
+stitched them into chains of their own clock and repaired setup and hold on the endpoints that the edits reached,
+with 1,310 cells added, none moved and 2,676 nets rerouted. The top kept its layout and took the changed tile as a
+block. Both ECO configurations signed off with [frozen] tables against release 1.2. Its scripts and this section in
+full stand in that commit, and the run record keeps its figures. Release 2.0 takes the change into the sources.

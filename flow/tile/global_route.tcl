@@ -18,8 +18,14 @@ estimate_parasitics -global_routing
 report_corners 6_1_grt_routed {ss ff}
 
 # repair on the routes
+# The test controls' nets get no slew while case analysis holds them, and sign-off read the scan enable's tree at
+# SS 1 ps over the cells' 320 ps. They are freed for the slew repair, to a tighter limit.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition $grt_slew_limit [current_design]
 repair_design
+set_max_transition $cell_slew_limit [current_design]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement

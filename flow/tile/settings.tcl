@@ -17,6 +17,8 @@ set strap_offset 1.08
 
 # routing
 set signal_layers M2-M5
+set grt_slew_limit 290
+set cell_slew_limit 320
 set clock_layers M4-M5
 set pin_layers {M3 M5}
 
