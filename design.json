@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=oversize",
-      "+test=corners",
-      "+test=msaa",
-      "+test=ring",
-      "+test=greset",
-      "+test=rreset",
-      "+test=bus",
-      "+test=credit",
-      "+test=poweron"
+      "+test=workload +cases=tests/cases",
+      "+test=random +seed=1 +cases=tests/cases",
+      "+test=random +seed=2 +cases=tests/cases",
+      "+test=oversize +cases=tests/cases",
+      "+test=corners +cases=tests/cases",
+      "+test=msaa +cases=tests/cases",
+      "+test=ring +cases=tests/cases",
+      "+test=greset +cases=tests/cases",
+      "+test=rreset +cases=tests/cases",
+      "+test=bus +cases=tests/cases",
+      "+test=credit +cases=tests/cases",
+      "+test=poweron +cases=tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
