@@ -70,7 +70,16 @@ doc/pictures/mtb_tile_under_top.png: $(TOP_PICTURE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.12 AREA="150 190 240 300" \
 	  EXTRA_LEFS="$(TILE_LEF) $(SRAM_LEF_FILE)" openroad -no_init -exit flow/picture.tcl > build/doc_picture_over.log 2>&1
 
-doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png doc/pictures/mtb_tile_under_top.png
+# each level with its spare clusters in red
+doc/pictures/spares_tile.png: $(TILE_PNR)/6_final.def flow/spare_picture.py
+	$(PYTHON) flow/spare_picture.py --def $< --platform $(PLATFORM_DIR) --out $@ --microns-per-pixel 0.125
+
+doc/pictures/spares_top.png: $(TOP_PICTURE_DEF) flow/spare_picture.py
+	$(PYTHON) flow/spare_picture.py --def $< --platform $(PLATFORM_DIR) --extra-lef $(TILE_LEF) $(SRAM_LEF_FILE) \
+	  --out $@ --microns-per-pixel 0.4 --ring 4
+
+doc-pictures: doc/pictures/mtb_tile.png doc/pictures/mtb.png doc/pictures/mtb_tile_under_top.png \
+	doc/pictures/spares_tile.png doc/pictures/spares_top.png
 
 # the release run from a clean checkout: both levels to GDS, the sign-off of each, the hand-off views with the
 # comparison of their timing models, and the project's own checks

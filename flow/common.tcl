@@ -119,12 +119,36 @@ proc read_constraints {sdc} {
 }
 
 # check_setup prints nothing for a fully constrained design
+# The spare flops' clock pins are tied by design (flow/spares.tcl), so the unclocked register pins named spare_*
+# are left out and counted; any other pin in any section fails.
 proc check_constraints {} {
     with_output_to_variable log {check_setup -verbose}
     puts -nonewline $log
-    if {[string trim $log] ne ""} {
-        set summary [lsearch -all -inline -regexp [split $log \n] {^\S}]
-        fail "check_setup: [join $summary {; }]"
+    set sections {}
+    set spare_pins 0
+    foreach line [split $log \n] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\S} $line]} {
+            lappend sections [list $line {}]
+        } elseif {[llength $sections] && [string match "*unclocked register*" [lindex $sections end 0]] &&
+                  [regexp {^\s+spare_\S+/CLK$} $line]} {
+            incr spare_pins
+        } elseif {[llength $sections]} {
+            lset sections end 1 [concat [lindex $sections end 1] [list [string trim $line]]]
+        } else {
+            lappend sections [list $line {}]
+        }
+    }
+    set faults [lmap section $sections {
+        lassign $section summary items
+        if {[string match "*unclocked register*" $summary] && ![llength $items]} continue
+        set summary
+    }]
+    if {$spare_pins} {
+        puts "check_setup: $spare_pins unclocked clock pins of spare flops left out, tied by design"
+    }
+    if {[llength $faults]} {
+        fail "check_setup: [join $faults {; }]"
     }
 }
 

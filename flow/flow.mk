@@ -37,7 +37,7 @@ endef
 # Each stage has a content stamp beside its database: a hash of the stamp of the stage before it, its own scripts
 # and what else it reads. The checkout is laid anew each session, so dates say nothing, and a stage reruns only
 # when its stamp's content changes.
-TILE_SCRIPTS := flow/common.tcl flow/scan.tcl flow/tile/settings.tcl $(PNR_HOOKS)
+TILE_SCRIPTS := flow/common.tcl flow/scan.tcl flow/spares.tcl flow/tile/settings.tcl $(PNR_HOOKS)
 TILE_VIEWS := $(TILE_PNR)/mtb_tile.lef $(foreach corner,ss tt ff,$(TILE_PNR)/mtb_tile_$(corner).lib)
 TILE_GDS := $(TILE_PNR)/6_final.gds
 tile_inputs = NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) FAST_LIB_FILES="$(FF_LIB_FILES)" \
@@ -149,6 +149,8 @@ tile-faults: $(TILE_PNR)/2_grid.odb
 	grep -v set_output_delay $(TILE_SDC) > $(FAULT_DIR)/unconstrained.sdc
 	{ cat $(TILE_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(FAULT_DIR)/unmatched.sdc
 	sed '/^endmodule/i fakeregfile_128x64 stray_ram (.rclk(gclk), .wclk(gclk));' $(TILE_NETLIST) > $(FAULT_DIR)/macro.v
+	sed '/^endmodule/i wire stray_lo; TIELOx1_ASAP7_75t_R stray_tie (.L(stray_lo));\
+	  DFFHQNx1_ASAP7_75t_R stray_flop (.CLK(stray_lo), .D(stray_lo));' $(TILE_NETLIST) > $(FAULT_DIR)/unclocked.v
 	$(pnr_env) SOURCE_DB=$(TILE_PNR)/2_grid.odb FAULT=pin RESULTS_DIR=$(FAULT_DIR)/supply $(PNR) -no_init -exit \
 	  flow/tile/fault.tcl > $(FAULT_DIR)/supply/fault.log 2>&1
 	$(pnr_env) SOURCE_DB=$(TILE_PNR)/2_grid.odb FAULT=vias RESULTS_DIR=$(FAULT_DIR)/grid $(PNR) -no_init -exit \
@@ -158,6 +160,8 @@ tile-faults: $(TILE_PNR)/2_grid.odb
 	$(call expect_failure,tile/floorplan,NETLIST=$(TILE_NETLIST) SDC=$(FAULT_DIR)/unmatched.sdc,\
 	  $(FAULT_DIR)/unmatched,matches nothing)
 	$(call expect_failure,tile/floorplan,NETLIST=$(FAULT_DIR)/macro.v SDC=$(TILE_SDC),$(FAULT_DIR)/macro,illegal macros)
+	$(call expect_failure,tile/floorplan,NETLIST=$(FAULT_DIR)/unclocked.v SDC=$(TILE_SDC),$(FAULT_DIR)/unclocked,\
+	  unclocked register)
 	$(call expect_failure,tile/scan,$(tile_inputs),$(FAULT_DIR)/supply,supply pins not on their supply net)
 	$(call expect_failure,tile/scan,$(tile_inputs),$(FAULT_DIR)/grid,power grid of VDD)
 
@@ -166,7 +170,7 @@ tile-faults: $(TILE_PNR)/2_grid.odb
 # and typical models where those corners are first read, and its GDS at the merge.
 # the open timer that sign-off runs, for the ECO's lists
 SIGNOFF_TIMER ?= openroad
-TOP_SCRIPTS := flow/common.tcl flow/scan.tcl flow/top/settings.tcl flow/top/pins.tcl $(PNR_HOOKS)
+TOP_SCRIPTS := flow/common.tcl flow/scan.tcl flow/spares.tcl flow/top/settings.tcl flow/top/pins.tcl $(PNR_HOOKS)
 TILE_FAST_LIB := $(TILE_PNR)/mtb_tile_ff.lib
 TILE_TYPICAL_LIB := $(TILE_PNR)/mtb_tile_tt.lib
 TOP_GDS := $(TOP_PNR)/6_final.gds

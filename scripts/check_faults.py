@@ -115,6 +115,67 @@ def broken_chain(args, out):
             "--floorplan-def", floorplan_beside(args.tile_placed_def)], r"FAIL floorplan mtb_tile: .*scan chains traced"
 
 
+def unnamed_spare(args, out):
+    """A spare flop of the tile renamed so that its name no longer starts with spare_; the scan check must then
+    count it as a scan flop off every chain, which shows that only the spare_ names are left out."""
+    design = read_def(args.tile_placed_def, want=("COMPONENTS",))
+    names = sorted(name for name, component in design.components.items()
+                   if plain(name).startswith("spare_") and component.master.startswith("SDF"))
+    if not names:
+        raise CheckError("no spare flop in the tile's DEF")
+    with open(args.tile_placed_def) as handle:
+        text = handle.read()
+    old = names[0]
+    new = "extra_" + old[len("spare_"):]
+    count = len(re.findall(rf"(?<=[ (]){re.escape(old)}(?= )", text))
+    if count < 2:
+        raise CheckError(f"{old} appears {count} times in the tile's DEF, expected its component and nets")
+    text = re.sub(rf"(?<=[ (]){re.escape(old)}(?= )", new, text)
+    path = os.path.join(out, "tile.def")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py"), "--level", "tile", "--def", path,
+            "--floorplan-def", floorplan_beside(args.tile_placed_def)], r"FAIL floorplan mtb_tile: .*scan coverage"
+
+
+def spare_report_command(args, path):
+    return [sys.executable, os.path.join(SCRIPTS, "spare_report.py"), "--level", "mtb_tile", "--def", path,
+            "--reach", "20", "--output", os.path.join(os.path.dirname(path), "spares.txt")]
+
+
+def spare_rows_gone(args, out):
+    """The tile's spare clusters of two middle grid rows renamed out of the spares, which leaves a band of the core
+    farther than the reach from any spare."""
+    with open(args.tile_def) as handle:
+        text = handle.read()
+    clusters = sorted(set(re.findall(r"\bspare_(c\d+)_tie\b", text)))
+    if len(clusters) < 16:
+        raise CheckError(f"{len(clusters)} spare clusters in the tile's DEF, expected a grid of at least 16")
+    middle = len(clusters) // 2
+    gone = clusters[middle - 4:middle + 4]
+    text = re.sub(rf"\bspare_({'|'.join(gone)})_", r"gone_\1_", text)
+    path = os.path.join(out, "tile.def")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return spare_report_command(args, path), r"FAIL spares mtb_tile: .*over 20"
+
+
+def spare_input_loose(args, out):
+    """An input of a spare NAND2 of the tile taken off its cluster's tie net onto scan_en's net."""
+    design = read_def(args.tile_def, want=("COMPONENTS", "PINS", "NETS"))
+    conn = Connectivity(design, read_lefs(kit_lefs(args.platform)))
+    names = sorted(name for name in design.components if plain(name).startswith("spare_") and name.endswith("_nand2"))
+    if not names:
+        raise CheckError("no spare NAND2 in the tile's DEF")
+    with open(args.tile_def) as handle:
+        text = handle.read()
+    text = move_connection(text, names[0], "A", conn.port_net["scan_en"], conn.input_net(names[0], "A"))
+    path = os.path.join(out, "tile.def")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return spare_report_command(args, path), r"FAIL spares mtb_tile: .*not spare_c\d+_lo"
+
+
 def turned_sram(args, out):
     """One SRAM of the top turned by 90 degrees."""
     with open(args.top_placed_def) as handle:
@@ -344,12 +405,15 @@ def floorplan_beside(def_file):
 CASES = {
     "floorplan-pin": pin_off_edge,
     "floorplan-chain": broken_chain,
+    "floorplan-spare-name": unnamed_spare,
     "floorplan-sram": turned_sram,
     "floorplan-scan-west": scan_pin_west,
     "floorplan-scan-astray": scan_pin_astray,
     "floorplan-scan-order": scan_port_swap,
     "floorplan-top-chain": top_chain_astray,
     "scan-sim-chain": short_chain,
+    "spares-reach": spare_rows_gone,
+    "spares-tie": spare_input_loose,
     "four-state-tile": tile_reset,
     "four-state-top": top_reset,
     "flat-timing-clock": fast_clock,

@@ -144,7 +144,12 @@ def check_scan(report, conn, chain_max, chain_report=None, block_chains=None, la
     report.add(f"{label} chain length", longest <= chain_max and chains,
                f"{len(chains)} chains of {min(lengths)} to {longest} flops, limit {chain_max}")
     on_chains = {flop for chain in chains for flop in chain.flops}
-    flops = [name for name, component in design.components.items() if FLOP_MASTER.match(component.master)]
+    # Spare flops (names starting with spare_) are left out: their clock, data, scan input and scan enable are tied
+    # by design, so that a later fix in metal can take them, and they stand on no chain (flow/spares.tcl).
+    flops = [name for name, component in design.components.items()
+             if FLOP_MASTER.match(component.master) and not plain(name).startswith("spare_")]
+    spares = sum(1 for name, component in design.components.items()
+                 if FLOP_MASTER.match(component.master) and plain(name).startswith("spare_"))
     scan_flops = [name for name in flops if design.components[name].master.startswith("SDF")]
     # A flop with a scan twin must have been swapped. The asynchronous set and reset flops of the reset
     # synchronizers have none and stay off the chains.
@@ -153,7 +158,7 @@ def check_scan(report, conn, chain_max, chain_report=None, block_chains=None, la
     left_out = [name for name in scan_flops if name not in on_chains]
     report.add(f"{label} coverage", not unswapped and not left_out,
                f"{len(scan_flops)} scan flops, {len(left_out)} off every chain, {len(unswapped)} not swapped, "
-               f"{len(without_twin)} without a scan twin"
+               f"{len(without_twin)} without a scan twin, {spares} spare flops left out"
                + (f" ({plain((left_out + unswapped)[0])})" if left_out or unswapped else ""))
     wrong_enable = check_scan_enables(conn, scan_flops)
     report.add(f"{label} enable", not wrong_enable,

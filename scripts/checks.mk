@@ -106,6 +106,23 @@ checks-faults:
 	  --flat-timing $(FLAT_REPORTS) --four-state-sim '$(FOUR_STATE_SIM)' --timing-tool '$(TIMING_TOOL)' \
 	  --threads $(THREADS) $(FAULT_CASES)
 
+# spare cells of each level: clusters, ties and the largest distance to each kind against the plan's reach (20 um
+# over the tile's core, 30 um over the spine), with the units that a metal fix would reach from them
+SPARE_REACH_TILE := 20
+SPARE_REACH_TOP := 30
+synth_cells = $$(awk 'NR == 2 { print $$2 }' $(SYNTH_DIR)/$(1)/summary.txt)
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_report.py --level mtb_tile --def $(TILE_CHECK_DEF) --reach $(SPARE_REACH_TILE) \
+	  --cells $(call synth_cells,mtb_tile) --near ring_node=u_ring_node. walker=u_walker. \
+	  "count gate=u_ring_node.u_count_gate" --output $(CHECKS_DIR)/spares_tile.txt
+	$(PYTHON) scripts/spare_report.py --level mtb --def $(TOP_CHECK_DEF) --reach $(SPARE_REACH_TOP) --halo 1.08 \
+	  --extra-lef $(TILE_LEF) $(SRAM_LEF_FILE) --cells $(call synth_cells,mtb) \
+	  --near "bus stage 1=u_tex_stage1." "bus stage 2=u_tex_stage2." \
+	  $(foreach k,0 1 2 3,"collector $(k)=g_group[$(k)].u_collector." "oversize assembler $(k)=g_group[$(k)].u_ovs_assembler.") \
+	  "ring=u_ring_top." --output $(CHECKS_DIR)/spares_top.txt
+
 # the tile's power on the workload split by cause, from sign-off's instance power of the layout it judged
 POWER_SPLIT_OUT ?= $(SIGNOFF_OUT)/mtb_tile
 .PHONY: power-split

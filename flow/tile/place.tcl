@@ -21,6 +21,10 @@ stitch_scan_chains $chain_max $results_dir/scan_chains.txt $chain_clocks
 check_constraints
 check_scan_port_clocks
 
+# spare cells on a regular grid over the core, off the chains (flow/spares.tcl)
+source $::env(FLOW_DIR)/spares.tcl
+place_spare_clusters [spare_grid [core_box] $spare_columns $spare_rows] 0 $results_dir/spares.txt
+
 # port buffers
 # Later repairs must not move logic onto a port's net, as the setup repair after the tree once did to
 # ring_in_data[0]. The database keeps this setting for the later stages.

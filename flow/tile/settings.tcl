@@ -27,3 +27,11 @@ set pin_layers {M3 M5}
 set place_density 0.70
 set chain_max 300
 set chain_clocks {gclk 29 rclk 3}
+
+# spare cells
+# The 29,032 synthesized cells take about 1% in 32 clusters of nine. Four columns by eight rows over the core
+# (66.42 x 135.00 um) give grid cells of 16.6 x 16.9 um, whose corners lie 11.8 um from their centre, well inside
+# the 20 um reach that the plan asks for.
+set spare_columns 4
+set spare_rows 8
+set spare_reach 20.0

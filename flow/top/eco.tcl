@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 proc drc_count {report} {
     set file [open $report]
@@ -267,6 +268,7 @@ if {[dict size $needed] || [dict size $slew_nets]} {
         unset_dont_touch [get_nets [dict keys $slew_nets]]
         repair_design_all_ports
         unset_dont_touch [get_nets *]
+        hold_spares
     }
 
     set held {}

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/top/clock.tcl
 
 read_corner_libraries [list ss [concat $::env(LIB_FILES) $::env(TILE_LIB)] \
@@ -125,6 +126,7 @@ if {[llength $slew_nets]} {
     unset_dont_touch [get_nets $slew_nets]
     repair_design_all_ports
     unset_dont_touch [get_nets *]
+    hold_spares
 }
 set_max_transition $cell_slew_limit [current_design]
 set_case_analysis 0 [get_ports {scan_en test_mode}]

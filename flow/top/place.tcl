@@ -171,6 +171,39 @@ set_max_transition $cell_slew_limit [current_design]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "detours: [dict size $limits] nets repaired against [join [lsort -integer [dict keys $by_limit]] {, }] ps,\
     [expr {[llength [$block getInsts]] - $before}] cells added"
+
+# spare cells
+# Two lines of clusters run along the SRAM row, just outside the SRAMs' halo, and one cluster stands at the mean
+# place of each bus stage, collector and oversize assembler after global placement (flow/spares.tcl). They come
+# after the repairs above, which clear dont_touch on every net.
+source $::env(FLOW_DIR)/spares.tcl
+set sram_bottom {}
+set sram_top {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend sram_bottom [expr {double([$box yMin]) / $dbu}]
+    lappend sram_top [expr {double([$box yMax]) / $dbu}]
+}
+lassign [core_box] core_left core_bottom core_right core_top
+set points {}
+foreach {side y} [list south [expr {[tcl::mathfunc::min {*}$sram_bottom] - $sram_halo - $spare_line_offset}]         north [expr {[tcl::mathfunc::max {*}$sram_top] + $sram_halo + $spare_line_offset}]] {
+    foreach point [spare_grid [list $core_left $y $core_right $y] $spare_columns 1] {
+        lappend points [list "$side of the SRAM row, [lindex $point 0]" [lindex $point 1] $y]
+    }
+}
+set units {u_tex_stage1.* u_tex_stage2.*}
+for {set k 0} {[llength [cells_centre "g_group\\\[$k\\\].u_collector.*"]]} {incr k} {
+    lappend units "g_group\\\[$k\\\].u_collector.*" "g_group\\\[$k\\\].u_ovs_assembler.*"
+}
+foreach unit $units {
+    set place [cells_centre $unit]
+    if {![llength $place]} {
+        fail "spares: no cells of [string map {\\ ""} $unit]"
+    }
+    lappend points [list "beside [string map {\\ "" .* ""} $unit]" {*}$place]
+}
+place_spare_clusters $points $sram_halo $results_dir/spares.txt
 detailed_placement
 improve_placement
 

@@ -109,3 +109,13 @@ set eco_hold_margin 12
 set eco_port_margin 20
 set cell_slew_limit 320
 set eco_slew_limit 270
+
+# spare cells
+# The 33,185 synthesized cells take about 1% in 38 clusters of nine: 14 on each side of the SRAM row and one beside
+# each of the ten units that the plan names (two bus stages, four collectors, four oversize assemblers). The lines
+# stand 4 um outside the SRAMs' halo, at a pitch of 26.2 um along the row. Just outside the halo they left the
+# spine's edge 29.5 um from the nearest cluster at placement; 4 um out, the edge and the middle of the SRAM row's
+# gaps both lie within about 27 um, inside the 30 um reach that the plan asks for.
+set spare_columns 14
+set spare_line_offset 4.0
+set spare_reach 30.0
