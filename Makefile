@@ -39,13 +39,16 @@ early: $(TILE_PNR)/4_place.def $(TOP_NETLIST)
 	signoff run signoff/mtb.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early-mtb
 
 # the flow's part of CI: the tile through placement with its checks, the checks shown to stop on bad inputs,
-# equivalence of the placed netlist, the early sign-off of both levels and the floorplan targets
+# equivalence of the placed netlist, the early sign-off of both levels, the floorplan targets, and the tile's spare
+# and scan checks shown to fail on bad inputs
+CI_FAULT_CASES := floorplan-chain floorplan-spare-name spares-reach spares-tie
 ci-flow: model-check
 	$(MAKE) tile-place
 	$(MAKE) tile-faults
 	$(MAKE) equiv-tile-placed
 	$(MAKE) early
 	$(MAKE) floorplan-check-tile
+	$(MAKE) checks-faults FAULT_CASES="$(CI_FAULT_CASES)"
 
 ci:
 	bash scripts/ci_steps.sh
@@ -92,7 +95,7 @@ signoff:
 	$(MAKE) -j2 signoff-tile signoff-block
 	$(MAKE) handoff liberty-compare
 	$(MAKE) -k floorplan-check scan-sim-tile scan-sim-top four-state equiv-tile-routed flat-timing coupling-estimate \
-	  spare-report power-split targets-check
+	  spare-report count-gate-report power-split targets-check
 
 signoff-tile: pnr-tile
 	signoff run signoff/mtb_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_tile

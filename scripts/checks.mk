@@ -123,6 +123,24 @@ spare-report:
 	  $(foreach k,0 1 2 3,"collector $(k)=g_group[$(k)].u_collector." "oversize assembler $(k)=g_group[$(k)].u_ovs_assembler.") \
 	  "ring=u_ring_top." --output $(CHECKS_DIR)/spares_top.txt
 
+# the count gate's enable check (setup and hold at the gate's ENA pin) in both modes at SS and FF, read from the
+# tile's sign-off timing; a mode or corner without a line fails
+COUNT_GATE_PIN := u_ring_node.u_count_gate.u_icg/ENA
+.PHONY: count-gate-report
+count-gate-report:
+	@mkdir -p $(CHECKS_DIR)
+	@{ echo "count gate enable checks from $(SIGNOFF_OUT)/mtb_tile/timing (slack in ns, worst path)"; \
+	  status=0; for mode in func shift; do for corner in SS FF; do \
+	    file=$(SIGNOFF_OUT)/mtb_tile/timing/$$mode/$$corner/sta.tsv; \
+	    lines=$$(awk -F'\t' -v pin=$(COUNT_GATE_PIN) '$$1 == "slack" && $$6 == pin { print $$2, $$3, $$5, "from", $$7 }' $$file 2>/dev/null); \
+	    if [ $$(printf '%s\n' "$$lines" | grep -c .) -ne 2 ]; then echo "$$mode $$corner: no setup and hold line in $$file"; status=1; fi; \
+	    printf '%s\n' "$$lines" | sed "s/^/$$mode $$corner /"; \
+	    if printf '%s\n' "$$lines" | awk '$$3 < 0 { bad = 1 } END { exit !bad }'; then status=1; fi; \
+	  done; done; \
+	  if [ $$status -eq 0 ]; then echo "PASS count gate: setup and hold met in both modes at SS and FF"; \
+	  else echo "FAIL count gate: a line is missing or negative"; fi; exit $$status; } | tee $(CHECKS_DIR)/count_gate.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # the tile's power on the workload split by cause, from sign-off's instance power of the layout it judged
 POWER_SPLIT_OUT ?= $(SIGNOFF_OUT)/mtb_tile
 .PHONY: power-split
