@@ -438,6 +438,11 @@ whose core holds this area:
      - 254 (a k of 253 gives a core of only 8,894.5 um2)
    * - die
      - 68.58 x 137.16 um
+
+From release 2.0 the floorplan fixes the die at 68.58 x 137.16 um, the locked outline, instead of deriving k. With
+the counts in the RTL the cell area is 4,699.8 um2 and the rule above would step k to 257, a die of 69.39 x
+138.78 um over the locked area (design review, Z2). The floorplan reports the starting utilization against 58 +- 2
+points instead, 59.4% for release 2.0's netlist.
    * - core
      - 66.42 x 135.00 um, 8,966.7 um2
    * - starting utilization
@@ -963,6 +968,13 @@ ports. A chain
 never ends on the first stage of a synchronizer, since a scan port driven by a flop that samples another clock fails
 the crossing check.
 
+Spare scan flops (release 2.0) stand on no chain. Their clock, data, scan input and scan enable are on their
+cluster's tie net, and the scan checks and the flow's constraint check leave out cells named ``spare_``.
+
+The gclk count and Gray registers of ``drop_count``, ``cull_count`` and ``oversize_count`` sit behind one clock gate,
+``u_ring_node.u_count_gate``, whose enable is the three outcome pulses or the gclk reset (release 2.0). In shift mode
+its test input holds it open, so these registers shift on their chains like the rest.
+
 ``scan_en`` and ``test_mode`` are on the west edge, and the top's own chain ports on the south edge beside their
 columns. Each tile's 64 chain ports are on the
 block's edge beside that tile, the south edge for tiles 0 to 4 and the north edge for tiles 5 to 9 (320 on each), and
@@ -1031,3 +1043,112 @@ stitched them into chains of their own clock and repaired setup and hold on the 
 with 1,310 cells added, none moved and 2,676 nets rerouted. The top kept its layout and took the changed tile as a
 block. Both ECO configurations signed off with [frozen] tables against release 1.2. Its scripts and this section in
 full stand in that commit, and the run record keeps its figures. Release 2.0 takes the change into the sources.
+
+Release 2.0: base for the next tape-out, with spare cells
+---------------------------------------------------------
+
+Release 2.0 builds both levels from the sources again, as the next tape-out would be built, with the floorplans,
+pins, outlines, clocks, constraints and limits of release 1.2. The run record gives its runs and figures beside
+releases 1.2 and 1.3.
+
+Sources
+~~~~~~~
+
+Release 1.3's change is in the sources: ``rtl/mtb_event_count.sv`` and the ring node's registers 0x11 and 0x12, the
+model, the vector sets and the testbench. ``tb/`` and ``tests/cases/`` equal the locked copies, and ``make cases``
+writes the sets again unchanged. The ECO's patches, stages, make targets and configurations have left main; release
+1.3's commit builds them. The counts behave as ``doc/interface.rst`` specifies, the undefined read window after a
+gclk reset included.
+
+Count gate
+~~~~~~~~~~
+
+The gclk count and Gray registers of ``drop_count``, ``cull_count`` and ``oversize_count`` (160 flops) sit behind
+one ``mtb_clock_gate``, ``u_ring_node.u_count_gate``, whose enable is
+
+    ``drop_pulse || cull_pulse || oversize_pulse || !grst_n``
+
+The counts reset synchronously and the pulses are held at 0 during a gclk reset, so a gate enabled by the pulses
+alone would give the registers no edge in a reset, and a count would keep its value or, at power-on, stay unknown
+(design review, Z1). A tile decides at most one outcome in six cycles, so outside reset these registers see at most
+one edge in six. ``scan_en`` drives the gate's test input, so in shift mode the registers are clocked and shift on
+their chains. The rclk synchronizers and the read decode stay on the free-running rclk, since their enable would come
+from the other domain. The gate's enable check is timed by sign-off in both modes at SS and FF, and
+``make count-gate-report`` lists it from the tile's sign-off.
+
+Power split and target
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before the gate went into the RTL, the tile's power on the workload at TT was split by instance for T8 and T10
+(``scripts/power_split.py``, ``make power-split``; run record, "Power split of T8 and T10"). The counts took
+0.30 mW of T10's 9.92 mW, nearly all of it the clock pins of the 160 gclk registers and their leaf buffers. With
+the gate open in 3.4% of the workload's cycles, the estimate is 0.032 mW a tile, and the target is 0.04 mW a tile
+for the count registers, their gate and leaf buffers, their logic, and the rclk synchronizers and decode together,
+measured by instance in the release run (design review, Z4). The gate's RTL was committed just before the split;
+the target was stated before any release 2.0 layout was measured.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` adds spare clusters at both levels after global placement and the scan stitch, each at the free
+row nearest its point, found by querying the database's rows and macros; detailed placement then legalizes them
+with the rest. A cluster holds nine RVT cells side by side: a TIELO, a NAND2, a NOR2, an INVx1, an INVx2, an AOI22,
+an OAI22, a BUFx2 and an SDFH scan flop. Every input is on the net of the cluster's own tie cell and every output is
+open. The logic cells and the tie net are dont_touch, so that no repair sizes, buffers or removes them. The flop is
+not, since the clock tree builder stops on a dont_touch flop (Z3); no stage removes it, and with its clock, data,
+scan input and scan enable tied it is on no chain and in no clock tree. The names start with ``spare_cNN_``, and
+the floorplan check, the scan shift simulation and the flow's constraint check leave out ``spare_*`` with that
+reason written. Both checks were seen to fail on a bad input: the floorplan check on a spare flop renamed
+``extra_``, and the floorplan stage on a flop with a tied clock that is not a spare.
+
+The grid follows from the size and the reach:
+
+.. list-table:: Spare grids
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells, 1%
+     - Clusters
+     - Grid
+     - Reach of the plan
+     - Largest distance by construction
+   * - tile
+     - 29,032, 290
+     - 32 (288 cells)
+     - 4 columns by 8 rows over the 66.42 x 135.00 um core, a cluster in the middle of each 16.6 x 16.9 um cell
+     - 20 um
+     - 11.8 um, a cell's corner from its middle
+   * - spine
+     - 33,185, 332
+     - 38 (342 cells)
+     - 14 along each side of the SRAM row, 4 um outside the SRAMs' halo, at a pitch of 26.2 um, and one at the
+       mean place of each bus stage, collector and oversize assembler after global placement
+     - 30 um
+     - about 27 um, at the spine's edges beside the tile rows
+
+Nine cells a cluster make 32 clusters the nearest grid to 1% in the tile, and a 4 by 8 grid matches the core's
+aspect of 1:2. In the spine the SRAM row takes the middle 33.6 um of the 86.4 um, so the clusters stand in two
+lines beside it, where they also lie near the collectors and the SRAMs' pins; 14 a line with the ten unit clusters
+come to about 1%. Lines just outside the halo left the spine's edges 29.5 um from a cluster at placement, too
+close to the reach, so they stand 4 um further out. ``make spare-report`` measures the largest distance from every
+point of the rows (macros and their halo left out) to the nearest spare of each kind on the final layout, and fails
+over the reach; the run record gives the figures and the inventory.
+
+A metal-only fix takes the spares as they stand. The placement and the base layers stay frozen, a spare's input is
+cut from its tie net at the via above the pin and joined to the new net, and its output is wired where the fix needs
+it; every other net keeps its wires, so the router is given only the nets that the fix changes (release 1.3 lost
+33.7 ps on the walker loop to neighbours drawn again). The inventory names the nearest clusters to the units that a
+fix is likely to touch: in the tile the ring node (its counts and registers, with the count gate), the walker and
+the count gate itself; in the spine the collectors, the oversize assemblers, both bus stages and the ring. A spare
+flop is brought into service by cutting its clock pin from the tie net and joining it to the nearest leaf net of
+its clock, whose arrival the flop then shares, and by wiring D and QN; it stays off the chains, so its SI and SE
+stay tied and the scan checks need no change. A flop that must be scanned is joined into the nearest chain by
+cutting that chain between two neighbours, wiring SI from the first and QN to the second, and moving SE to the
+nearest ``scan_en`` buffer; the chain then grows by one, which the 300-flop limit allows (the longest chain is 273
+in the tile). Either way the chain listing and the scan checks are run again.
+
+Tile die
+~~~~~~~~
+
+The tile's floorplan fixes the die at 68.58 x 137.16 um (Z2), which was the one change to the floorplan scripts,
+and reports its starting utilization against 58 +- 2 points (section "Tile" of the floorplan above).
