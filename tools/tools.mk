@@ -9,6 +9,10 @@ PNR_HOOKS := tools/hooks/pnr.tcl
 SYNTH_DIR ?= build/synth
 EQUIV_DIR ?= build/equiv
 
+# the kit and flow scripts, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # libraries by corner
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_VTS := RVT LVT SLVT
