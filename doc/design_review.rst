@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each fault
 below was fixed in the plan, and the last column names the test, assertion or run that shows the fix. Rows R1 to R12
 come from the first review and S1 to S5 from a second one. V1 to V5 come from the review of the revision to ten
-tiles, W1 to W5 and X1 to X4 from those of the revisions for releases 1.1 and 1.2, and Y1 to Y5 from that of
-release 1.3, below. Test names refer to runs of the top-level testbench
+tiles, W1 to W5 and X1 to X4 from those of the revisions for releases 1.1 and 1.2, Y1 to Y5 from that of
+release 1.3, and Z1 to Z4 from that of release 2.0, below. Test names refer to runs of the top-level testbench
 (``tb/mtb_tb.sv``, ``+test=NAME``).
 
 .. list-table::
@@ -395,3 +395,69 @@ its layouts.
      - done: 29 of 30 and 18 of 20 caught at the tile, 29 of 30 and 16 of 20 at the block; the one survivor in
        the changed RTL holds bit 29 of ``cull_count`` at 0, which no run reaches, and the others are release 1.2's
        four
+
+Revision for release 2.0
+------------------------
+
+Release 2.0 builds both levels from the sources again, with release 1.3's change in the RTL, the count registers
+behind a clock gate and spare cells at both levels. A review of the plan for it found the faults below. The result
+column refers to the release run of release 2.0 (runs T12 and B38 in ``runs/runs.rst``) and to the project's
+checks on its layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - Z1
+     - A gated count never sees its reset. The counts reset synchronously and the outcome pulses are held at 0
+       during a gclk reset, so a gate enabled by the pulses alone gives no edge in a reset: a gclk reset alone
+       leaves a count at its value, and at power-on the counts stay unknown in the four-state run.
+     - high
+     - The gate is enabled by the outcome pulses or by the gclk reset.
+     - the locked testbench's reset-alone and power-on runs with their count reads, the four-state run, gate-level
+       simulation, and faults of a gate without the reset term and without the cull pulse
+     - done: the gate's enable is the three pulses or ``!grst_n`` (``rtl/mtb_ring_node.sv``); the locked testbench
+       passed its 12 runs, greset, rreset and poweron with their count reads among them, at both levels, and on
+       the synthesized and final netlists from three random starts and from all ones (bench, gatesim 24 of 24 in
+       T12 and B38); the four-state run passed at both levels; a gate without the reset term and one without the
+       cull pulse each failed the bench (faults, T12; the first also at B38); the enable check is met in both modes
+       at SS and FF, worst setup +124.6 ps and hold +111.7 ps (``make count-gate-report``)
+   * - Z2
+     - The tile's floorplan derives the die from the cell area at 58%, and the counts' area steps it to 69.39 x
+       138.78 um, over the locked tile and block areas.
+     - medium
+     - The floorplan fixes the die at 68.58 x 137.16 um and reports the starting utilization against 58 +- 2
+       points; the one floorplan change.
+     - the tile's floorplan and targets checks, and sign-off's die area at both levels
+     - done: die 68.58 x 137.16 um with a starting utilization of 59.4% against 58 +- 2 points (floorplan and
+       targets checks); die area 9,406.4 um2 at the tile and 134,856 um2 at the block, within the locked goals
+       (T12, B38)
+   * - Z3
+     - A dont_touch spare flop stops the clock tree builder, a tied clock gives the scan stitcher an empty domain,
+       and spares placed after stitching fail the project's scan checks as flops off every chain with SE not on
+       ``scan_en``.
+     - medium
+     - Spare flops are scan flops without dont_touch, kept by their ``spare_`` names, tied and on no chain; the
+       project's scan checks leave out ``spare_*`` with the reason written.
+     - the flow through the clock tree at both levels, the floorplan and scan shift checks, and the exclusion
+       seen to fail once on a spare flop that is not named ``spare_``
+     - done: both levels went through the clock tree with their spare flops untouched (32 in the tile, 38 in
+       the spine), which stand in no tree; the floorplan check left them out and found every other scan flop on a
+       chain, the scan shift passed through every chain (229 to 273 flops in the tile, 126 to 276 in the block);
+       the check failed on a spare flop renamed ``extra_`` (fault ``floorplan-spare-name``), and the floorplan
+       stage on a tied-clock flop not named ``spare_`` (``make tile-faults``)
+   * - Z4
+     - The 0.4 mW target for the counts was not derived, and a difference of totals between two implementations
+       is lost in the noise of a new layout.
+     - medium
+     - The target is set from a split of T8 and T10 by instance and stated before the change, and release 2.0
+       measures the counts by instance from sign-off's instance power.
+     - the power split of T8, T10 and the release run in the run record
+     - done: counts 0.0475 mW in T8 and 0.3023 mW in T10; target 0.04 mW a tile stated in commit 7b6581a
+       before any release 2.0 layout; 0.0322 mW in T12, by instance from sign-off's instance power

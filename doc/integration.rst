@@ -260,17 +260,17 @@ inverted output, so a chain inverts when it holds an odd number of such stages, 
    * - 32t to 32t + 28
      - tile t
      - gclk
-     - 268 or 269 (run T4)
+     - 272 or 273 (run T12)
      - beside tile t, south for t = 0 to 4, north for t = 5 to 9
    * - 32t + 29 to 32t + 31
      - tile t
      - rclk
-     - 186 or 187 (run T4)
+     - 229 (run T12)
      - as above
    * - 320 to 384
      - top
      - gclk
-     - 260 to 274, by tile column
+     - 250 to 276, by tile column (run B38)
      - south, beside the tile column that holds the chain
    * - 385
      - top
@@ -278,8 +278,10 @@ inverted output, so a chain inverts when it holds an odd number of such stages, 
      - 126
      - south, beside the west column
 
-The tile's chain lengths are those of run T4 and the top's those of the block layout's own chain listing
-(``scan_chains.txt`` of its scan stage). The flops of the reset synchronizers have an asynchronous set or reset, have no scan twin and are on no chain.
+The chain lengths are those of release 2.0 (runs T12 and B38), from each layout's own chain listing
+(``scan_chains.txt`` of its scan stage). The flops of the reset synchronizers have an asynchronous set or reset,
+have no scan twin and are on no chain, and so are the spare scan flops of release 2.0, whose clock, data, scan input
+and scan enable are tied.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -699,3 +701,65 @@ The walker loop lost 33.7 ps. Its path is unchanged and its clocks moved by unde
 the walker's select nets again as neighbours of the ECO's wires (the fanout of ``u_walker.head``, 1.8 and 3.5 fF
 more), and the data arrived 34 ps later. The loop stays positive in every instance, with and without the coupling
 estimate.
+
+Release 2.0
+-----------
+
+Release 2.0 builds both levels from the sources again (``doc/plan.rst``, release 2.0). Outlines, pins, blockages,
+clocks, constraints and port budgets are those of release 1.2 and stand as given above; every view of both levels
+is new, written by ``make handoff`` into ``build/handoff/`` with the same 23 views and manifest. The figures below
+come from the release run of release 2.0 (runs T12 and B38 in ``runs/runs.rst``, commit 3c96d5a).
+
+.. list-table:: Releases 1.2, 1.3 and 2.0 at the block's ports and inside its tiles
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (T8, B34)
+     - Release 1.3 (T10, B36)
+     - Release 2.0 (T12, B38)
+   * - walker loop at SS, flat, worst of the ten instances
+     - +96.9 ps
+     - +63.2 ps
+     - +119.8 ps
+   * - walker loop at SS with the top's wires' coupling
+     - +75.1 ps
+     - +40.0 ps
+     - +77.1 ps
+   * - flat hold at FF, worst
+     - +10.0 ps
+     - +10.0 ps
+     - +6.1 ps
+   * - hold with coupling: from the tile's inputs, to its outputs, inside it
+     - +19.6, +32.9, +5.1 ps
+     - +16.8, +33.2, +4.8 ps
+     - +16.8, +37.0, +5.3 ps
+   * - block model minus flat timing, inputs and outputs
+     - within 1.2 ps
+     - within 1.2 ps
+     - within 1.3 ps
+   * - tile model minus flat timing
+     - within 0.4 ps
+     - within 0.4 ps
+     - within 0.5 ps
+   * - block power on the workload (sign-off)
+     - 294.4 mW
+     - 312.7 mW
+     - 310.7 mW
+   * - tile chains, gclk and rclk (flops a chain)
+     - 268 or 269, 186 or 187
+     - 268 to 290, 191 to 290
+     - 272 or 273, 229
+   * - the top's chains, gclk and rclk
+     - 260 to 274, 126
+     - 260 to 274, 126
+     - 250 to 276, 126
+
+The port budgets and the chip's clock arrival rule above stand unchanged. The block's worst flat hold fell from
++10.0 to +6.1 ps, still positive at FF with the 8 ps uncertainty; the chip's own hold margin at the block's ports
+is that of the hand-off constraints, which did not change.
+
+Each level carries spare cells for a later fix in metal (38 clusters of nine cells in the spine and 32 in each
+tile). Their names start with ``spare_``, their inputs are tied through a TIELO cell of their cluster and their
+outputs are open, so a netlist reader sees unloaded outputs and tied inputs on them. The spare scan flops are on
+no chain, their clock tied, so they add nothing to the chain lengths or to the scan ports, and a chip-level scan
+check should leave out ``spare_*`` as the project's checks do. They draw leakage only.
