@@ -231,7 +231,7 @@ of a domain leaves reset in the same cycle. No port accepts a transfer while the
    * - ``rrst_n`` alone
      - ring transport, staging registers and top registers. Ring bytes in flight are lost.
      - committed configuration, shadows and all gclk traffic
-     - ``ring_ready`` within 8 rclk cycles of the release
+     - ``ring_ready`` within 8 rclk cycles of the release, or once an apply under way has finished
    * - both together (power-on)
      - all of the above
      - the texture bus
@@ -413,7 +413,10 @@ that end on a pin (the bounds on the synchronizers' first stages), which can onl
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same values and differ only in
 their names. A flat analysis of the chip reads ``mtb.v`` and ``mtb_tile.v``, the block's SPEF, and the tile's SPEF
-once for each instance (``read_spef -path g_tile[N].u_tile``).
+once for each instance (``read_spef -path g_tile[N].u_tile``). A flat analysis also needs the tile's two crossing
+exceptions in every instance, which the block's constraints cannot name: from the ``u_ring_node.committed*``
+registers to the D pins of the ``u_ring_node.shadow*`` registers, and to the D pin of every synchronizer's first
+stage, each bounded to one gclk period with ``set_max_delay -ignore_clock_latency`` and without a hold check.
 
 The constraints of each mode are those of ``constraints/mtb.sdc`` and ``constraints/mtb_tile.sdc``, read against the
 routed clock trees and SS parasitics and written out resolved, so they need neither the mode variable nor the clock

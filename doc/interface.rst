@@ -178,7 +178,8 @@ Triangle ports
 --------------
 
 ``triK_ready`` is a register and does not depend on ``triK_valid`` in the same cycle. A triangle offered while ready is
-low is not taken and must be held or offered again. Each port feeds its own queue of 128 entries. The two queues feed
+low is not taken and must be held or offered again. Each port feeds its own queue of 128 entries. Two more triangles are read ahead, so a port takes up to 130 while
+nothing leaves its queue. The two queues feed
 both tile rows, so the order in which triangles of the two ports, or of one port, are processed is free. The outcome of
 a triangle depends only on its word and the configuration that it sees (plan, configuration), never on its port or tile.
 
@@ -240,7 +241,9 @@ Node 0 is the top node. Node n from 1 to 10 is the tile at ring position n, whic
 south row from west to east, tiles 5 to 9 the north row from east to west). Node 15 is a broadcast to every tile.
 A tile node acts on a header whose node is 1 and forwards it with node 0, decrements a node from 2 to 14, and forwards
 0 and 15 unchanged, so one tile netlist serves every position. A packet comes back to the host with node 0 when it was
-taken by its node, and with node n - 10 when n named no tile. Broadcast, commit and top packets come back unchanged.
+taken by its node, and with node n - 10 when n named no tile. Broadcast and top packets come back unchanged. A commit,
+or a header with opcode 3 to 15, is routed by its node field like any header, so it comes back unchanged only with
+node 0 or 15.
 The commit that the top sends after power-on does not leave on ``ring_out``.
 
 .. list-table::
@@ -262,12 +265,13 @@ The commit that the top sends after power-on does not leave on ``ring_out``.
        field. When byte 5 returns to the top, the top applies the committed values in the gclk domain.
    * - 3 to 15
      - none
-     - Forwarded unchanged.
+     - No node acts on it.
 
 Each node adds one ``rclk`` cycle, so a byte leaves ``ring_out`` 12 cycles (NUM_TILES + 2) after it entered.
 
 ``ring_ready`` is low while the ring is in reset, and from the cycle after a commit header is taken until the apply of
 that commit has finished in the gclk domain. A second commit therefore cannot reach the tiles while one is pending.
+Triangle traffic does not need ``rclk``, which may stop between ring packets.
 
 Tile registers (node 1 to 10, 15)
 ---------------------------------
@@ -324,7 +328,7 @@ Tile registers (node 1 to 10, 15)
      - ``drop_count``
      - RO
      - 0
-     - bits 15:0 triangles dropped for w <= 0 since the last gclk reset, modulo 2^16
+     - bits 15:0 triangles dropped for w <= 0 since the last gclk reset, modulo 2^16. Bits 31:16 read 0.
    * - 0x11
      - ``cull_count``
      - RO
@@ -418,8 +422,10 @@ Requests that meet
        within 16 cycles of the release of ``grst_n`` unless such an apply is pending.
    * - ``rrst_n`` alone
      - Ring transport, staging registers and top registers are reset, bytes in flight are lost. Committed registers,
-       shadows, the three counts and all gclk traffic are unchanged. An apply not yet started is abandoned. ``ring_ready`` rises within
-       8 ``rclk`` cycles of the release of ``rrst_n``.
+       shadows, the three counts and all gclk traffic are unchanged. An apply not yet started is abandoned. An apply already under way in gclk
+       finishes, and ``status`` does not count it. ``ring_ready`` rises within 8 ``rclk`` cycles of the release of
+       ``rrst_n``, or once such an apply has finished. The top's own commit after power-on is sent again if it was on
+       its way, and ``status`` counts its apply.
    * - Read of ``drop_count``, ``cull_count`` or ``oversize_count`` that meets a gclk reset
      - Undefined if the node takes the address byte at any of the first five ``rclk`` edges after the reset's
        assertion at the tile (see the tile registers). A read after that window returns the cleared count.

@@ -40,6 +40,8 @@ Levels and clocks
      - SS, TT, FF
      - SS for setup, FF and SS for hold, TT for power and IR drop
 
+Other clock periods are not specified.
+
 Arithmetic
 ----------
 
@@ -309,7 +311,7 @@ The sustained workload uses a mix of one quarter each of one-stamp, two-stamp an
 triangles (1.75 items on average). The testbench first holds every output credit until both triangle queues are full,
 so that the measuring window sees the block's own rate rather than its buffers, and then returns every credit in the
 cycle after its item. At commit 609b8f7 the workload run of ``signoff run signoff/mtb.toml --only lock,design,bench``
-measures 1659.0 triangles per 1000 cycles over a window of 4000 cycles, 99.5% of the peak and 9.0 above the limit.
+measures 1659.0 triangles per 1000 cycles over a window of 4000 cycles that starts 300 cycles after the credits are released, 99.5% of the peak and 9.0 above the limit.
 
 The 0.5% that is lost was traced by counting, in a simulation of the same workload run, the cycles in which each
 tile's sequencer could start a triangle and found none, the cycles in which each walker had no output credit, and each
