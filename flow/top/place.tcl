@@ -133,7 +133,8 @@ repair_design_all_ports -max_wire_length $max_wire_length
 # nets that detoured in run B18
 # Their routes came out up to three times their pins' spanning tree, and the routed ECO could not route the slew
 # repairs that followed. Each net that reaches one of their load pins is repaired against the ECO's slew limit
-# divided by that ratio, one limit at a time, with every other net held.
+# divided by that ratio, one limit at a time, with every other net held. Loads on cells that synthesis named
+# (_NNN_) are left out, since such a name falls on another cell once the netlist changes.
 set block [ord::get_db_block]
 set limits {}
 set file [open $::env(FLOW_DIR)/top/$detour_list]
@@ -143,9 +144,13 @@ foreach line [split [string trim [read $file]] \n] {
     set limit [expr {max($detour_slew_floor, 10 * int($eco_slew_limit / $ratio / 10))}]
     foreach load [lrange $line 4 end] {
         set cut [string last / $load]
-        set inst [$block findInst [string range $load 0 [expr {$cut - 1}]]]
+        set inst_name [string range $load 0 [expr {$cut - 1}]]
+        if {[regexp {^_[0-9]+_$} $inst_name]} continue
+        set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} continue
-        set net [[$inst findITerm [string range $load [expr {$cut + 1}] end]] getNet]
+        set iterm [$inst findITerm [string range $load [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         set name [$net getName]
         if {![dict exists $limits $name] || $limit < [dict get $limits $name]} {
