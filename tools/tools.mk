@@ -181,5 +181,30 @@ $(EQUIV_PLACED_DIR)/passed: $(TILE_PLACED_DB) $(TILE_NETLIST)
 $(EQUIV_ROUTED_DIR)/passed: $(TILE_ROUTED_DB) $(TILE_NETLIST)
 	$(call tile_netlist_equiv,$(TILE_ROUTED_DB))
 
+# block bench on the simulator
+# Each run must exit 0 and end on BENCH PASS. The faults of signoff/mtb.toml run single tests of it on a patched
+# copy, since sign-off's own bench check runs the top-level bench alone.
+BLOCK_BENCH_TESTS ?= stamp_credit ovs_credit apply_reset scan
+BLOCK_BENCH_DIR := build/block_bench
+BLOCK_BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  rtl/model/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tests/units/mtb_block_tb.sv
+
+.PHONY: block-bench
+
+block-bench:
+	@mkdir -p $(BLOCK_BENCH_DIR)
+	@printf '%s\n' $(BLOCK_BENCH_FILES) > $(BLOCK_BENCH_DIR)/files.f
+	@rc=0; for test in $(BLOCK_BENCH_TESTS); do \
+	  log=$(BLOCK_BENCH_DIR)/$$test.log; \
+	  poppy sim -f $(BLOCK_BENCH_DIR)/files.f --top mtb_block_tb --seed 1 --threads 4 \
+	    +test=$$test +cases=tests/cases +period_ns=0.889 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "block bench $$test: BENCH PASS"; \
+	  else \
+	    echo "block bench $$test: BENCH FAIL (exit $$status): $$(grep -m1 -E 'ERROR|Assertion|BENCH FAIL|rror' $$log)"; \
+	    rc=1; \
+	  fi; \
+	done; exit $$rc
+
 # proofs of the mutant survivors
 include tools/mutants/mutants.mk
