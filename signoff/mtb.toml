@@ -25,6 +25,14 @@ lef = "build/pnr/mtb_tile/mtb_tile.lef"
 gds = "build/pnr/mtb_tile/6_final.gds"
 lib = { slow = "build/pnr/mtb_tile/mtb_tile_ss.lib", typical = "build/pnr/mtb_tile/mtb_tile_tt.lib", fast = "build/pnr/mtb_tile/mtb_tile_ff.lib" }
 
+# runs of the credit restart on the stamp and oversize ports, a gclk reset against the apply handshake, and scan
+# shift and capture between traffic
+[[extra_bench]]
+top = "mtb_block_tb"
+files = ["tests/units/mtb_block_tb.sv"]
+plusargs = ["+test=stamp_credit +cases=tests/cases", "+test=ovs_credit +cases=tests/cases",
+            "+test=apply_reset +cases=tests/cases", "+test=scan +cases=tests/cases"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
