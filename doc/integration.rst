@@ -224,9 +224,10 @@ of a domain leaves reset in the same cycle. No port accepts a transfer while the
      - Keeps
      - Ready again
    * - ``grst_n`` alone
-     - queues, tiles, credit counts, collector, ``drop_count`` and the gclk side of the apply. Triangles inside and
-       outputs not yet sent are lost.
-     - the configuration in use (gclk shadows), the ring and the texture bus, which has no reset
+     - queues, tiles, credit counts, collector, the three counts and the gclk side of an apply under way. Triangles
+       inside and outputs not yet sent are lost.
+     - the configuration in use (gclk shadows), the acknowledge of a finished apply, the ring and the texture bus,
+       which has no reset
      - ``triK_ready`` within 16 gclk cycles of the release, or after a pending apply has finished
    * - ``rrst_n`` alone
      - ring transport, staging registers and top registers. Ring bytes in flight are lost.

@@ -416,7 +416,8 @@ Requests that meet
    * - Write to a staging register after the commit has passed its node
      - Affects the next commit only.
    * - ``grst_n`` alone
-     - Both ``triK_ready`` and every output valid fall at the first gclk edge after ``grst_n`` falls. Queues, tiles, credits, collector, the three counts and the gclk side of the apply are cleared. Triangles in the
+     - Both ``triK_ready`` and every output valid fall at the first gclk edge after ``grst_n`` falls. Queues, tiles, credits, collector, the three counts and the gclk side of an apply under way are cleared. An apply
+       that has finished keeps its acknowledge until the ring side takes it, so it never runs twice. Triangles in the
        block and outputs not yet sent are lost. The gclk shadows of the configuration keep their values, and the ring
        is not affected. An apply still pending on the ring side is carried out after the reset. ``triK_ready`` rises
        within 16 cycles of the release of ``grst_n`` unless such an apply is pending.

@@ -254,10 +254,13 @@ Top
        arbiter moves one item a cycle into the group's stamp queue or oversize assembler, and holds its grant on one
        tile from the first beat of an oversize word to its last.
    * - stamp queues
-     - one per group and stamp port, 128 entries of 128 bits in two 128x64 two-port SRAMs
+     - one per group and stamp port, 128 entries of 128 bits in two 128x64 two-port SRAMs. A credit returned in a
+       cycle allows a send in that cycle. The SRAMs read ahead of the pop, and the port register takes each stamp once
+       as it reaches the head, so the credit input reaches registers only, never an SRAM or a clock gate.
    * - oversize assemblers
      - one per group, each collecting the three beats of one word. The oversize port takes finished words in
-       round-robin order over the four groups.
+       round-robin order over the four groups. Its register takes the picked word in every cycle that has one, so
+       that its clock gate does not wait for the credit, which is counted in the cycle it returns.
    * - texture bus
      - two register stages without reset, at one third and two thirds of the block's width
    * - ring top node
@@ -401,6 +404,14 @@ the top sends a commit of the staging reset values on its own, which the normal 
 An apply is never started while the synchronized ring reset is asserted, because the request is a ring register that
 the ring reset clears. An apply already under way in gclk finishes, since the committed registers that it loads are
 complete once the commit has returned.
+
+A gclk reset alone returns an apply under way to idle, and the apply then runs again for the request that the ring
+side still holds. An apply that has finished keeps its acknowledge and busy flag through the reset until the ring side
+drops its request, since a gclk side cleared at that point would see the request still high and repeat the apply,
+and ``ring_ready`` would fall again after it had risen. Only the power-on reset clears that state.
+
+The simulation checks of every unit are off while ``test_mode`` is high, because shift and capture leave the
+registers in any state. Functional operation after test mode starts with a reset.
 
 Floorplan
 ---------

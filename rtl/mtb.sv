@@ -164,6 +164,7 @@ module mtb
     .rst_n         (top_grst_n),
     .early_rst_n   (early_grst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .accept_enable (accept_enable),
     .in_valid      (tri0_valid),
     .in_data       (tri0_data),
@@ -179,6 +180,7 @@ module mtb
     .rst_n         (top_grst_n),
     .early_rst_n   (early_grst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .accept_enable (accept_enable),
     .in_valid      (tri1_valid),
     .in_data       (tri1_data),
@@ -196,6 +198,7 @@ module mtb
     .clk           (gclk),
     .rst_n         (top_grst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .head_valid    (queue_head_valid),
     .head_data     (queue_head_data),
     .head_pop      (queue_head_pop),
@@ -245,6 +248,7 @@ module mtb
       .clk         (gclk),
       .rst_n       (top_grst_n),
       .scan_en     (scan_en),
+      .test_mode   (test_mode),
       .tout_valid  (tout_valid[FIRST_TILE +: TILES]),
       .tout_kind   (tout_kind[FIRST_TILE +: TILES]),
       .tout_last   (tout_last[FIRST_TILE +: TILES]),
@@ -262,6 +266,7 @@ module mtb
       .clk          (gclk),
       .rst_n        (top_grst_n),
       .scan_en      (scan_en),
+      .test_mode    (test_mode),
       .wr_valid     (stamp_write[g]),
       .wr_data      (item_data[g]),
       .space        (stamp_space[g]),
@@ -274,6 +279,7 @@ module mtb
       .clk        (gclk),
       .rst_n      (top_grst_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .beat_valid (beat_valid[g]),
       .beat_index (beat_index[g]),
       .beat_data  (item_data[g]),
@@ -297,6 +303,7 @@ module mtb
     .clk        (gclk),
     .rst_n      (top_grst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .word_valid (word_valid),
     .word_data  (word_data),
     .word_take  (word_take),
@@ -309,6 +316,7 @@ module mtb
   mtb_ring_top u_ring_top (
     .clk            (rclk),
     .rst_n          (top_rrst_n),
+    .test_mode      (test_mode),
     .early_rst_n    (early_rrst_n),
     .por_n          (top_por_r_n),
     .ring_in_valid  (ring_in_valid),
@@ -375,7 +383,7 @@ module mtb
   // checks
   // no triangle may be on a lane, entering a tile or held in one when the tiles load a new configuration
   always_ff @(posedge gclk) begin
-    if (top_grst_n && cfg_apply[0]) begin
+    if (top_grst_n && !test_mode && cfg_apply[0]) begin
       assert (queue_head_pop == '0);
       assert (lane_valid == '0);
       assert (tin_valid == '0);

@@ -34,6 +34,7 @@ module mtb_apply_ctrl #(
   logic       shadow_valid;
   logic       apply_pulse;
   logic       apply_stage;
+  logic       handshake_next;
 
   mtb_sync u_request_sync (
     .clk (clk),
@@ -67,16 +68,32 @@ module mtb_apply_ctrl #(
     endcase
   end
 
+  // a gclk reset abandons an apply under way, which then runs again for the request still held, but keeps
+  // the acknowledge of a finished one until the ring side drops its request, so that it never runs twice
+  assign handshake_next = (state == DONE) && request_sync;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!por_n) begin
       state <= IDLE;
-      wait_count <= 3'd0;
-      all_drained <= 1'b0;
       apply_ack <= 1'b0;
       apply_busy <= 1'b0;
-      apply_pulse <= 1'b0;
+    end else if (!rst_n) begin
+      state <= handshake_next ? DONE : IDLE;
+      apply_ack <= handshake_next;
+      apply_busy <= handshake_next;
     end else begin
       state <= state_next;
+      apply_ack <= state_next == DONE;
+      apply_busy <= state_next != IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= 3'd0;
+      all_drained <= 1'b0;
+      apply_pulse <= 1'b0;
+    end else begin
       if (state_next != state) begin
         wait_count <= 3'd0;
       end else if ((state == DRAIN) && (wait_count != SETTLE_CYCLES)) begin
@@ -85,8 +102,6 @@ module mtb_apply_ctrl #(
         wait_count <= wait_count + 3'd1;
       end
       all_drained <= (&queue_drained) && distributor_drained && (&segment_drained);
-      apply_ack <= state_next == DONE;
-      apply_busy <= state_next != IDLE;
       apply_pulse <= (state == DRAIN) && (state_next == APPLY);
     end
   end

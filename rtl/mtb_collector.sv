@@ -6,6 +6,7 @@ module mtb_collector
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        test_mode,
   input  logic [TILES-1:0]              tout_valid,
   input  logic [TILES-1:0]              tout_kind,
   input  logic [TILES-1:0]              tout_last,
@@ -218,7 +219,7 @@ module mtb_collector
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       for (int i = 0; i < TILES; i++) begin
         assert (count[i] <= COUNT_W'(OUT_DEPTH));
         assert (!(tout_valid[i] && (count[i] == COUNT_W'(OUT_DEPTH))));

@@ -6,6 +6,7 @@ module mtb_distributor
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
+  input  logic                      test_mode,
   input  logic [1:0]                head_valid,
   input  logic [1:0][TRI_W-1:0]     head_data,
   output logic [1:0]                head_pop,
@@ -140,7 +141,7 @@ module mtb_distributor
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       for (int t = 0; t < NUM_TILES; t++) begin
         assert (!(credit_return[t] && !send_tile[t] && credits_home[t]));
         assert (!(send_tile[t] && !has_credit[t]));

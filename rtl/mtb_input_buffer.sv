@@ -8,6 +8,7 @@ module mtb_input_buffer
   input  logic                                     clk,
   input  logic                                     rst_n,
   input  logic                                     scan_en,
+  input  logic                                     test_mode,
 
   // triangle in
   input  logic                                     tin_valid,
@@ -85,7 +86,7 @@ module mtb_input_buffer
 
   // an entry is written only after its previous triangle has left
   always_ff @(posedge clk) begin
-    if (rst_n && tin_valid) begin
+    if (rst_n && !test_mode && tin_valid) begin
       assert ((write_pointer & valid) == '0);
     end
   end

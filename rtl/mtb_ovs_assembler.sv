@@ -4,6 +4,7 @@ module mtb_ovs_assembler
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               test_mode,
   input  logic               beat_valid,
   input  logic [1:0]         beat_index,
   input  logic [STAMP_W-1:0] beat_data,
@@ -73,7 +74,7 @@ module mtb_ovs_assembler
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(finish && word_valid && !word_take));
       assert (!(word_take && !word_valid));
     end

@@ -4,6 +4,7 @@ module mtb_ovs_port
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,
   input  logic [3:0]           word_valid,
   input  logic [3:0][TRI_W-1:0] word_data,
   output logic [3:0]           word_take,
@@ -15,7 +16,6 @@ module mtb_ovs_port
   localparam int CREDIT_W = $clog2(OVS_PORT_CREDITS + 1);
 
   logic [CREDIT_W-1:0] credits;
-  logic                credit_in;
   logic [1:0]          last_group;
   logic [1:0]          pick;
   logic                found;
@@ -36,8 +36,8 @@ module mtb_ovs_port
     end
   end
 
-  // the credit input is registered first, since its port budget leaves no time for the count's adder
-  assign send = found && (credits != '0);
+  // a credit returned in this cycle already allows a send
+  assign send = found && ((credits != '0) || ovs_credit);
 
   always_comb begin
     word_take = '0;
@@ -47,12 +47,10 @@ module mtb_ovs_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_W'(OVS_PORT_CREDITS);
-      credit_in <= 1'b0;
       last_group <= 2'd3;
       ovs_valid <= 1'b0;
     end else begin
-      credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_in);
-      credit_in <= ovs_credit;
+      credits <= credits - CREDIT_W'(send) + CREDIT_W'(ovs_credit);
       if (send) begin
         last_group <= pick;
       end
@@ -61,9 +59,11 @@ module mtb_ovs_port
   end
 
   // port register
+  // It takes the picked word in every cycle that has one, sent or not, so that the gate's enable does not wait for
+  // the credit.
   mtb_clock_gate u_ovs_gate (
     .clk       (clk),
-    .enable    (send),
+    .enable    (found),
     .test_en   (scan_en),
     .gated_clk (ovs_clk)
   );
@@ -74,9 +74,9 @@ module mtb_ovs_port
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (credits <= CREDIT_W'(OVS_PORT_CREDITS));
-      assert (!(credit_in && !send && (credits == CREDIT_W'(OVS_PORT_CREDITS))));
+      assert (!(ovs_credit && !send && (credits == CREDIT_W'(OVS_PORT_CREDITS))));
     end
   end
 

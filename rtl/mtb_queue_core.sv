@@ -1,9 +1,11 @@
 module mtb_queue_core #(
-  parameter int BANKS = 5
+  parameter int BANKS = 5,
+  parameter bit EARLY_READ = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                test_mode,
   input  logic                wr_valid,
   input  logic [BANKS*64-1:0] wr_data,
   output logic [7:0]          stored,
@@ -18,6 +20,7 @@ module mtb_queue_core #(
   logic [6:0]       wr_ptr;
   logic [6:0]       rd_ptr;
   logic             read_issue;
+  logic             memory_read;
   logic [7:0]       stored_next;
   logic             stored_one;
   logic             stored_two;
@@ -37,7 +40,7 @@ module mtb_queue_core #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     mtb_sram_128x64 u_sram (
       .clk     (clk),
-      .rd_en   (read_issue),
+      .rd_en   (memory_read),
       .rd_addr (rd_ptr),
       .rd_data (read_data[b*64 +: 64]),
       .wr_en   (wr_valid),
@@ -51,6 +54,10 @@ module mtb_queue_core #(
   // memory output is not held after that edge.
   assign read_issue = available && ((held == 2'd0) || ((held == 2'd1) && !read_return) || (head_pop && !((held == 2'd2) && read_return)));
   assign held_next = held + {1'b0, read_return} - {1'b0, head_pop};
+
+  // With EARLY_READ the memory reads whenever a read could be issued, whatever the pop, so that a late pop reaches
+  // no memory pin. A read that is not issued changes only the memory's output, which no slot takes.
+  assign memory_read = EARLY_READ ? (available && !((held == 2'd2) && read_return)) : read_issue;
 
   // pointers and counts
   // the count drops when the read data returns, not when the read is issued, so that it does not wait
@@ -119,7 +126,7 @@ module mtb_queue_core #(
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (stored <= 8'd128);
       assert (!(wr_valid && (stored == 8'd128)));
       assert (!(head_pop && (held == 2'd0)));

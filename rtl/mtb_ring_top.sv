@@ -1,6 +1,7 @@
 module mtb_ring_top (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       early_rst_n,
   input  logic       por_n,
   input  logic       ring_in_valid,
@@ -210,7 +211,7 @@ module mtb_ring_top (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(commit_return && apply_request));
     end
   end

@@ -5,6 +5,7 @@ module mtb_sequencer
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             test_mode,
 
   // input buffer
   input  logic [TILE_DEPTH-1:0]            pending,
@@ -165,7 +166,7 @@ module mtb_sequencer
 
   // a reciprocal never returns while y is still to be issued
   always_ff @(posedge clk) begin
-    if (rst_n && recip_out_valid) begin
+    if (rst_n && !test_mode && recip_out_valid) begin
       assert (!(fmul_valid && !second));
     end
   end

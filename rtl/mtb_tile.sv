@@ -112,6 +112,7 @@ module mtb_tile
     .clk             (gclk),
     .rst_n           (grst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .tin_valid       (tin_valid),
     .tin_data        (tin_data),
     .tin_credit      (tin_credit),
@@ -170,6 +171,7 @@ module mtb_tile
   ) u_sequencer (
     .clk             (gclk),
     .rst_n           (grst_n),
+    .test_mode       (test_mode),
     .pending         (pending),
     .start           (start),
     .triangle        (triangle),
@@ -284,6 +286,7 @@ module mtb_tile
   mtb_walker u_walker (
     .clk            (gclk),
     .rst_n          (grst_n),
+    .test_mode      (test_mode),
     .triangle       (triangle),
     .slots          (slots),
     .low            (low),

@@ -3,6 +3,7 @@ module mtb_walker
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
 
   // input buffer
   input  logic [TILE_DEPTH-1:0][TRI_W-1:0]      triangle,
@@ -173,7 +174,7 @@ module mtb_walker
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (credits <= COUNT_W'(OUT_DEPTH));
     end
   end

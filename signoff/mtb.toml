@@ -63,3 +63,21 @@ reason = "scan inputs reach only the scan flops' SI pins, which scan_en at 0 des
 [[fault]]
 patch = "tests/faults/count_gate_no_reset.patch"
 fails = "bench"
+
+# The block bench catches a port that registers its credits, a gclk reset that repeats a finished apply, and
+# checks that judge scan shift and capture. Sign-off's bench check runs the top-level bench alone, so each of these
+# runs the block bench through its own make target.
+[[fault]]
+patch = "tests/faults/credit_registered.patch"
+command = "make block-bench"
+says = "stamp0_valid low at edge"
+
+[[fault]]
+patch = "tests/faults/apply_ack_reset.patch"
+command = "make block-bench"
+says = "ring_ready fell at rclk edge"
+
+[[fault]]
+patch = "tests/faults/checks_in_test_mode.patch"
+command = "make block-bench"
+says = "mtb_collector.sv:228"
