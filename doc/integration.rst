@@ -261,17 +261,17 @@ inverted output, so a chain inverts when it holds an odd number of such stages, 
    * - 32t to 32t + 28
      - tile t
      - gclk
-     - 272 or 273 (run T12)
+     - 272 or 273 (run T14)
      - beside tile t, south for t = 0 to 4, north for t = 5 to 9
    * - 32t + 29 to 32t + 31
      - tile t
      - rclk
-     - 229 (run T12)
+     - 229 (run T14)
      - as above
    * - 320 to 384
      - top
      - gclk
-     - 250 to 276, by tile column (run B38)
+     - 260 to 275, by tile column (run B40)
      - south, beside the tile column that holds the chain
    * - 385
      - top
@@ -279,7 +279,7 @@ inverted output, so a chain inverts when it holds an odd number of such stages, 
      - 126
      - south, beside the west column
 
-The chain lengths are those of release 2.0 (runs T12 and B38), from each layout's own chain listing
+The chain lengths are those of release 2.1 (runs T14 and B40), from each layout's own chain listing
 (``scan_chains.txt`` of its scan stage). The flops of the reset synchronizers have an asynchronous set or reset,
 have no scan twin and are on no chain, and so are the spare scan flops of release 2.0, whose clock, data, scan input
 and scan enable are tied.
@@ -767,3 +767,40 @@ tile). Their names start with ``spare_``, their inputs are tied through a TIELO 
 outputs are open, so a netlist reader sees unloaded outputs and tied inputs on them. The spare scan flops are on
 no chain, their clock tied, so they add nothing to the chain lengths or to the scan ports, and a chip-level scan
 check should leave out ``spare_*`` as the project's checks do. They draw leakage only.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the RTL of the stamp and oversize ports, the apply control and the simulation checks
+(``doc/plan.rst``), and lays out the top again; the tile's netlist and layout are release 2.0's. The stamp and
+oversize ports now send in the cycle after a returned credit, so a receiver whose credit loop spans its depth keeps
+one item a cycle. Ports, budgets and views are as in release 2.0. The figures below come from the release run of
+release 2.1 (runs T14 and B40 in ``runs/runs.rst``, commit 549a847).
+
+.. list-table:: Releases 2.0 and 2.1 at the block's ports and inside its tiles
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (T12, B38)
+     - Release 2.1 (T14, B40)
+   * - block setup at SS (sign-off), worst path
+     - +87.0 ps
+     - +45.1 ps, ``stamp0_credit`` to its stamp queue's count
+   * - walker loop at SS, flat, without and with the top's wires' coupling
+     - +119.8 ps, +77.1 ps
+     - +119.8 ps, +77.0 ps
+   * - flat hold at FF, worst
+     - +6.1 ps
+     - +10.0 ps
+   * - hold with coupling: from the tile's inputs, to its outputs, inside it
+     - +16.8, +37.0, +5.3 ps
+     - +20.8, +36.7, +5.6 ps
+   * - block model minus flat timing; tile model minus flat timing
+     - within 1.3 ps; within 0.5 ps
+     - within 1.3 ps; within 0.5 ps
+   * - block power on the workload (sign-off)
+     - 310.7 mW
+     - 310.9 mW
+   * - the top's chains, gclk and rclk
+     - 250 to 276, 126
+     - 260 to 275, 126

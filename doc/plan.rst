@@ -313,11 +313,13 @@ group at most three. The oversize port sends one word a cycle for all four group
 The sustained workload uses a mix of one quarter each of one-stamp, two-stamp and four-stamp triangles and culled
 triangles (1.75 items on average). The testbench first holds every output credit until both triangle queues are full,
 so that the measuring window sees the block's own rate rather than its buffers, and then returns every credit in the
-cycle after its item. At commit 609b8f7 the workload run of ``signoff run signoff/mtb.toml --only lock,design,bench``
-measures 1659.0 triangles per 1000 cycles over a window of 4000 cycles that starts 300 cycles after the credits are released, 99.5% of the peak and 9.0 above the limit.
+cycle after its item. At commit 549a847 the workload run of ``signoff run signoff/mtb.toml --only lock,design,bench``
+measures 1661.2 triangles per 1000 cycles over a window of 4000 cycles that starts 300 cycles after the credits are
+released, 99.7% of the peak and 11.2 above the limit.
 
-The 0.5% that is lost was traced by counting, in a simulation of the same workload run, the cycles in which each
-tile's sequencer could start a triangle and found none, the cycles in which each walker had no output credit, and each
+At commit 609b8f7, whose stamp ports still restarted two cycles after a credit, the same run measured 1659.0. Its
+0.5% of loss was traced by counting, in a simulation of the same workload run, the cycles in which each tile's
+sequencer could start a triangle and found none, the cycles in which each walker had no output credit, and each
 collector's grants (a probe bench outside the repository, not part of the testbench).
 
 .. list-table:: Workload window of 4000 cycles, commit 609b8f7
@@ -1045,6 +1047,36 @@ alone, since which tile takes a triangle depends on credits and stalls.
    * - ``config``
      - random triangles with three configurations that differ in viewport, scissor and sample region
 
+A second bench of the block, ``tests/units/mtb_block_tb.sv``, drives and reads the ports alone, keeps its own credit
+count for each output port and reads the same vector sets. Sign-off runs it in its coverage and mutants checks, and
+``make block-bench`` runs it on the simulator. The patches ``credit_registered``, ``apply_ack_reset`` and
+``checks_in_test_mode`` in ``tests/faults/`` put back the three faults that it was written for, and the block's
+sign-off requires each to fail it.
+
+.. list-table:: Runs of the block bench
+   :header-rows: 1
+
+   * - Run
+     - Set
+     - Checks
+   * - ``stamp_credit``
+     - ``workload``, four-stamp triangles
+     - Each stamp port sends in the cycle after the credit that ends a stall, and in every cycle while its count is
+       above zero and stamps are due. With each credit returned 6 or 7 cycles after its stamp, one stamp a cycle. No
+       send without a credit, and every stamp as the set gives it.
+   * - ``ovs_credit``
+     - ``oversize``
+     - The same for the oversize port, with credits returned 1 to 3 cycles after their words.
+   * - ``apply_reset``
+     - ``config``
+     - A gclk reset of 3 cycles 0 to 40 gclk cycles after the commit's last byte leaves ``ring_out``, and resets of
+       30 cycles before the apply has finished. ``ring_ready`` never falls without a new packet, ``status`` counts
+       one apply for each commit, and the triangles that follow show the new configuration.
+   * - ``scan``
+     - ``corners``
+     - Traffic, then 400 cycles of shift with random ``scan_in`` and two capture cycles at 10 ns, a power-on reset
+       and 1,500 triangles with credit stalls, checked against the set.
+
 Release 1.3: event counts by functional ECO
 -------------------------------------------
 
@@ -1165,3 +1197,13 @@ Tile die
 
 The tile's floorplan fixes the die at 68.58 x 137.16 um (Z2), which was the one change to the floorplan scripts,
 and reports its starting utilization against 58 +- 2 points (section "Tile" of the floorplan above).
+
+Release 2.1: three faults of release 2.0
+----------------------------------------
+
+Release 2.1 changes the RTL in three places and lays out the top again. The stamp and oversize ports count a
+returned credit in the cycle it arrives and may send on it at once (units table). A gclk reset keeps the
+acknowledge of a finished apply until the ring side drops its request (configuration, resets). The simulation checks
+are off while ``test_mode`` is high. The tile's netlist and layout are release 2.0's, since its change touches only
+the checks. The block bench (verification) covers the three, and the run record gives the runs, the first top layout
+that was stopped on the credit paths, and the figures beside release 2.0.
