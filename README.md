@@ -118,6 +118,8 @@ Open:
   all lie within the bars.
 - The metal-only ECO that would use the spares is planned, not built: nothing in the flow yet holds the wires of the
   nets that such an ECO leaves alone (`doc/plan.rst`, release 2.0).
+- The block bench runs on the RTL only: sign-off's gate-level simulation runs the top-level bench alone, so the
+  scan run has not shifted through the real chains of a netlist.
 - The internal credit links (distributor to tiles, tiles to collectors) still take a returned credit a cycle or more
   before a send can use it. The interface's restart rule names the stamp ports alone, and the round trip from which
   `doc/plan.rst` derives `TILE_DEPTH` counts those cycles; the tiles' output links were not measured against such a
