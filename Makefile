@@ -95,7 +95,7 @@ signoff:
 	$(MAKE) -j2 signoff-tile signoff-block
 	$(MAKE) handoff liberty-compare
 	$(MAKE) -k floorplan-check scan-sim-tile scan-sim-top four-state equiv-tile-routed flat-timing coupling-estimate \
-	  spare-report count-gate-report power-split targets-check
+	  spare-report count-gate-report power-split block-bench-netlist targets-check
 
 signoff-tile: pnr-tile
 	signoff run signoff/mtb_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/mtb_tile

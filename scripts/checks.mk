@@ -26,7 +26,7 @@ SCAN_TILE_NETLIST = $(call final_netlist,$(TILE_CHECK_DEF),$(TILE_FINAL_NETLIST)
 SCAN_TOP_NETLIST = $(call final_netlist,$(TOP_CHECK_DEF),$(TOP_FINAL_NETLIST))
 FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat_timing/flat_timing_$(corner).txt)
 
-.PHONY: floorplan-check floorplan-check-tile floorplan-check-top scan-sim-tile scan-sim-top four-state \
+.PHONY: floorplan-check floorplan-check-tile floorplan-check-top scan-sim-tile scan-sim-top four-state block-bench-netlist \
 	flat-timing targets-check checks-faults coupling-estimate
 
 floorplan-check: floorplan-check-tile floorplan-check-top
@@ -53,6 +53,13 @@ scan-sim-top:
 	  --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --out $(CHECKS_DIR)/scan_top \
 	  $(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST)) $(if $(SCAN_TILE_NETLIST),--tile-netlist \
 	  $(SCAN_TILE_NETLIST)) --threads $(THREADS)
+
+# the block bench on the final netlists of both levels, scan chains included, from random start states
+block-bench-netlist:
+	$(PYTHON) scripts/block_bench_netlist.py --def $(TOP_CHECK_DEF) --tile-def $(TILE_CHECK_DEF) \
+	  --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF_FILE) --out $(CHECKS_DIR)/block_bench \
+	  $(if $(BLOCK_BENCH_NETLIST),--netlist $(BLOCK_BENCH_NETLIST),$(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST))) \
+	  $(if $(SCAN_TILE_NETLIST),--tile-netlist $(SCAN_TILE_NETLIST)) --threads $(THREADS)
 
 four-state:
 	@rc=0; for top in mtb_tile mtb; do \
