@@ -26,7 +26,9 @@ PASS for `mtb_tile` (run T14, 28 checks) and `mtb` (run B40, 31 checks) in 62 mi
 47 GB. It then wrote the hand-off with its manifest, ran `make liberty-compare` and the project's own checks, which
 passed but for the spine's starting utilization, 31.6% against 52%, the one open row in `signoff/pending`; the make
 therefore ends with an error on that target, as planned, and `signoff run --release` was not run. The tile's netlist
-and layout are the same as release 2.0's. Commits after 549a847 change documents, records and pictures only.
+and layout are the same as release 2.0's. After 549a847, commit aee7963 adds `make block-bench-netlist` to the
+project's checks and to `make signoff`; it ran apart on the release layouts. The other later commits change
+documents, records and pictures only.
 Releases 2.0 (commit 3c96d5a), 1.3 (ceb9aca), 1.2 (0077ab9), 1.1 (c4ffd00) and 1.0 (7b5a3e7) are still built from
 their commits.
 
@@ -88,6 +90,10 @@ Closed in release 2.1:
   mutants checks and `make block-bench` on the simulator: its four runs fail on release 2.0 and pass on release 2.1
   (`runs/runs.rst`, release 2.1), and the faults `credit_registered`, `apply_ack_reset` and `checks_in_test_mode`
   each fail it in the block's sign-off.
+- The block bench on the final netlists of both levels (`make block-bench-netlist`), since sign-off's gate-level
+  simulation runs the top-level bench alone: its four runs from two random starts each pass on the release layouts,
+  the scan run through the real chains, and the stamp run fails on release 2.0's synthesized top
+  (`runs/excerpts/block_bench_netlist_b40.txt`, commit aee7963).
 - The specification's open points on ring resets, read-ahead, ring routing, `drop_count`'s upper bits, the rate
   window, clock periods, a stopped `rclk` and the crossing exceptions of a flat analysis are stated in
   `doc/interface.rst`, `doc/plan.rst` and `doc/integration.rst`.
@@ -118,8 +124,6 @@ Open:
   all lie within the bars.
 - The metal-only ECO that would use the spares is planned, not built: nothing in the flow yet holds the wires of the
   nets that such an ECO leaves alone (`doc/plan.rst`, release 2.0).
-- The block bench runs on the RTL only: sign-off's gate-level simulation runs the top-level bench alone, so the
-  scan run has not shifted through the real chains of a netlist.
 - The internal credit links (distributor to tiles, tiles to collectors) still take a returned credit a cycle or more
   before a send can use it. The interface's restart rule names the stamp ports alone, and the round trip from which
   `doc/plan.rst` derives `TILE_DEPTH` counts those cycles; the tiles' output links were not measured against such a
