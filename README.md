@@ -145,7 +145,7 @@ synthesis, place-and-route, simulation and equivalence tools are named, with ver
 | `make pnr-tile`, `make pnr-top` | each level to GDS, spares included |
 | `make signoff` | the release from the committed files: both levels to GDS, the full sign-off of the tile beside the top's layout, then the block's, the hand-off with `make liberty-compare`, and the project's own checks; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels, the walker loop report and the manifest, in `build/handoff/`; `make liberty-compare` then times port paths through each Liberty model and flat |
-| `make floorplan-check scan-sim-tile scan-sim-top four-state flat-timing coupling-estimate targets-check` | the project's own checks (`scripts/README.rst`) |
+| `make floorplan-check scan-sim-tile scan-sim-top four-state flat-timing coupling-estimate block-bench-netlist targets-check` | the project's own checks (`scripts/README.rst`) |
 | `make spare-report`, `make count-gate-report`, `make power-split` | the spare inventory of both levels against the plan's reach, the count gate's enable check from the tile's sign-off, and the tile's power split by cause from sign-off's instance power |
 | `make equiv-tile-placed`, `make equiv-tile-routed` | equivalence of the placed and the routed tile with the RTL |
 | `make doc-pictures` | the pictures above, from the final DEFs |
